@@ -1,0 +1,616 @@
+Beryl-CXD plan
+==============
+
+Beryl-CXD is the coexistence and radar detector of a Wi-Fi 7 access point in the 6 GHz band. It watches the 320 MHz channel, which the channelizer delivers as four 80 MHz segments, and finds the other users of the band. Wi-Fi frames are found by their short training field, LTE and NR cells by their primary sync signal, and radar by its pulses. Each segment has a partition of its own that measures power, runs the detectors and describes every pulse it sees. The top merges the pulses of the four segments, searches their repetition interval, classifies radar patterns and raises DFS alerts for the MAC's spectrum agent. A 272-bit soft-bit bus of the Wi-Fi receiver crosses the block on a clock of its own.
+
+The block is built in ASAP7 at 1.44 GHz as two levels, with about 285,000 cells and 19 SRAMs. What you see at its ports and registers is specified in `Beryl-CXD interface <interface.rst>`__. The chip team's view is in `Beryl-CXD integration notes <integration.rst>`__.
+
+No figure in this plan has been measured yet. The sizes below are planning figures, and each run that confirms or replaces one is recorded in runs/.
+
+Levels and names
+----------------
+
+The sign-off limits refer to these names, so they must not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Top level (module and sign-off configuration)
+     - ``cxd_top``
+   * - Segment partition (module and sign-off configuration)
+     - ``cxd_seg``, placed as ``u_seg0`` to ``u_seg3`` for segments 0 to 3
+   * - Sign-off limits
+     - ``signoff/cxd_top.limits.toml``, ``signoff/cxd_seg.limits.toml``
+   * - Modes
+     - ``func``, ``shift``
+   * - Clocks
+     - ``core_clk``, ``cfg_clk``, ``thru_clk``
+   * - Throughput figures printed by the workload run
+     - ``FIGURE corr_refs_milli N``, ``FIGURE corr_lanes N``
+
+``cxd_seg`` is instantiated without a parameter override. Its lane count ``LANES`` takes its default from the design package ``cxd_pkg``. A partition does not know which segment it serves, so the top writes the segment field into every event and descriptor that leaves a partition.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 40 30
+
+   * - Clock
+     - Period
+     - Source
+     - Clocks
+   * - ``core_clk``
+     - 694.4 ps
+     - port (1.44 GHz, three times the 480 MS/s channelizer rate)
+     - the partitions and every top unit except the AXI4-Lite slave
+   * - ``cfg_clk``
+     - 1388.9 ps
+     - ``core_clk`` through a clock gate that opens every second cycle
+     - the AXI4-Lite slave and its registers
+   * - ``thru_clk``
+     - 833.3 ps
+     - port, asynchronous to the others
+     - the two pass-through stages only
+
+Configuration clock
+~~~~~~~~~~~~~~~~~~~
+
+``cfg_clk`` is ``core_clk`` passed through the ``cxd_clock_gate`` wrapper, whose ICG cell opens in every second cycle. It is therefore synchronous to ``core_clk``, and paths between the two clocks are timed as ordinary paths without a synchronizer. In the SDC it is a generated clock (divide by 2) on the output of that gate, never on a register. The test enable of the same ICG forces the gate open in shift mode, so ``cfg_clk`` flops shift on ``core_clk``.
+
+The phase of the division comes from outside. The chip's clock divider drives ``cfg_phase``, a ``core_clk`` input that is high in the cycle before each edge of the AXI master's 720 MHz clock. A flop without reset samples ``cfg_phase`` and drives the gate's enable, so a ``cfg_clk`` edge follows at core edge *n* + 1 whenever ``cfg_phase`` was high at core edge *n*. The block's ``cfg_clk`` edges are then the master's edges, and no reset can stop ``cfg_clk`` or change its rate. The timing that the chip must meet is given in the integration notes, section Clocks.
+
+Two rules keep the 2:1 crossing exact:
+
+* A one-cycle strobe from ``cfg_clk`` logic acts on the ``core_clk`` side only in the cycle in which the gate enable is high, so it is acted on once although it is seen on two core edges.
+* An event from ``core_clk`` logic to ``cfg_clk`` logic is held in a flag until the ``cfg_clk`` side has taken it, so an event in the cycle between two ``cfg_clk`` edges is not lost.
+
+``thru_clk`` shares no logic with the other two clocks.
+
+Resets
+~~~~~~
+
+Each clock has an active-low reset port: ``core_rst_n``, ``cfg_rst_n`` and ``thru_rst_n``. A reset synchronizer (``cxd_reset_sync``, three flops) in the port's domain samples the port as data, so assertion and release both reach the logic on a clock edge. Only the synchronizer output drives resets, clock-gate enables and the partitions' ``rst_n``. Nothing else in the block sees a reset port. This keeps an asynchronous assertion from reaching flops as data or clock-gate enables in mid-cycle, which could leave flops metastable, cut a gated clock pulse short or disturb the SRAM controls.
+
+Every other flop has a synchronous reset, since no ASAP7 scan flop has an asynchronous one. ``cxd_clock_gate`` opens while its domain's reset is asserted, so the reset reaches every gated flop. The ``cfg_clk`` gate is the exception and follows ``cfg_phase`` alone. The partition gets ``rst_n`` as a registered, synchronous input from the top.
+
+The minimum reset lengths are 32 ``core_clk``, 8 ``cfg_clk`` and 8 ``thru_clk`` cycles. They cover the synchronizer's three cycles, the registered ``rst_n`` into the partitions and every pipeline and handshake that the reset must clear. Because assertion is taken on a clock edge, a reset has no effect unless its clock runs. What each reset does alone, and how long the ports refuse transfers after it, is specified in the interface, section Clocks and resets.
+
+Modes
+~~~~~
+
+Mode ``func`` runs the three clocks above with ``scan_en`` and ``test_mode`` low. Mode ``shift`` shifts every scan chain at 100 MHz on ``core_clk`` and ``thru_clk`` with both high. ``test_mode`` forces every clock gate open and replaces each reset synchronizer's output by its reset port. A chain never mixes ``thru_clk`` and ``core_clk`` flops, and a chain that passes from ``cfg_clk`` to ``core_clk`` flops gets a lockup latch there. ``scan_en`` and ``test_mode`` are static nets with their own buffer trees and pass no flop on their way into a partition, so they never join a chain. The chain numbering is in the integration notes, section Scan.
+
+Data flow in a partition
+------------------------
+
+A partition takes one 24-bit complex sample every 12 cycles over a valid/ready interface. The four 20 MHz subchannels of the segment are interleaved, so each subchannel delivers a sample every 48 cycles (30 MS/s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Unit
+     - Work
+   * - ``seg_intake``
+     - Takes the samples, checks the subchannel tag, keeps the power envelope of each subchannel and decimates each subchannel 4:1 (sum of four, programmable shift, rounded and saturated to 8-bit I and Q).
+   * - ``seg_stf``
+     - Autocorrelates each subchannel at lag 24 (0.8 us) for the Wi-Fi short training field, normalized by the envelope. One datapath is shared by the four subchannels, and the lagged raw samples are kept in history bank 0.
+   * - ``seg_corr``
+     - Correlates decimated samples against LTE and NR primary sync references with ``LANES`` lanes. Each lane is a complex multiply-accumulate of an 8-bit sample by a 4-bit tap in every cycle. Samples are kept in history bank 1 and taps in the reference RAM.
+   * - ``seg_pulse``
+     - Detects pulses on each subchannel's envelope with hysteresis and measures their width. It writes a 64-bit descriptor (timestamp, width, peak power, subchannel) to the pulse history RAM and sends it on ``desc_``.
+   * - ``seg_decide``
+     - Turns STF, sync and pulse detections into 64-bit events, queues them for ``evt_`` and counts what it drops.
+   * - ``seg_regs``
+     - Serves the ``cfg_`` request bus with the partition's registers and RAM windows.
+
+Correlator throughput
+~~~~~~~~~~~~~~~~~~~~~
+
+The correlator works in batches. A batch holds ``LANES`` new decimated samples of every subchannel and is ready when subchannel 3 completes it. For each batch the job table runs up to a fixed budget of jobs, one job for each pair of enabled reference and subchannel. In a job every lane receives the same tap in a cycle, while the window of samples that the lanes see moves by one sample per cycle. After 128 cycles the lanes hold ``LANES`` consecutive correlation outputs of 128 taps. The next job's first window is loaded while the current job runs, so the lanes never wait. One post-processing unit compares each output's squared magnitude with a programmable multiple of its window power and reports the peaks.
+
+The number of references that the lanes can test against every sample follows from the sample rate:
+
+* A subchannel yields a decimated sample every 4 x 48 = 192 cycles, so a batch arrives every ``LANES`` x 192 cycles.
+* Testing *R* references against all four subchannels takes 4 x *R* jobs of 128 cycles in each batch.
+* With the lanes busy in every cycle, 4 x *R* x 128 = ``LANES`` x 192.
+
+Hence *R* = 3 x ``LANES`` / 8, and the job budget *B* = 4 x *R* = 3 x ``LANES`` / 2. At 16 lanes the budget is 24 jobs, and six references (three LTE and three NR roots) are tested against every decimated sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Batch time (cycles)
+     - Job budget *B*
+     - References per sample *R*
+   * - 6
+     - 1,152
+     - 9
+     - 2.25
+   * - 8
+     - 1,536
+     - 12
+     - 3
+   * - 12
+     - 2,304
+     - 18
+     - 4.5
+   * - 16
+     - 3,072
+     - 24
+     - 6
+   * - 20
+     - 3,840
+     - 30
+     - 7.5
+
+When more references are enabled than the budget holds, the job table rotates through them from batch to batch, which keeps the average where *R* is not an integer. A job that has not started when the batch after next is ready is skipped, and a sticky overrun flag and a counter record it. The exact rotation and test rate are specified in the interface, section Correlator. Note that the budget is rounded down for an odd ``LANES``, which loses half a job per batch and leaves the rate 2 to 5% below 3 x ``LANES`` / 8. Choose an even value.
+
+The workload run of the testbench prints the measured references per decimated sample (times 1000) and the lane count as ``FIGURE corr_refs_milli`` and ``FIGURE corr_lanes``. Sign-off holds the measured rate to at least 3 x ``LANES`` / 8.
+
+Data flow at the top
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Unit
+     - Work
+   * - ``top_ingress``
+     - Input registers at the west edge and register slices that carry each segment's samples to its partition.
+   * - ``top_timebase``
+     - Counts sample periods (48 cycles) and broadcasts the count on ``ts_count`` to every partition with equal delay.
+   * - ``top_merge``
+     - Takes descriptors from the four partitions by round robin and merges the pieces of one pulse that fall in neighbouring subchannels (up to 16 for a wide pulse). A merged pulse keeps its subchannel mask, earliest start, latest end and highest peak, and its width is latest end minus earliest start. A descriptor that matches several open merged pulses joins them into one. Every descriptor is passed on at once with the merged values so far, and the merged record is written to the history when the merged pulse closes.
+   * - ``top_classify``
+     - Checks each descriptor's merged values against the four programmed patterns and the candidate intervals. A merged pulse is counted once per pattern, at the first descriptor whose merged values pass, and may raise a DFS alert on ``dfs_``. A pulse that starts less than ``PRI_MIN`` after the last counted one changes nothing, and a join keeps the counted marks of every merged pulse joined.
+   * - ``top_pri``
+     - Writes closed merged pulses to the merged pulse history, forms arrival differences against earlier pulses, updates the interval histogram and refreshes the candidate table from its peaks.
+   * - ``top_events``
+     - Forwards the events of the four partitions and the top to ``evt_`` by round robin over the five sources.
+   * - ``top_regs``
+     - The AXI4-Lite slave on ``cfg_clk``, the top registers and a ``core_clk`` request bus to each partition with one request outstanding.
+   * - ``top_thru``
+     - The two pass-through stages on ``thru_clk``: stage A at the west edge and stage B at the east edge.
+
+The merge and classifier rules, including when a merged pulse closes, are specified exactly in the interface, sections Merge and Classifier.
+
+Alert path
+~~~~~~~~~~
+
+A descriptor that leaves a partition must raise its DFS alert within 12 cycles when nothing competes for the path (the exact start and end points are in the interface, section Events and alerts). The path is a fixed pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Total
+   * - Top input register behind the partition boundary
+     - 1
+     - 1
+   * - Round robin and merge match
+     - 2
+     - 3
+   * - Classifier
+     - 3
+     - 6
+   * - Alert register
+     - 1
+     - 7
+   * - Transport to the east-edge output register
+     - 2
+     - 9
+   * - Margin
+     - 3
+     - 12
+
+The count holds while ``dfs_ready`` is high. While it is low, alerts wait in a queue at the east edge that covers the ready round trip and the longest low time that the interface allows, and an alert that finds it full is counted. The interval search and the histogram run beside this path and only update the candidate table, so they never lengthen it.
+
+Histogram loop
+~~~~~~~~~~~~~~
+
+The interval histogram is a single-port RAM. A bin update reads the bin in one cycle and writes it in the next, so at most one update completes every two cycles. When an update meets the bin written in the cycle before, the write data is forwarded instead of the RAM word. The loop from the write-data register through the forward mux and the 12-bit saturating increment back to that register must close in one ``core_clk`` cycle. It is the tightest loop of the design. To keep the epoch logic out of it, a flag registered a cycle early blocks the forward across an epoch change, so a single gate enters the loop.
+
+After a core reset the histogram clears all 256 bins before it takes its first difference, so no count of a departed radar survives. Arrival differences wait in a queue, and when it is full the oldest pulse's remaining differences are dropped and counted.
+
+Memories
+--------
+
+Every SRAM is an ASAP7 fakeram macro behind a wrapper of the project (``cxd_ram_64x256``, ``cxd_ram_256x128``, ``cxd_ram_256x64``, ``cxd_ram_256x32``) with a simulation model of its own. The master names are the kit's and mix ``fakeram7_`` and ``fakeram_``, so scripts find the macros by their list of masters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 17 6 11 26 20
+
+   * - Instance
+     - Macro
+     - Count
+     - Words x bits
+     - Contents
+     - Access
+   * - History bank 0, each partition
+     - ``fakeram7_64x256``
+     - 4
+     - 64 x 256
+     - raw samples for the STF lag and window
+     - 1 write and up to 3 reads per 48 cycles
+   * - History bank 1, each partition
+     - ``fakeram7_64x256``
+     - 4
+     - 64 x 256
+     - decimated samples, 16 a word, a ring of 256 per subchannel
+     - a read about every 14 cycles, a write every 48
+   * - Reference RAM, each partition
+     - ``fakeram_256x128``
+     - 4
+     - 256 x 128
+     - 32 references of 8 words, 16 taps a word (4-bit I and Q)
+     - a read every 16 cycles, software writes
+   * - Pulse history, each partition
+     - ``fakeram_256x64``
+     - 4
+     - 256 x 64
+     - ring of the last 256 descriptors
+     - a write per pulse, software reads
+   * - Merged pulse history, top
+     - ``fakeram_256x64``
+     - 2
+     - 256 x 128 in two macros
+     - 128-bit merged pulse records
+     - a write per merged pulse, reads by the interval search
+   * - Interval histogram, top
+     - ``fakeram7_256x32``
+     - 1
+     - 256 x 32
+     - 12-bit count and 20-bit epoch tag per bin
+     - an update every 2 cycles
+
+That is 16 macros in the partitions and 3 at the top, 19 in all.
+
+The fakerams have no write mask. A sample or a 32-bit software write enters a wide word by staging or by read-merge-write, and the interface gives the order wherever software and hardware meet on one word (sections Top RAM access order and Partition RAM access order).
+
+The fakeram Liberty views are typical-only. Every figure that rests on them (SRAM timing, power and area) is therefore an estimate, and timing derates the SRAMs by 10% instead of the 5% used for cells.
+
+Ports
+-----
+
+The top's ports are grouped by edge below. Widths, protocols and words are specified in the interface, section Top-level ports, and the port budgets in the integration notes, section Port budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 28 30
+
+   * - Interface
+     - Edge
+     - Clock
+     - Ports
+   * - Samples, 4 segments
+     - west
+     - ``core_clk``
+     - ``smp_valid``, ``smp_ready``, ``smp_data``, ``smp_sub``
+   * - Pass-through in
+     - west
+     - ``thru_clk``
+     - ``thru_in_data``, ``thru_in_ctrl``, ``thru_clk``, ``thru_rst_n``
+   * - Events
+     - east
+     - ``core_clk``
+     - ``evt_valid``, ``evt_ready``, ``evt_data``
+   * - DFS alerts
+     - east
+     - ``core_clk``
+     - ``dfs_valid``, ``dfs_ready``, ``dfs_data``
+   * - Pass-through out
+     - east
+     - ``thru_clk``
+     - ``thru_out_data``, ``thru_out_ctrl``
+   * - AXI4-Lite
+     - north
+     - ``cfg_clk``
+     - ``s_axi_*``
+   * - Clock, resets and phase
+     - north
+     - ``core_clk``
+     - ``core_clk``, ``core_rst_n``, ``cfg_rst_n``, ``cfg_phase``
+   * - Test
+     - north
+     - shift at 100 MHz
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+The partition has 292 pins: ``core_clk``, ``rst_n``, one sample lane (``smp_``), ``ts_count``, the register request bus (``cfg_``), descriptors (``desc_``), events (``evt_``) and 8 scan chains. Every partition port except ``core_clk``, ``scan_en`` and ``test_mode`` has a flop right behind it on both sides of the boundary. Ready and valid therefore each arrive two cycles late, and a valid/ready interface that crosses the boundary uses the receiving queue rule of the interface, section Handshakes across the boundary, so no word is lost or repeated.
+
+**Placeholder.** The partition's own port budgets come from flat timing of the first full pass and stand in its sign-off configuration.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle. The four partitions sit 2x2 and touch the outer edges of the die, and a horizontal spine between the two rows holds the top logic, the top SRAMs and the pass-through bus. A plain vertical channel separates the left and right partitions.
+
+The partition is one hardened block placed four times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Position
+     - Orientation
+   * - ``u_seg0``
+     - top left
+     - R0
+   * - ``u_seg1``
+     - top right
+     - MY
+   * - ``u_seg2``
+     - bottom left
+     - MX
+   * - ``u_seg3``
+     - bottom right
+     - R180
+
+The partition's pins all lie on its edge toward the spine, near the end toward the die centre. With the four orientations above every partition meets the top's centre block with wires of equal length.
+
+Outline
+~~~~~~~
+
+With partition width *Wp*, partition height *Hp*, channel width *c* and spine height *S*, the die measures
+
+::
+
+   W = 2 Wp + c
+   H = W / 2 = 2 Hp + S
+
+so the spine height is fixed by the other three, *S* = *Wp* + *c* / 2 - 2 *Hp*. The channel must be at most 12 um, and the plan uses 10 um. The partition area fixes *Wp* x *Hp*, and the remaining freedom is traded between *Hp* and *S*. Both have lower bounds, derived in the next two sections.
+
+.. list-table:: First sizes
+   :header-rows: 1
+
+   * - Size
+     - Value
+     - Reason
+   * - Partition area
+     - 25,000 um\ :sup:`2`
+     - cells and macros at 63% utilization
+   * - *Hp*
+     - 100 um
+     - reference RAM (84 um upright) and a wiring band below it
+   * - *Wp*
+     - 250 um
+     - area / *Hp*
+   * - *c*
+     - 10 um
+     - at most 12 um
+   * - *S*
+     - 55 um
+     - *Wp* + *c* / 2 - 2 *Hp*, at least the 46 um the spine needs
+   * - Die
+     - 510 x 255 um
+     - *W* = 2 x 250 + 10, *H* = 2 x 100 + 55
+
+*S* is sensitive to *Hp*. At the same area, *Hp* = 98 um gives *S* = 64 um and *Hp* = 102 um gives 46 um, so *Hp* can grow by about 2 um before the spine falls below its bound.
+
+**Placeholder.** The final outline (*Wp*, *Hp*, *S* and the die size) is set from the first full-size synthesis and recorded in runs/.
+
+Partition
+~~~~~~~~~
+
+Utilization counts cells and macros against the partition's core area and is planned at 63%. The partition's four macros cover 5,219 um\ :sup:`2` (two 64x256 banks of 1,556 um\ :sup:`2`, the reference RAM of 1,404 um\ :sup:`2` and the pulse history of 702 um\ :sup:`2`). At 16 lanes about 65,000 cells are planned. With a mean cell area of about 0.16 um\ :sup:`2`, which still has to be taken from synthesis, the cells cover about 10,400 um\ :sup:`2`, and the partition needs (10,400 + 5,219) / 0.63, or about 25,000 um\ :sup:`2`.
+
+**Placeholder.** The partition's cell count and cell area are set from the first full-size synthesis and recorded in runs/.
+
+Every SRAM stands upright (R0, R180, MX or MY). A turn by 90 degrees is impossible because the gates of a FinFET bit cell run in one direction only, and a turned macro would also put its M4 supply pins parallel to the M5 straps that must cross them. The macro row and the room for the pins therefore come from the upright sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Width x height (um)
+     - Signal pins
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 521
+   * - ``fakeram_256x128``
+     - 16.72 x 84
+     - 267
+   * - ``fakeram_256x64``
+     - 16.72 x 42
+     - 139
+   * - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 75
+
+Every fakeram has its signal pins on its left edge on M4 (on its right edge in MY). Upright, the pins therefore face sideways along the row, never toward the spine. The macros cover M1 to M4, so nets leave a pin on M4 and continue over the macros on M5 and M6. A strip of about 10 um is kept free of cells beside every pin edge so that the pins can escape before they meet cells. A 64x256 bank has 521 pins on 46.8 um of edge, 11 per micrometre against 20.8 M4 tracks, so every pin has a track to leave on, and the strip gives the room to step up to M5 and M6. The first global route of the partition checks the strip width.
+
+The four SRAMs stand in a row along the partition's outer edge. History bank 1 and the reference RAM stand at the middle of the lane array with their pin edges toward the lanes, so the wide sample and tap reads reach the lanes on both sides with similar wires. History bank 0 and the pulse history stand toward the inner end, where intake, STF, pulse detector, event queue and registers sit next to the partition's pins. The row uses about 100 um of macro width and 40 um of pin strips, 140 um of the 250 um partition width, and the lanes fill the rest of the width beside and below it.
+
+The tallest macro sets the partition height. The reference RAM is 84 um tall upright, so a 100 um partition keeps a band of about 14 um below it (about 50 rows, keep-outs included) for the lanes and the wiring that runs toward the pins.
+
+Spine
+~~~~~
+
+The top routes over the partitions on M7 only. M7 is vertical in ASAP7, so every horizontal top net runs in the spine on M2, M4 and M6, and the spine's height is set by that demand, by the top SRAMs and by the pins on the west and east edges, never by cell area.
+
+.. list-table:: Horizontal nets in the spine
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - Span
+   * - Pass-through, stage A to stage B
+     - 272
+     - whole length
+   * - Samples to the partitions (4 x 27, and 4 ready)
+     - 112
+     - west end to centre
+   * - Events and alerts (2 x 65, and 2 ready)
+     - 132
+     - centre to east end
+   * - Partition buses (4 x 292 pins)
+     - 1,168
+     - centre, mostly vertical
+
+The densest cut lies east of the centre with 404 nets. M4 offers 20.8 and M6 15.6 tracks per micrometre (pitches 48 and 64 nm), and M2 is left to the cells. If half of those tracks are taken for long nets, 18.2 nets fit per micrometre and the cut needs 22 um. The west edge holds 386 pins and the east edge 404, which at every second track of M4 and M6 also need about 22 um. The bound that decides is the top SRAMs, which stand 42 um tall upright and about 46 um with their keep-outs. The 55 um spine leaves 9 um beside them, where nets on M2 and M4 pass the macros, while M6 passes over them.
+
+The spine's centre holds the merge, classifier, interval search, the three top SRAMs, the timebase, the event arbiter and the register hub. Stage A of the pass-through and the sample input registers stand at the west end, and stage B with the event and alert output registers at the east end. The top's 25,000 cells and 1,755 um\ :sup:`2` of macros need about 9,100 um\ :sup:`2` at 63%, a third of the 28,000 um\ :sup:`2` spine.
+
+Channel and north edge
+~~~~~~~~~~~~~~~~~~~~~~
+
+AXI4-Lite, ``core_clk``, the core and configuration resets, ``cfg_phase`` and the test ports enter in the middle of the north edge, above the channel, and run down to the centre. That is 200 nets, which run in the channel and on M7 over the inner ends of ``u_seg0`` and ``u_seg1``. The 10 um channel alone offers about 640 vertical tracks on M3, M5 and M7, and at half of them it holds 320 nets.
+
+Layers and power
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Grid
+   * - ``cxd_seg``
+     - M2 to M6
+     - M1 and M2 rails, M5 straps, M6 straps as supply pins
+   * - ``cxd_top``
+     - M2 to M7 (M7 only over the partitions)
+     - M7 straps on the partitions' M6 pins and the spine's rails, M8 and M9 mesh
+
+Inside a partition, the M5 straps cross the SRAMs to reach their M4 supply pins. The supply enters the top at bump points on M9 in a regular array, and these points are the power sources of the drop analysis.
+
+The static drop limit of 3% per rail is shared between the levels because their drops add: 1% inside a partition and 2% at the top. Each level's analysis adds the SRAM power below to the power of its workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power (mW)
+     - Partition
+     - Top
+   * - ``fakeram7_64x256``
+     - 3
+     - 2
+     -
+   * - ``fakeram_256x128``
+     - 3
+     - 1
+     -
+   * - ``fakeram_256x64``
+     - 2
+     - 1
+     - 2
+   * - ``fakeram7_256x32``
+     - 2
+     -
+     - 1
+   * - Total
+     -
+     - 11 mW each, 44 mW for four
+     - 6 mW
+
+The top's analysis must see the current of the whole block. Each partition is therefore given its measured workload power, its SRAMs included, drawn at its M6 supply pins. Without that, the top mesh would carry only the 6 mW of top SRAMs while 260,000 partition cells and 44 mW of partition SRAMs draw through it.
+
+**Placeholder.** The workload power of each level is measured by the workload run on the first routed database and recorded in runs/.
+
+Timing plan
+-----------
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with scan flops and clock gates in place from the first placed run. LVT is the main flavour, and SLVT is held to 32% of cells. The clock tree is built once, for both revisions, and meets 100 ps of clock transition at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - A0
+     - B0
+   * - Setup WNS at SS
+     - at least 0
+     - at least 0
+   * - Setup uncertainty
+     - 21 ps
+     - 21 ps
+   * - Hold uncertainty, SS and FF
+     - 5 ps
+     - 10 ps
+   * - On-chip variation
+     - 5% early and late
+     - 5% early and late
+   * - SRAM derate (typical-only views)
+     - 10%
+     - 10%
+   * - Data transition
+     - 160 ps, 120 ps on nets driven by a flop or SRAM output
+     - 120 ps
+   * - Clock transition
+     - 100 ps
+     - 100 ps
+   * - SLVT share of cells
+     - at most 32%
+     - at most 32%
+   * - Hold buffers
+     -
+     - under 7% of cell area
+
+B0 is made by an ECO on the routed A0 databases. It adds at most 3% and resizes at most 5% of instances, touches no clock cell, moves cells only to legalize nearby, and keeps setup met. RTL, floorplan, macros, flops and the clock tree are frozen. Flops and SRAMs cannot be resized in the ECO, so A0 already repairs the nets that they drive to 120 ps, and the ECO is left mainly with hold. Every routed A0 run is also reported at the B0 figures, so the size of the ECO is known from the first full pass. The ECO is proven equivalent to the unchanged RTL and signed off again.
+
+The longest wire of the top is the pass-through between stage A at the west edge and stage B at the east edge. It crosses the whole die (about 510 um) in one ``thru_clk`` cycle and is buffered along the spine.
+
+Sizing
+------
+
+``LANES`` in ``cxd_pkg`` is the one size parameter. The requirements accept 6 to 20, and 16 is planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at 16 lanes (planned)
+   * - ``cxd_seg``, each
+     - about 65,000, of which the lanes about 45,000
+   * - ``cxd_top``
+     - about 25,000
+   * - Block
+     - about 285,000
+
+The lanes scale with ``LANES``. At 6 lanes they shrink to about 17,000 cells per partition, which removes about 40% of the block. Each partition and the top are signed off as levels of their own, and both are well within the 110,000 cells that one sign-off level can take on ASAP7. Lower ``LANES`` only if timing or routing of the full-size partition fails, and keep it even.
+
+**Placeholder.** The chosen ``LANES`` and the synthesized cell counts of both levels are set from the first full-size synthesis and recorded in runs/.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL. The self-checking testbench is written from the specification alone, independently of the RTL, and compares events, alerts and registers against the model. Its runs are listed in the `testbench guide <../tb/README.rst>`__.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - What it shows
+   * - Reference model
+     - Computes events, descriptors, alerts and register values from the interface's arithmetic and rules.
+   * - Testbench runs
+     - Function against the model, on RTL and on the netlists. One run is a sustained workload that measures the correlator throughput and gives the switching activity for power. Others cover each reset alone in mid-traffic, an access in the first cycle after each reset, resets at their minimum length alone and together from a random state, and every cycle of a transfer between the clocks.
+   * - Mutants
+     - Faults injected in the RTL must be caught by the testbench, from the first landing on which it passes.
+   * - Coverage
+     - From RTL freeze on.
+   * - Scan shift simulation
+     - A pattern shifted through every chain of both levels comes out intact.
+   * - Four-state reset simulation
+     - No control output is unknown after reset.
+   * - Flat timing
+     - The top and the partitions timed together from each level's netlist and parasitics, since each level's own sign-off leaves out the paths across the boundary.
+   * - Equivalence
+     - The last netlist of the flow against the RTL, and each B0 netlist against the unchanged RTL.
+   * - Floorplan check
+     - The placed design and the flow's settings against the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation and count, chains, routing layers).
+   * - Sign-off
+     - ``signoff run`` on ``signoff/cxd_seg.toml`` and ``signoff/cxd_top.toml`` for A0 and B0: timing in every mode and corner, crossings, layout, power grid and static drop, DRC and LVS.
+
+The design is signed off when one run of ``make signoff`` from a clean checkout gives SIGNOFF PASS at every level and the project's own checks above pass. Until then each miss stands in ``signoff/pending`` with its figure.
