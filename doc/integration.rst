@@ -1,0 +1,237 @@
+Beryl-CXD integration notes
+===========================
+
+Beryl-CXD is delivered as a hardened block, ``cxd_top``, that contains four copies of the hardened segment partition ``cxd_seg``. It takes the four 80 MHz segments of the channelizer on the west, passes the Wi-Fi receiver's soft-bit bus from west to east, sends events and DFS alerts to the MAC's spectrum agent on the east, and is configured over AXI4-Lite from the north. The behaviour at the ports is specified in `Beryl-CXD interface <interface.rst>`__, and the structure behind it in `Beryl-CXD plan <plan.rst>`__.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 36 30
+
+   * - Clock
+     - Frequency
+     - Source in the chip
+     - Used for
+   * - ``core_clk``
+     - 1.44 GHz
+     - the chip's core clock, three times the 480 MS/s channelizer rate
+     - samples, events, alerts, ``cfg_phase``, and every partition
+   * - ``cfg_clk``
+     - 720 MHz
+     - made inside the block from ``core_clk`` and ``cfg_phase``
+     - the AXI4-Lite port
+   * - ``thru_clk``
+     - 1.2 GHz
+     - the Wi-Fi receiver's clock, asynchronous to ``core_clk``
+     - the soft-bit pass-through only
+
+``cfg_clk`` has no port. The block gates ``core_clk`` so that it passes every second edge, and ``cfg_phase`` selects which. You drive ``cfg_phase`` from the chip's clock divider, the same divider that makes the AXI master's 720 MHz clock:
+
+* ``cfg_phase`` sampled high at core edge *n* gives a ``cfg_clk`` edge at core edge *n* + 1.
+* It must be high in every second ``core_clk`` cycle and low in the others. Two high cycles in a row would give ``cfg_clk`` edges at the full 1.44 GHz.
+* The ``cfg_clk`` edges at *n* + 1 must be the AXI master's 720 MHz edges.
+* ``cfg_phase`` has the 380 ps input budget of the other ``core_clk`` inputs.
+
+.. list-table:: ``cfg_phase`` and ``cfg_clk``
+   :header-rows: 1
+
+   * - ``core_clk`` edge
+     - *n*
+     - *n* + 1
+     - *n* + 2
+     - *n* + 3
+   * - ``cfg_phase`` sampled
+     - 1
+     - 0
+     - 1
+     - 0
+   * - ``cfg_clk`` edge
+     -
+     - yes
+     -
+     - yes
+   * - AXI master edge
+     -
+     - yes
+     -
+     - yes
+
+If the two phases disagree, an AXI input keeps 694 - 625 - 21 = 48 ps inside the block instead of 743 ps, and transfers fail although the block's own timing passes. No reset stops ``cfg_clk`` or changes its rate, because the flop that samples ``cfg_phase`` has no reset.
+
+Resets
+------
+
+The three reset ports are active low and asynchronous to the block. Each is synchronized in its own domain by three flops, and the logic sees both assertion and release only through that synchronizer. A reset therefore takes effect only while its clock runs: keep ``core_clk`` running for ``core_rst_n``, ``core_clk`` with ``cfg_phase`` toggling for ``cfg_rst_n``, and ``thru_clk`` for ``thru_rst_n``, for the whole minimum length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Port
+     - Minimum low time
+     - Effect of this reset alone
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles
+     - Resets the partitions and all ``core_clk`` logic of the top, with every configuration register, counter, queue and FIFO. RAM contents are kept, and the histogram clears itself in the 256 cycles after release. An AXI access waiting on the ``core_clk`` side ends with SLVERR. ``cfg_clk`` keeps running.
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles (16 ``core_clk`` cycles)
+     - Resets the AXI4-Lite slave. An access in progress is abandoned without a response. The ``core_clk`` side completes and discards the request that it holds, and the slave takes no new address until that is done. Configuration registers keep their values.
+   * - ``thru_rst_n``
+     - 8 ``thru_clk`` cycles
+     - Clears the control bits of both pass-through stages. Data bits have no reset.
+
+While a domain is in reset, and for 8 cycles after its synchronizer releases, its ports accept no transfer (``smp_ready``, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low, ``evt_valid`` and ``dfs_valid`` low). The interface, section Clocks and resets, is the normative text.
+
+Port budgets
+------------
+
+Each budget is the part of the clock period that the chip takes outside the block: the delay from the launching edge to an input pin, or from an output pin to the capturing edge. The block uses the rest, less 21 ps of setup uncertainty. Budgets count from the mean clock arrival at the block's own registers, so the block's clock insertion delay is not charged to them. The Liberty views include that delay in their arcs, so you see it when you time the chip. The registers on port paths lie within 5% of the period or 30 ps of the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 14 12 14 24
+
+   * - Interface
+     - Edge
+     - Clock
+     - Period
+     - Budget
+     - Left to the block
+   * - Samples (``smp_*``)
+     - west
+     - ``core_clk``
+     - 694.4 ps
+     - 280 ps
+     - 393 ps
+   * - Events and alerts (``evt_*``, ``dfs_*``)
+     - east
+     - ``core_clk``
+     - 694.4 ps
+     - 380 ps
+     - 293 ps
+   * - AXI4-Lite (``s_axi_*``)
+     - north
+     - ``cfg_clk``
+     - 1388.9 ps
+     - 625 ps
+     - 743 ps
+   * - Pass-through in (``thru_in_*``)
+     - west
+     - ``thru_clk``
+     - 833.3 ps
+     - 415 ps
+     - 397 ps
+   * - Pass-through out (``thru_out_*``)
+     - east
+     - ``thru_clk``
+     - 833.3 ps
+     - 415 ps
+     - 397 ps
+   * - Every other port in ``func``
+     - north, west
+     - its domain's clock
+     -
+     - 380 ps
+     -
+   * - Every port in ``shift``
+     -
+     - 100 MHz
+     - 10 ns
+     - 2.5 ns
+     -
+
+``cfg_phase`` and ``core_rst_n`` count on ``core_clk``, ``cfg_rst_n`` on ``cfg_clk`` and ``thru_rst_n`` on ``thru_clk``. The resets are synchronized, so their budget only bounds the first synchronizer stage and has no effect on function. Hold is checked with zero outside delay on every port.
+
+The two pass-through stages are the neighbour's pipeline stages placed in this block. Stage A stands at the west edge and stage B at the east edge, and the bus leaves the block two ``thru_clk`` cycles after it enters.
+
+Scan
+----
+
+In mode ``shift`` both ``scan_en`` and ``test_mode`` are high. ``test_mode`` opens every clock gate and replaces each reset synchronizer's output by its reset port, so the resets act directly during test. Both are static nets with buffer trees of their own. The chains shift at 100 MHz on ``core_clk`` and ``thru_clk``, and ``cfg_clk`` flops shift on ``core_clk`` through their forced-open gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Shift clock
+   * - 0 to 31
+     - the partitions, chains 8\ *k* to 8\ *k* + 7 through ``u_seg``\ *k* (its own chains 0 to 7)
+     - ``core_clk``
+   * - 32 to 37
+     - top ``core_clk`` and ``cfg_clk`` flops
+     - ``core_clk``
+   * - 38 and 39
+     - the pass-through flops
+     - ``thru_clk``
+
+A chain never mixes ``thru_clk`` and ``core_clk`` flops. Where a chain passes from ``cfg_clk`` flops to ``core_clk`` flops it has a lockup latch. All 80 scan ports lie on the north edge.
+
+Power
+-----
+
+The supply enters at bump points on M9 in a regular array, which are the power sources of the block's drop analysis. The static drop is at most 3% per rail from those points to the cells (1% inside a partition and 2% at the top), so the package and the bumps come on top. At the top the grid is an M8 and M9 mesh, with M7 straps down to the partitions' M6 supply pins.
+
+Hand-off views
+--------------
+
+Both revisions are delivered. A0 is closed to the base targets, and B0 is the ECO of A0 to the foundry's updated hold and transition guidance, with the same floorplan, macros, flops and clock tree. The Makefile builds every view from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - View
+     - Levels
+     - Use
+   * - GDS
+     - ``cxd_top``, ``cxd_seg``
+     - layout, with the 19 SRAMs merged in
+   * - LEF abstract
+     - ``cxd_top``, ``cxd_seg``
+     - outline, pins and blockages for the chip's floorplan and router
+   * - Liberty, one file per corner
+     - ``cxd_top``, ``cxd_seg``
+     - timing at SS (0.63 V, 100 C) for setup and at SS and FF for hold
+   * - Netlist
+     - ``cxd_top``, ``cxd_seg``
+     - gate-level simulation and LVS
+   * - SPEF
+     - ``cxd_top``, ``cxd_seg``
+     - parasitics for flat timing
+   * - SDC, modes ``func`` and ``shift``
+     - ``cxd_top``, ``cxd_seg``
+     - the block's clocks, port budgets and margins
+
+Each view exists for A0 and for B0. The SRAMs have typical-only Liberty views, so timing and power that rest on them are estimates in these views too. Timing derates the SRAMs by 10%.
+
+Pin order
+---------
+
+The outline is a 2:1 rectangle with the partitions in the four corners and a horizontal spine between them. Only M7 crosses a partition, so the west and east pins lie within the spine's height, and the north pins in the middle of the north edge above the channel between the upper two partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west
+     - ``smp_valid``, ``smp_ready``, ``smp_data``, ``smp_sub``, ``thru_in_data``, ``thru_in_ctrl``, ``thru_clk``, ``thru_rst_n``
+     - 386, on the spine
+   * - east
+     - ``evt_valid``, ``evt_ready``, ``evt_data``, ``dfs_valid``, ``dfs_ready``, ``dfs_data``, ``thru_out_data``, ``thru_out_ctrl``
+     - 404, on the spine
+   * - north
+     - ``s_axi_*``, ``core_clk``, ``core_rst_n``, ``cfg_rst_n``, ``cfg_phase``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 200, in the middle
+   * - south
+     - none
+     -
+
+The LEF abstract of each revision gives every pin's exact layer and position.
+
+**Placeholder.** The outline and the pin positions are set from the first full-size synthesis and floorplan and recorded in runs/.
