@@ -1,0 +1,31 @@
+# Tool command lines of the flow
+
+# Every tool runs on 8 threads pinned to a fixed set of cores.
+THREADS := 8
+FLOW_CPUS ?= 7-14
+PIN := taskset -c $(FLOW_CPUS)
+
+# Run time and peak memory of each step go beside its log.
+# $(call timed,LOG_BASE)
+timed = /usr/bin/time -f '%e s wall, %M KB peak' -o $(1).time
+
+# Synthesis of one level.
+# $(call synthesize,TOP,OUT_DIR,SDC,RTL_FILES)
+define synthesize
+$(call timed,$(2)/synth) $(PIN) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
+	|| { tail -20 $(2)/synth.log; exit 1; }
+endef
+
+# One layout stage, a script of flow/ on the level's database.
+# $(call layout,LEVEL,BUILD_DIR,STAGE,NETLIST,SDC)
+define layout
+FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_NETLIST=$(4) FLOW_SDC=$(5) \
+	$(call timed,$(2)/$(3)) $(PIN) laypnr -threads $(THREADS) -no_splash -exit flow/$(3).tcl > $(2)/$(3).log 2>&1 \
+	|| { tail -20 $(2)/$(3).log; exit 1; }
+endef
+
+# A check script of scripts/ on a level's layout.
+# $(call layout_check,LEVEL,SCRIPT,LAYOUT)
+define layout_check
+FLOW_LEVEL=$(1) FLOW_LAYOUT=$(3) $(PIN) laypnr -threads $(THREADS) -no_splash -exit $(2)
+endef
