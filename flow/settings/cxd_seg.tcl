@@ -1,0 +1,29 @@
+# Segment partition settings
+
+# floorplan
+set die_width 250.128
+set die_height 100.44
+set core_margin 0.54
+set macro_halo 2.0
+set edge_gap 1.08
+set channel_layers {M3 M5}
+set channel_share 0.5
+set macro_groups {
+    {0.33 {fakeram7_64x256 R0 *corr*} {fakeram_256x128 MY *}}
+    {0.82 {fakeram7_64x256 R0 *stf*} {fakeram_256x64 MY *}}
+}
+set pin_edge bottom
+set pin_span {0.60 0.98}
+set pin_hor_layers {M4}
+set pin_ver_layers {M3 M5}
+set signal_layers M2-M6
+
+# grid
+set grid_pin_layers M6
+set strap_pitch 5.4
+
+# taps
+set tap_distance 25
+
+# placement
+set place_density 0.68

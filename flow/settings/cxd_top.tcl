@@ -1,0 +1,31 @@
+# Top level settings
+
+# floorplan
+# The die follows from the partition's abstract: two partitions and the channel wide, half as high.
+set partition_views [file join [file dirname $build_dir] cxd_seg views]
+set channel_width 10.0
+set core_margin 0.54
+set macro_halo 2.0
+set channel_layers {M3 M5}
+set channel_share 0.5
+set macro_groups {
+    {0.47 {fakeram_256x64 R0 *} {fakeram_256x64 MY *}}
+    {0.545 {fakeram7_256x32 R0 *}}
+}
+set north_layer M7
+set north_pitch 0.128
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M7}
+set signal_layers M2-M7
+
+# grid
+set grid_pin_layers M9
+set strap_pitch 5.4
+set upper_strap_pitch 10.8
+set mesh_pitch 21.6
+
+# taps
+set tap_distance 25
+
+# placement
+set place_density 0.60

@@ -1,0 +1,13 @@
+# Partition views for the top: abstract and slow-corner timing of the placed partition
+
+source flow/common.tcl
+
+# The view is written without the outside driver, whose delay would enter every arc.
+set ::cxd_timing_view 1
+load_stage place
+estimate_parasitics -placement
+
+set views_dir $build_dir/views
+file mkdir $views_dir
+write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
+write_timing_model -library_name ${level}_SS -cell_name $level $views_dir/${level}_SS.lib
