@@ -18,9 +18,16 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set thru [at_mean_arrival thru_clk]
 
-proc port_budget {clock delay ports} {
-    set inputs [get_ports -filter "direction == input" $ports]
-    set outputs [get_ports -filter "direction == output" $ports]
+proc port_budget {clock delay patterns} {
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
     if {[llength $inputs]} {
         set_input_delay {*}$clock -max $delay $inputs
         set_input_delay {*}$clock -min 0 $inputs
