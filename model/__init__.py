@@ -1,0 +1,1 @@
+"""Beryl-CXD reference model"""
