@@ -1,6 +1,6 @@
 """Test case definitions"""
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 import numpy as np
 
@@ -18,7 +18,6 @@ class Case:
     summary: str
     writes: list
     slots: list
-    notes: list = field(default_factory=list)
 
 
 # register write builders

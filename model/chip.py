@@ -48,7 +48,7 @@ def run(writes, slots, lanes=16, timing=DEFAULT_TIMING, readings=DEFAULT_READING
     # gather events by creation time
     events = []
     for k, segment in enumerate(segments):
-        for sequence, (time, word) in enumerate(segment.events):
+        for time, word in segment.events:
             events.append((time, k, word | k << 58))
     for time, word in top.events:
         events.append((time, PARTITIONS, word))

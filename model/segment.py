@@ -2,7 +2,7 @@
 
 import numpy as np
 
-from .fixed import MASK24, MASK32, saturate, wrap_signed
+from .fixed import MASK24, MASK32, saturate
 from .options import SLOT_CYCLES, SUBCHANNELS, DEFAULT_READINGS, DEFAULT_TIMING
 from .regs import REFERENCES, TAPS
 
@@ -100,10 +100,8 @@ class Segment:
         state.stf_u.append(u)
 
         lagged = state.stf_u[n - STF_LAG] if n >= STF_LAG else (0, 0)
-        product = (
-            wrap_signed(u[0] * lagged[0] + u[1] * lagged[1], 16),
-            wrap_signed(u[1] * lagged[0] - u[0] * lagged[1], 16),
-        )
+        # Keep each part at full precision, because -128 - j128 against itself gives 32768.
+        product = (u[0] * lagged[0] + u[1] * lagged[1], u[1] * lagged[0] - u[0] * lagged[1])
         state.stf_c.append(product)
         old = state.stf_c[n - STF_WINDOW] if n >= STF_WINDOW else (0, 0)
         state.stf_re += product[0] - old[0]

@@ -13,6 +13,7 @@ START_QUEUE = 4
 BINS = 256
 CANDIDATES = 4
 COUNT_LIMIT = 4095
+MAX_DEPTH = 16
 
 
 class MergedPulse:
@@ -177,8 +178,10 @@ class Top:
             self.events.append((time, word))
         if not self.regs.enabled(2):
             return
-        depth = self.regs.pri_depth
+        depth = min(self.regs.pri_depth, MAX_DEPTH)
         earlier = [self.history[record - k][0] for k in range(1, depth + 1) if record - k >= 0]
+        if not earlier:
+            return
         if len(self.starts) == START_QUEUE:
             dropped = self.starts.popleft()
             self.counters["CNT_DIFF_DROP"] += len(dropped.earlier)
@@ -214,7 +217,7 @@ class Top:
         enters = count >= peak if self.readings.peak_rule == "at_least" else count == peak
         if not enters:
             return
-        interval = (bin_index << self.regs.pri_shift) & 0xFFFF
+        interval = min(bin_index << self.regs.pri_shift, 0xFFFF)
         table = self.candidates
         slot = next((i for i, entry in enumerate(table) if entry["valid"] and entry["interval"] == interval), None)
         if slot is None:

@@ -1,0 +1,288 @@
+"""Reference model self-test"""
+
+import sys
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[2]
+if str(ROOT) not in sys.path:
+    sys.path.insert(0, str(ROOT))
+
+from model import chip, regs, vectors  # noqa: E402
+from model.cases import partition_writes, top_writes  # noqa: E402
+from model.options import SAMPLE_PERIOD, timestamp  # noqa: E402
+from model.regs import ChipRegs  # noqa: E402
+from model.segment import Segment  # noqa: E402
+from model.top import Top  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+
+
+def single_segment(settings, samples):
+    """Run one partition on (sub, I, Q) samples at full rate and return it."""
+    chip_regs = ChipRegs(settings)
+    segment = Segment(chip_regs.partitions[0])
+    for slot, sample in enumerate(samples):
+        segment.accept(slot, *sample)
+    segment.finish()
+    return segment
+
+
+def subchannel_stream(values, sub=0):
+    """Place complex values in one subchannel and fill the others with zeros."""
+    samples = []
+    for value in values:
+        for s in range(4):
+            samples.append((s, int(value.real), int(value.imag)) if s == sub else (s, 0, 0))
+    return samples
+
+
+def descriptor(segment, sub, start, width, peak=0x100):
+    return start << 32 | width << 16 | peak << 4 | segment << 2 | sub
+
+
+def run_top(writes, arrivals):
+    top = Top(ChipRegs(writes).top)
+    top.run(arrivals)
+    return top
+
+
+# partition
+
+def test_reference_packing():
+    rng = np.random.default_rng(1)
+    taps = [tuple(pair) for pair in rng.integers(-8, 8, size=(128, 2)).tolist()]
+    writes = regs.reference_writes(2, 5, taps)
+    assert len(writes) == 32
+    assert writes[0][0] == 0x2000 + 2 * 0x2000 + 0x1000 + 16 * 40
+    first = writes[0][1]
+    assert (first & 0xFF) == ((taps[0][0] & 0xF) << 4 | (taps[0][1] & 0xF))
+    assert (first >> 24) == ((taps[3][0] & 0xF) << 4 | (taps[3][1] & 0xF))
+    assert ChipRegs(writes).partitions[2].taps(5) == taps
+
+
+def test_envelope_rounds_down():
+    settings = partition_writes(0, ctrl=0x01, env_shift=3)
+    segment = single_segment(settings, subchannel_stream([40 + 0j, 0j, 0j]))
+    # 1600 >> 3 = 200, then (0 - 200) >> 3 = -25 and (0 - 175) >> 3 = -22
+    assert segment.subs[0].env == 153
+
+
+def test_decimator_rounding_and_saturation():
+    settings = partition_writes(0, ctrl=0x01, dec_shift=2)
+    values = [1 - 1j, 1 - 1j, 1 - 1j, 0j, 300 + 0j, 300 + 0j, 300 + 0j, 300 + 0j]
+    segment = single_segment(settings, subchannel_stream(values))
+    assert segment.subs[0].dec_i == [1, 127]
+    assert segment.subs[0].dec_q == [-1, 0]
+
+    settings = partition_writes(0, ctrl=0x01, dec_shift=0)
+    segment = single_segment(settings, subchannel_stream([-40 + 5j] * 4))
+    assert segment.subs[0].dec_i == [-128]
+    assert segment.subs[0].dec_q == [20]
+    assert segment.subs[0].dec_ts == [timestamp(12, 24)]
+
+
+def test_stf_metric_and_hold():
+    rng = np.random.default_rng(2)
+    period = (rng.integers(-60, 60, 24) + 1j * rng.integers(-60, 60, 24)) * 16
+    values = np.tile(period, 6)
+    settings = partition_writes(0, ctrl=0x13, env_shift=3, stf_thr=8, stf_hold=16)
+    segment = single_segment(settings, subchannel_stream(values))
+    events = [word for _, word in segment.events if word >> 60 == 1 and (word >> 56) & 3 == 0]
+    assert len(events) == 1
+
+    # the run starts once the window of 24 products is half full
+    u = np.array([complex(int(v.real) >> 4, int(v.imag) >> 4) for v in values])
+    lagged = np.concatenate([np.zeros(24), u[:-24]])
+    window = np.convolve(u * np.conj(lagged), np.ones(24))[:len(u)]
+    metric = np.abs(window.real) + np.abs(window.imag)
+    env = 0
+    holds = []
+    for n, value in enumerate(u * 16):
+        power = int(values[n].real) ** 2 + int(values[n].imag) ** 2
+        env += (power - env) >> 3
+        holds.append(metric[n] * 4096 >= 8 * 24 * env)
+    run = 0
+    fired = None
+    for n, ok in enumerate(holds):
+        run = run + 1 if ok else 0
+        if run == 16 and fired is None:
+            fired = n
+    assert (events[0] >> 24) & 0xFFFFFFFF == timestamp(4 * fired, 24)
+    assert events[0] & 0xFFFFFF == int(metric[fired])
+
+
+def test_pulse_descriptor_fields():
+    values = [10 + 0j] * 10 + [700 + 0j, 900 + 0j, 800 + 0j, 700 + 0j, 600 + 0j] + [10 + 0j] * 5
+    settings = partition_writes(0, ctrl=0x49, env_shift=0, pulse_hi=400000, pulse_lo=200000, pulse_minw=2)
+    segment = single_segment(settings, subchannel_stream(values, sub=2))
+    assert len(segment.descriptors) == 1
+    _, word = segment.descriptors[0]
+    start = timestamp(4 * 10 + 2, 24)
+    assert word >> 32 == start
+    assert (word >> 16) & 0xFFFF == timestamp(4 * 15 + 2, 24) - start
+    assert (word >> 4) & 0xFFF == 810000 >> 12
+    assert word & 0xF == 2
+    event = segment.events[0][1]
+    assert event >> 60 == 3 and (event >> 56) & 3 == 2 and event & 0xFF == 810000 >> 16
+
+
+def test_correlator_peak_on_matching_reference():
+    rng = np.random.default_rng(3)
+    taps = [tuple(pair) for pair in rng.integers(-7, 8, size=(128, 2)).tolist()]
+    wave = np.array([complex(i, q) for i, q in taps])
+    values = np.concatenate([np.zeros(4 * 16), np.repeat(wave * 4, 4), np.zeros(4 * 32)])
+    settings = partition_writes(0, ctrl=0x27, dec_shift=2, corr_thr=100, ref_enable=1 << 9)
+    settings += regs.reference_writes(0, 9, taps)
+    segment = single_segment(settings, [sample for sample in subchannel_stream(values)])
+    syncs = [word for _, word in segment.events if word >> 60 == 2]
+    energy = int(sum(i * i + q * q for i, q in taps))
+    peak = [word for word in syncs if (word >> 19) & 31 == 9 and (word >> 14) & 31 == 15]
+    assert peak, "no SYNC event at lane 15"
+    # the decimated burst is four times the taps
+    assert peak[0] & 0x3FFF == min((16 * energy * energy) >> 26, 16383)
+    assert segment.counters["CNT_JOBS"] == len(segment.batches) * 4
+
+
+def test_rotation_share():
+    settings = partition_writes(0, ctrl=0x07, corr_thr=0, ref_enable=0x3FF)
+    settings += [write for ref in range(10) for write in regs.reference_writes(0, ref, [(1, 1)] * 128)]
+    values = np.full(4 * 16 * 5, 100 + 50j)
+    segment = single_segment(settings, subchannel_stream(values))
+    runs = {}
+    for _, jobs in [(batch, jobs) for batch, _, jobs in segment.batches]:
+        for pair in jobs:
+            runs[pair] = runs.get(pair, 0) + 1
+    assert len(segment.batches) == 5
+    assert len(runs) == 40 and set(runs.values()) == {3}
+    assert segment.rotation == 0
+    assert segment.counters["CNT_JOBS"] == 120
+
+
+# top
+
+def test_fold_join_and_touch():
+    writes = top_writes([], merge_gap=8)
+    arrivals = [
+        (100, 0, descriptor(0, 0, 1000, 10)),
+        (110, 0, descriptor(0, 2, 1002, 10)),
+        (120, 0, descriptor(0, 1, 1005, 10)),
+        (130, 0, descriptor(0, 3, 1012, 4)),
+        (140, 1, descriptor(1, 0, 1016, 3)),
+        (150, 1, descriptor(1, 2, 1019, 3)),
+    ]
+    top = run_top(writes, arrivals)
+    records = sorted(top.history)
+    assert records[0] == (1000, 1019, 0b11111, 0x100)
+    assert records[1] == (1019, 1022, 1 << 6, 0x100)
+    assert top.counters["CNT_MERGED"] == 2
+
+
+def test_close_after_gap_and_early_close():
+    writes = top_writes([], merge_gap=5)
+    top = run_top(writes, [(0, 0, descriptor(0, 0, 10, 4))])
+    assert top.events[0][0] == SAMPLE_PERIOD * (10 + 4 + 5 + 1)
+
+    arrivals = [(k, k % 4, descriptor(k % 4, 2 * (k // 4), 100 + k, 20 + k)) for k in range(5)]
+    top = run_top(top_writes([], merge_gap=50), arrivals)
+    assert top.status & 4
+    assert top.history[0][2] == 1
+
+
+def test_classifier_counts_coincidence_and_alert():
+    patterns = [((2, 20), (20, 40), 3)]
+    writes = top_writes(patterns, ctrl=0x1F, merge_gap=4)
+    starts = [500, 530, 531, 560, 700, 725]
+    arrivals = [(SAMPLE_PERIOD * (start + 5), 0, descriptor(0, 1, start, 5)) for start in starts]
+    top = run_top(writes, arrivals)
+    outcomes = [outcome for _, _, outcome, _ in top.classified]
+    assert outcomes == ["restart", "count", "coincident", "count", "restart", "count"]
+    assert len(top.alerts) == 1
+    word = top.alerts[0][1]
+    assert word >> 60 == 0xA and (word >> 8) & 0xFFFFFFFF == 560 and word & 0xFF == 5
+    assert top.count[0] == 2
+
+
+def test_marks_survive_a_join():
+    patterns = [((2, 40), (20, 40), 2)]
+    writes = top_writes(patterns, ctrl=0x1F, merge_gap=20)
+    arrivals = [
+        (100, 0, descriptor(0, 0, 1000, 10)),
+        (101, 0, descriptor(0, 2, 1001, 10)),
+        (200, 0, descriptor(0, 1, 1000, 12)),
+    ]
+    top = run_top(writes, arrivals)
+    outcomes = [outcome for _, _, outcome, _ in top.classified]
+    assert outcomes == ["restart", "coincident"]
+    assert top.count[0] == 1
+
+
+def test_histogram_saturation_epoch_and_candidates():
+    writes = top_writes([], pri_shift=0, pri_peak=3, pri_epoch=100)
+    top = Top(ChipRegs(writes).top)
+    for _ in range(5000):
+        top._update_bin(7, 0)
+    assert top.bins[7] == [4095, 1]
+    top._update_bin(7, SAMPLE_PERIOD * 100)
+    assert top.bins[7] == [1, 2]
+
+    for bin_index, updates in ((10, 5), (20, 4), (30, 3), (40, 6)):
+        for _ in range(updates):
+            top._update_bin(bin_index, SAMPLE_PERIOD * 100)
+    intervals = sorted(entry["interval"] for entry in top.candidates)
+    assert intervals == [7, 10, 20, 30] or intervals == [10, 20, 30, 40]
+    for _ in range(3):
+        top._update_bin(50, SAMPLE_PERIOD * 100)
+    table = {entry["interval"]: entry["count"] for entry in top.candidates}
+    assert 50 in table and 30 not in table
+
+
+def test_difference_queue_drop():
+    writes = top_writes([], pri_shift=0, pri_depth=16, pri_peak=4095, merge_gap=0)
+    arrivals = []
+    for group in range(10):
+        start = 10 + 2 * group
+        for channel in (0, 4, 8, 12):
+            arrivals.append((SAMPLE_PERIOD * (start + 1) + 1, channel // 4, descriptor(channel // 4, 0, start, 1)))
+    top = run_top(writes, arrivals)
+    assert top.counters["CNT_MERGED"] == 40
+    total = sum(min(record, 16) for record in range(40))
+    updates = sum(count for count, _ in top.bins)
+    assert top.counters["CNT_DIFF_DROP"] > 0 and top.status & 2
+    assert updates + top.counters["CNT_DIFF_DROP"] == total
+
+
+# vectors
+
+def test_vectors_match_model():
+    folders = sorted(path for path in CASES.iterdir() if (path / "smp.hex").exists())
+    assert folders, "no generated cases"
+    for folder in folders:
+        writes = vectors.read_regs(folder / "regs.hex")
+        slots = vectors.read_slots(folder / "smp.hex")
+        result = chip.run(writes, slots)
+        assert result.event_words() == vectors.read_words(folder / "expect_evt.hex"), folder.name
+        assert result.alert_words() == vectors.read_words(folder / "expect_dfs.hex"), folder.name
+        counts = vectors.read_counts(folder / "expect_counts.txt")
+        for name, value in counts.items():
+            assert result.counters.get(name, 0) == value, f"{folder.name} {name}"
+
+
+def main():
+    tests = [(name, item) for name, item in globals().items() if name.startswith("test_") and callable(item)]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+            print(f"PASS {name}")
+        except AssertionError as error:
+            failed += 1
+            line = error.__traceback__.tb_next.tb_lineno if error.__traceback__.tb_next else "?"
+            print(f"FAIL {name} (line {line}) {error}")
+    print(f"{len(tests) - failed} of {len(tests)} passed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
