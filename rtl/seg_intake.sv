@@ -143,8 +143,10 @@ module seg_intake
   logic [11:0] magnitude_q;
 
   always_ff @(posedge clk) begin
-    magnitude_i <= take_i[11] ? 12'(-take_i) : 12'(take_i);
-    magnitude_q <= take_q[11] ? 12'(-take_q) : 12'(take_q);
+    if (take_valid) begin
+      magnitude_i <= take_i[11] ? 12'(-take_i) : 12'(take_i);
+      magnitude_q <= take_q[11] ? 12'(-take_q) : 12'(take_q);
+    end
   end
 
   // square the halves
@@ -156,12 +158,14 @@ module seg_intake
   logic [11:0] low_low_q;
 
   always_ff @(posedge clk) begin
-    high_high_i <= magnitude_i[11:6] * magnitude_i[11:6];
-    high_low_i  <= magnitude_i[11:6] * magnitude_i[5:0];
-    low_low_i   <= magnitude_i[5:0] * magnitude_i[5:0];
-    high_high_q <= magnitude_q[11:6] * magnitude_q[11:6];
-    high_low_q  <= magnitude_q[11:6] * magnitude_q[5:0];
-    low_low_q   <= magnitude_q[5:0] * magnitude_q[5:0];
+    if (env_step[1]) begin
+      high_high_i <= magnitude_i[11:6] * magnitude_i[11:6];
+      high_low_i  <= magnitude_i[11:6] * magnitude_i[5:0];
+      low_low_i   <= magnitude_i[5:0] * magnitude_i[5:0];
+      high_high_q <= magnitude_q[11:6] * magnitude_q[11:6];
+      high_low_q  <= magnitude_q[11:6] * magnitude_q[5:0];
+      low_low_q   <= magnitude_q[5:0] * magnitude_q[5:0];
+    end
   end
 
   // join the squares
@@ -170,15 +174,19 @@ module seg_intake
   logic [23:0] square_q;
 
   always_ff @(posedge clk) begin
-    square_i <= {high_high_i, low_low_i} + {5'd0, high_low_i, 7'd0};
-    square_q <= {high_high_q, low_low_q} + {5'd0, high_low_q, 7'd0};
+    if (env_step[2]) begin
+      square_i <= {high_high_i, low_low_i} + {5'd0, high_low_i, 7'd0};
+      square_q <= {high_high_q, low_low_q} + {5'd0, high_low_q, 7'd0};
+    end
   end
 
   // add the power
   logic [23:0] power;
 
   always_ff @(posedge clk) begin
-    power <= square_i + square_q;
+    if (env_step[3]) begin
+      power <= square_i + square_q;
+    end
   end
 
   // subtract the envelope
@@ -186,14 +194,18 @@ module seg_intake
   logic signed [24:0] difference;
 
   always_ff @(posedge clk) begin
-    difference <= $signed({1'b0, power}) - $signed({1'b0, envelope[take_sub]});
+    if (env_step[4]) begin
+      difference <= $signed({1'b0, power}) - $signed({1'b0, envelope[take_sub]});
+    end
   end
 
   // shift the difference
   logic [23:0] step;
 
   always_ff @(posedge clk) begin
-    step <= 24'(difference >>> env_shift);
+    if (env_step[5]) begin
+      step <= 24'(difference >>> env_shift);
+    end
   end
 
   // update the envelope
@@ -288,8 +300,10 @@ module seg_intake
   end
 
   always_ff @(posedge clk) begin
-    rounded_i <= 15'(group_i) + $signed(half);
-    rounded_q <= 15'(group_q) + $signed(half);
+    if (group_done) begin
+      rounded_i <= 15'(group_i) + $signed(half);
+      rounded_q <= 15'(group_q) + $signed(half);
+    end
   end
 
   // shift and saturate

@@ -121,7 +121,9 @@ module seg_stf (
   logic [63:0] read_word;
 
   always_ff @(posedge clk) begin
-    read_word <= ram_read[63:0];
+    if ((step[3] || step[4] || step[5]) && fetch) begin
+      read_word <= ram_read[63:0];
+    end
   end
 
   // keep the lagged words
@@ -224,10 +226,12 @@ module seg_stf (
   logic signed [15:0] product_iq;
 
   always_ff @(posedge clk) begin
-    product_ii <= operand_a_i * operand_b_i;
-    product_qq <= operand_a_q * operand_b_q;
-    product_qi <= operand_a_q * operand_b_i;
-    product_iq <= operand_a_i * operand_b_q;
+    if (beat[8] || beat[9]) begin
+      product_ii <= operand_a_i * operand_b_i;
+      product_qq <= operand_a_q * operand_b_q;
+      product_qi <= operand_a_q * operand_b_i;
+      product_iq <= operand_a_i * operand_b_q;
+    end
   end
 
   // form a times conj(b)
@@ -236,8 +240,10 @@ module seg_stf (
   logic signed [16:0] part_im;
 
   always_ff @(posedge clk) begin
-    part_re <= 17'(product_ii) + 17'(product_qq);
-    part_im <= 17'(product_qi) - 17'(product_iq);
+    if (beat[9] || beat[10]) begin
+      part_re <= 17'(product_ii) + 17'(product_qq);
+      part_im <= 17'(product_qi) - 17'(product_iq);
+    end
   end
 
   // add the new product and remove the old one
@@ -278,8 +284,10 @@ module seg_stf (
   logic [20:0] magnitude_im;
 
   always_ff @(posedge clk) begin
-    magnitude_re <= window_re[20] ? 21'(-window_re) : 21'(window_re);
-    magnitude_im <= window_im[20] ? 21'(-window_im) : 21'(window_im);
+    if (beat[12]) begin
+      magnitude_re <= window_re[20] ? 21'(-window_re) : 21'(window_re);
+      magnitude_im <= window_im[20] ? 21'(-window_im) : 21'(window_im);
+    end
   end
 
   // add the metric
@@ -315,7 +323,9 @@ module seg_stf (
   logic pass;
 
   always_ff @(posedge clk) begin
-    pass <= (metric > limit[32:12]) || ((metric == limit[32:12]) && (limit[11:0] == 12'd0));
+    if (beat[14]) begin
+      pass <= (metric > limit[32:12]) || ((metric == limit[32:12]) && (limit[11:0] == 12'd0));
+    end
   end
 
   // count consecutive passes
