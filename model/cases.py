@@ -88,12 +88,11 @@ def workload(lanes=LANES, batches=10):
         data = 150 / np.sqrt(2) * (stream.rng.standard_normal(80) + 1j * stream.rng.standard_normal(80))
         stream.add(channel, 340, data)
 
-    # LTE sync burst in segment 2 subchannel 1, aligned to decimation groups
+    # LTE and NR sync bursts, aligned to decimation groups so batch 8 finds them
     refs = reference_set(seed=11)
-    pss_ref = 17
     pss_first = 8
-    burst = np.repeat(lte_pss(LTE_ROOTS[1]) * 120, 4)
-    stream.add(9, 4 * pss_first, burst)
+    stream.add(9, 4 * pss_first, np.repeat(lte_pss(LTE_ROOTS[1]) * 120, 4))
+    stream.add(12, 4 * pss_first, np.repeat(nr_pss(NR_IDS[1]) * 100, 4))
 
     # radar train A over channels 2 and 3, then train B over 10 and 11
     for index in range(9):
@@ -130,8 +129,8 @@ def workload(lanes=LANES, batches=10):
     ]
     writes += top_writes(patterns, merge_gap=20, pri_depth=2)
     summary = (f"All four segments at full rate for {batches} correlator batches with all 32 references enabled, "
-               f"a Wi-Fi short training field, an LTE sync burst (reference {pss_ref}), two radar trains and a "
-               "wide pulse over 16 channels")
+               "a Wi-Fi short training field, LTE and NR sync bursts, two radar trains and a wide pulse over "
+               "16 channels")
     return Case("workload", summary, writes, stream.slots())
 
 

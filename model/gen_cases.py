@@ -20,7 +20,7 @@ CASES = ("workload", "chirp", "wide16", "rotation", "histogram")
 TIMING_VARIANTS = (
     [("latency", value) for value in (0, 12, 36, 47, 60, 71)]
     + [("desc_delay", value) for value in (2, 30)]
-    + [("arbitration", value) for value in ("fixed", "reverse")]
+    + [("arbitration", value) for value in ("fixed", "fixed1", "fixed2", "fixed3", "reverse")]
     + [("job_delay", 40), ("diff_cycles", 3), ("ts_base", 5000)]
 )
 

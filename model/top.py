@@ -148,10 +148,11 @@ class Top:
         ready = [segment for segment in range(PARTITIONS) if self.queues[segment]]
         if not ready:
             return None
-        if self.timing.arbitration == "fixed":
-            return ready[0]
         if self.timing.arbitration == "reverse":
             return ready[-1]
+        if self.timing.arbitration.startswith("fixed"):
+            first = int(self.timing.arbitration[5:] or 0)
+            return min(ready, key=lambda segment: (segment - first) % PARTITIONS)
         for step in range(PARTITIONS):
             segment = (self.next_grant + step) % PARTITIONS
             if self.queues[segment]:
