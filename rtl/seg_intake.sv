@@ -83,8 +83,8 @@ module seg_intake
   end
 
   // check the tag against the expected order
-  // The expected tag follows every sample taken, so a disabled intake does not
-  // leave a stale expectation behind.
+  // A disabled intake drops samples at the queue output, before the tag check
+  // and the sample count.
   logic [1:0] expected_sub;
 
   always_ff @(posedge clk) begin
@@ -93,11 +93,11 @@ module seg_intake
       tag_error    <= 1'b0;
       sample_taken <= 1'b0;
     end else begin
-      if (queue_pop) begin
+      if (queue_pop && enable) begin
         expected_sub <= queue_head[25:24] + 1'b1;
       end
       tag_error    <= queue_pop && enable && (queue_head[25:24] != expected_sub);
-      sample_taken <= queue_push;
+      sample_taken <= queue_pop && enable;
     end
   end
 
