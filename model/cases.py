@@ -149,13 +149,13 @@ def chirp(lanes=LANES):
     stream = Stream(samples, seed=21)
     stream.add_noise(48)
 
-    # chirp leaves channel 1 and enters channel 2 over four samples
+    # chirp leaves channel 3 of segment 0 and enters channel 4 of segment 1 over four samples
     first, cross, last = 20, 44, 70
     phase = np.cumsum(np.linspace(-0.2, 0.45, last - first))
     wave = 1000 * np.exp(2j * np.pi * phase)
     fade = np.clip((cross + 2 - np.arange(first, last)) / 4, 0, 1)
-    stream.add(1, first, wave * fade)
-    stream.add(2, first, wave * (1 - fade) * np.exp(-2j * np.pi * 0.5 * np.arange(last - first)))
+    stream.add(3, first, wave * fade)
+    stream.add(4, first, wave * (1 - fade) * np.exp(-2j * np.pi * 0.5 * np.arange(last - first)))
 
     # Wi-Fi frame over segment 2, then a short pulse in channel 12
     frame = np.concatenate([stf_waveform(16), (stream.rng.standard_normal(14) + 1j * stream.rng.standard_normal(14)) / np.sqrt(2)])
@@ -169,7 +169,7 @@ def chirp(lanes=LANES):
         ((2, 12), (0, 0), 1),
     ]
     writes += top_writes(patterns, merge_gap=36)
-    summary = ("A chirp that moves from channel 1 to channel 2 gives one merged pulse of its full length, and a "
+    summary = ("A chirp that moves from channel 3 to channel 4 gives one merged pulse of its full length, and a "
                "short pulse in channel 12 after a frame over channels 8 to 11 stays separate")
     return Case("chirp", summary, writes, stream.slots())
 
