@@ -205,11 +205,14 @@ def wide16(lanes=LANES):
 def rotation(lanes=LANES, batches=5):
     samples = 4 * lanes * batches
     stream = Stream(samples, seed=41)
-    stream.add_noise(48)
+    stream.add_noise(48, segments=(1, 2, 3))
+    stream.add_noise(320, segments=(0,))
 
+    # Partition 0 sees strong noise so that the SYNC magnitudes are not 0, with the pulse detector off.
     refs = reference_set(seed=11)
     enabled = list(range(16, 26))
     writes = quiet_partitions()
+    writes.append((r.partition_address(0, r.SEG_CTRL), 0x25))
     for ref in enabled:
         writes += r.reference_writes(0, ref, refs[ref])
     writes.append((r.partition_address(0, r.SEG_CORR_THR), 0))
