@@ -113,7 +113,7 @@ module cxd_seg (
   logic [23:0] pulse_low;
   logic [15:0] pulse_min_width;
 
-  // intake
+  // process the samples
   logic        smp_room;
   logic        sample_valid;
   logic [1:0]  sample_sub;
@@ -156,7 +156,7 @@ module cxd_seg (
     .tag_error    (tag_error)
   );
 
-  // short-training detector
+  // detect short training fields
   logic        stf_valid;
   logic [1:0]  stf_sub;
   logic [31:0] stf_ts;
@@ -180,7 +180,7 @@ module cxd_seg (
     .stf_metric   (stf_metric)
   );
 
-  // correlator
+  // correlate with the references
   logic        ref_req;
   logic        ref_write;
   logic [7:0]  ref_word;
@@ -228,7 +228,7 @@ module cxd_seg (
     .rotation   (rotation)
   );
 
-  // pulse detector
+  // detect pulses
   logic        desc_send;
   logic [63:0] desc_word;
   logic        desc_drop;
@@ -271,7 +271,7 @@ module cxd_seg (
     .history_data  (history_data)
   );
 
-  // event queue
+  // queue the events
   logic        evt_send;
   logic [63:0] evt_word;
   logic [2:0]  event_drops;
@@ -304,7 +304,7 @@ module cxd_seg (
     .drops        (event_drops)
   );
 
-  // registers
+  // serve the registers
   logic        answer_valid;
   logic [31:0] answer_data;
 

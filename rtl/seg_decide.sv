@@ -39,7 +39,7 @@ module seg_decide (
   localparam logic [3:0] TYPE_SYNC  = 4'd2;
   localparam logic [3:0] TYPE_PULSE = 4'd3;
 
-  // Source order is 0 STF, 1 SYNC, 2 PULSE; each holding word is the
+  // Sources are indexed 0 STF, 1 SYNC and 2 PULSE. A holding word is the
   // subchannel and the 56-bit payload.
   logic [2:0]  detected;
   logic [57:0] detection [3];

@@ -38,7 +38,7 @@ module seg_intake
   // one raw sample of the segment per quarter sample period
   localparam int PACE = SAMPLE_PERIOD / 4;
 
-  // sample queue
+  // queue the samples
   logic        queue_push;
   logic        queue_pop;
   logic [25:0] queue_head;
@@ -127,7 +127,7 @@ module seg_intake
     end
   end
 
-  // envelope pipeline valid
+  // track the envelope steps
   logic [6:1] env_step;
 
   always_ff @(posedge clk) begin

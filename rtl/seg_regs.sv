@@ -130,65 +130,81 @@ module seg_regs
   assign ref_wdata     = request_wdata;
   assign history_entry = request_addr[10:3];
 
-  // configuration registers
-
+  // hold the configuration
   seg_setting #(.WIDTH(7), .RESET(7'h7F)) u_ctrl (
-    .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
-    .load(register_write && (index == CTRL)),
-    .data(request_wdata[6:0]),
-    .value(ctrl)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (register_write && (index == CTRL)),
+    .data      (request_wdata[6:0]),
+    .value     (ctrl)
   );
 
-  seg_setting #(.WIDTH(6), .RESET(6'o63)) u_dsp (
-    .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
-    .load(register_write && (index == DSP)),
-    .data({request_wdata[10:8], request_wdata[2:0]}),
-    .value({dec_shift, env_shift})
+  seg_setting #(.WIDTH(6), .RESET({3'd6, 3'd3})) u_dsp (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (register_write && (index == DSP)),
+    .data      ({request_wdata[10:8], request_wdata[2:0]}),
+    .value     ({dec_shift, env_shift})
   );
 
-  seg_setting #(.WIDTH(12), .RESET(12'h108)) u_stf (
-    .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
-    .load(register_write && (index == STF)),
-    .data({request_wdata[15:8], request_wdata[3:0]}),
-    .value({stf_hold, stf_threshold})
+  seg_setting #(.WIDTH(12), .RESET({8'h10, 4'h8})) u_stf (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (register_write && (index == STF)),
+    .data      ({request_wdata[15:8], request_wdata[3:0]}),
+    .value     ({stf_hold, stf_threshold})
   );
 
   seg_setting #(.WIDTH(16), .RESET(16'h2000)) u_corr_thr (
-    .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
-    .load(register_write && (index == CORR_THR)),
-    .data(request_wdata[15:0]),
-    .value(corr_threshold)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (register_write && (index == CORR_THR)),
+    .data      (request_wdata[15:0]),
+    .value     (corr_threshold)
   );
 
   seg_setting #(.WIDTH(32), .RESET(32'h3F)) u_corr_ref_en (
-    .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
-    .load(register_write && (index == CORR_REF_EN)),
-    .data(request_wdata),
-    .value(corr_ref_enable)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (register_write && (index == CORR_REF_EN)),
+    .data      (request_wdata),
+    .value     (corr_ref_enable)
   );
 
   seg_setting #(.WIDTH(24), .RESET(24'h010000)) u_pulse_hi (
-    .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
-    .load(register_write && (index == PULSE_HI)),
-    .data(request_wdata[23:0]),
-    .value(pulse_high)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (register_write && (index == PULSE_HI)),
+    .data      (request_wdata[23:0]),
+    .value     (pulse_high)
   );
 
   seg_setting #(.WIDTH(24), .RESET(24'h008000)) u_pulse_lo (
-    .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
-    .load(register_write && (index == PULSE_LO)),
-    .data(request_wdata[23:0]),
-    .value(pulse_low)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (register_write && (index == PULSE_LO)),
+    .data      (request_wdata[23:0]),
+    .value     (pulse_low)
   );
 
   seg_setting #(.WIDTH(16), .RESET(16'd1)) u_pulse_minw (
-    .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
-    .load(register_write && (index == PULSE_MINW)),
-    .data(request_wdata[15:0]),
-    .value(pulse_min_width)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (register_write && (index == PULSE_MINW)),
+    .data      (request_wdata[15:0]),
+    .value     (pulse_min_width)
   );
 
-  // raise the status flags, set wins over a clear
+  // raise the status flags
+  // A flag set in the cycle of a clearing write stays set.
   logic [3:0] status;
   logic [3:0] status_set;
   logic [3:0] status_clear;
@@ -214,52 +230,59 @@ module seg_regs
   logic [31:0] count_samples;
 
   seg_counter u_count_tag_error (
-    .clk(clk), .rst_n(rst_n),
-    .clear(register_write && (index == CNT_TAG_ERR)),
-    .increment(tag_error),
-    .value(count_tag_error)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (register_write && (index == CNT_TAG_ERR)),
+    .increment (tag_error),
+    .value     (count_tag_error)
   );
 
   seg_counter u_count_overrun (
-    .clk(clk), .rst_n(rst_n),
-    .clear(register_write && (index == CNT_OVERRUN)),
-    .increment(overrun),
-    .value(count_overrun)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (register_write && (index == CNT_OVERRUN)),
+    .increment (overrun),
+    .value     (count_overrun)
   );
 
   seg_counter #(.STEP(3)) u_count_event_drop (
-    .clk(clk), .rst_n(rst_n),
-    .clear(register_write && (index == CNT_EVT_DROP)),
-    .increment(event_drops),
-    .value(count_event_drop)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (register_write && (index == CNT_EVT_DROP)),
+    .increment (event_drops),
+    .value     (count_event_drop)
   );
 
   seg_counter u_count_desc_drop (
-    .clk(clk), .rst_n(rst_n),
-    .clear(register_write && (index == CNT_DESC_DROP)),
-    .increment(desc_drop),
-    .value(count_desc_drop)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (register_write && (index == CNT_DESC_DROP)),
+    .increment (desc_drop),
+    .value     (count_desc_drop)
   );
 
   seg_counter u_count_jobs (
-    .clk(clk), .rst_n(rst_n),
-    .clear(register_write && (index == CNT_JOBS)),
-    .increment(job_done),
-    .value(count_jobs)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (register_write && (index == CNT_JOBS)),
+    .increment (job_done),
+    .value     (count_jobs)
   );
 
   seg_counter u_count_dec (
-    .clk(clk), .rst_n(rst_n),
-    .clear(register_write && (index == CNT_DEC)),
-    .increment(dec_valid),
-    .value(count_dec)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (register_write && (index == CNT_DEC)),
+    .increment (dec_valid),
+    .value     (count_dec)
   );
 
   seg_counter u_count_samples (
-    .clk(clk), .rst_n(rst_n),
-    .clear(register_write && (index == CNT_SMP)),
-    .increment(sample_taken),
-    .value(count_samples)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (register_write && (index == CNT_SMP)),
+    .increment (sample_taken),
+    .value     (count_samples)
   );
 
   // select the register read
@@ -291,7 +314,7 @@ module seg_regs
   end
 
   // answer the request
-  // A write answers with 0; the reference RAM returns 0 for its writes itself.
+  // A write is answered with 0, and the reference RAM gives 0 for its own writes.
   assign answer_valid = local_done || ref_ack || history_ack;
 
   always_comb begin

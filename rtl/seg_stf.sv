@@ -175,7 +175,7 @@ module seg_stf (
     end
   end
 
-  // arithmetic pipeline valid
+  // track the arithmetic steps
   // Step 8 multiplies u by v and step 9 multiplies v by w on the same four
   // multipliers.
   logic [15:8] beat;
@@ -219,7 +219,7 @@ module seg_stf (
     end
   end
 
-  // multiply
+  // multiply the parts
   logic signed [15:0] product_ii;
   logic signed [15:0] product_qq;
   logic signed [15:0] product_qi;
