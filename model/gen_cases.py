@@ -18,7 +18,7 @@ from model.options import DEFAULT_READINGS, DEFAULT_TIMING, Readings, Timing  # 
 CASES = ("workload", "chirp", "wide16", "rotation", "histogram")
 
 TIMING_VARIANTS = (
-    [("latency", value) for value in (0, 12, 36, 47, 60, 71)]
+    [("latency", value) for value in (0, 12, 24, 36, 47, 53)]
     + [("desc_delay", value) for value in (2, 30)]
     + [("arbitration", value) for value in ("fixed", "fixed1", "fixed2", "fixed3", "reverse")]
     + [("job_delay", 40), ("diff_cycles", 3), ("ts_base", 5000)]

@@ -10,7 +10,7 @@ SUBCHANNELS = 4
 @dataclass(frozen=True)
 class Timing:
     # cycles from slot offer to the intake stamp, taken into the timestamp phase
-    latency: int = 24
+    latency: int = 6
     # cycles from the end sample's stamp to the descriptor in the top queue
     desc_delay: int = 8
     # cycles from batch ready to the first job start

@@ -11,7 +11,7 @@ if str(ROOT) not in sys.path:
 
 from model import chip, regs, vectors  # noqa: E402
 from model.cases import partition_writes, top_writes  # noqa: E402
-from model.options import SAMPLE_PERIOD, timestamp  # noqa: E402
+from model.options import DEFAULT_TIMING, SAMPLE_PERIOD, timestamp  # noqa: E402
 from model.regs import ChipRegs  # noqa: E402
 from model.segment import Segment  # noqa: E402
 from model.top import Top  # noqa: E402
@@ -80,7 +80,7 @@ def test_decimator_rounding_and_saturation():
     segment = single_segment(settings, subchannel_stream([-40 + 5j] * 4))
     assert segment.subs[0].dec_i == [-128]
     assert segment.subs[0].dec_q == [20]
-    assert segment.subs[0].dec_ts == [timestamp(12, 24)]
+    assert segment.subs[0].dec_ts == [timestamp(12, DEFAULT_TIMING.latency)]
 
 
 def test_stf_metric_and_hold():
@@ -109,7 +109,7 @@ def test_stf_metric_and_hold():
         run = run + 1 if ok else 0
         if run == 16 and fired is None:
             fired = n
-    assert (events[0] >> 24) & 0xFFFFFFFF == timestamp(4 * fired, 24)
+    assert (events[0] >> 24) & 0xFFFFFFFF == timestamp(4 * fired, DEFAULT_TIMING.latency)
     assert events[0] & 0xFFFFFF == int(metric[fired])
 
 
@@ -119,9 +119,9 @@ def test_pulse_descriptor_fields():
     segment = single_segment(settings, subchannel_stream(values, sub=2))
     assert len(segment.descriptors) == 1
     _, word = segment.descriptors[0]
-    start = timestamp(4 * 10 + 2, 24)
+    start = timestamp(4 * 10 + 2, DEFAULT_TIMING.latency)
     assert word >> 32 == start
-    assert (word >> 16) & 0xFFFF == timestamp(4 * 15 + 2, 24) - start
+    assert (word >> 16) & 0xFFFF == timestamp(4 * 15 + 2, DEFAULT_TIMING.latency) - start
     assert (word >> 4) & 0xFFF == 810000 >> 12
     assert word & 0xF == 2
     event = segment.events[0][1]
