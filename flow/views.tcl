@@ -1,4 +1,4 @@
-# Partition views for the top: abstract and slow-corner timing of the placed partition
+# Partition views for the top: abstract and timing of the placed partition at one corner
 
 source flow/common.tcl
 
@@ -9,5 +9,7 @@ estimate_parasitics -placement
 
 set views_dir $build_dir/views
 file mkdir $views_dir
-write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
-write_timing_model -library_name ${level}_SS -cell_name $level $views_dir/${level}_SS.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
+}
+write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
