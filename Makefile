@@ -9,7 +9,8 @@ RTL := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 FLOW_COMMON := flow/common.tcl flow/asap7.tcl tools/tools.mk
 SDC_cxd_seg := constraints/cxd_seg.func.sdc constraints/asap7_margins.sdc
 SDC_cxd_top := constraints/cxd_top.func.sdc constraints/asap7_margins.sdc
-PARTITION_VIEWS := $(BUILD)/cxd_seg/views/cxd_seg.lef $(BUILD)/cxd_seg/views/cxd_seg_SS.lib
+CORNERS := SS TT FF
+PARTITION_VIEWS := $(BUILD)/cxd_seg/views/cxd_seg.lef $(foreach corner,$(CORNERS),$(BUILD)/cxd_seg/views/cxd_seg_$(corner).lib)
 INPUTS_cxd_top := $(PARTITION_VIEWS)
 
 .PHONY: flow synth floorplan place views early check clean FORCE
@@ -64,15 +65,19 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),grid,$(BUILD)/$(lev
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),scan,$(BUILD)/$(level)/grid.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,$(BUILD)/$(level)/scan.odb)))
 
-# partition views for the top: abstract LEF and the placed partition's timing
+# Partition views for the top: the abstract LEF and the placed partition's timing, one session a corner,
+# since a session with several corners gives every view the slow clock-to-output.
 .PHONY: views-cxd_seg
 views-cxd_seg: $(PARTITION_VIEWS)
 $(BUILD)/cxd_seg/views.stamp: FORCE $(BUILD)/cxd_seg/place.odb
 	$(call stamp,$@,$(BUILD)/cxd_seg/place.odb flow/views.tcl flow/settings/cxd_seg.tcl $(FLOW_COMMON) $(SDC_cxd_seg))
 $(PARTITION_VIEWS) &: $(BUILD)/cxd_seg/views.stamp
-	@echo "layout: cxd_seg views"
-	@$(call layout,cxd_seg,$(BUILD)/cxd_seg,views,$(BUILD)/cxd_seg/netlist.v,constraints/cxd_seg.func.sdc)
-	@cat $(BUILD)/cxd_seg/views.time
+	@for corner in $(CORNERS); do \
+		echo "layout: cxd_seg views $$corner"; \
+		export FLOW_CORNER=$$corner; \
+		$(call layout,cxd_seg,$(BUILD)/cxd_seg,views,$(BUILD)/cxd_seg/netlist.v,constraints/cxd_seg.func.sdc); \
+		cat $(BUILD)/cxd_seg/views.time; \
+	done
 
 # Sign-off's early checks on each placed level. Until signoff/NAME.toml exists a draft in the build folder
 # stands in for it.
