@@ -20,7 +20,7 @@ class Case:
     slots: list
 
 
-# register write builders
+# build register writes
 
 def partition_writes(k, ctrl=0x7F, env_shift=2, dec_shift=4, stf_thr=8, stf_hold=16, corr_thr=0x2000,
                      ref_enable=0, pulse_hi=200000, pulse_lo=100000, pulse_minw=2):

@@ -10,7 +10,7 @@ TAPS = 128
 REF_WORDS = 256
 REF_WINDOW = 0x1000
 
-# partition register offsets and writable bits
+# list partition offsets, resets and writable bits
 SEG_CTRL = 0x004
 SEG_DSP = 0x008
 SEG_STF = 0x00C
@@ -31,7 +31,7 @@ SEG_RESET = {
     SEG_PULSE_MINW: (1, 0xFFFF),
 }
 
-# top register offsets and writable bits
+# list top offsets, resets and writable bits
 TOP_CTRL = 0x0004
 TOP_MERGE_GAP = 0x000C
 TOP_PRI_CFG = 0x0010

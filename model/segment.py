@@ -62,7 +62,7 @@ class Segment:
         self.status = 0
         self.job_log = []
 
-    # sample intake
+    # take one raw sample
 
     def accept(self, slot, sub, value_i, value_q):
         if not self.regs.enabled(0):
@@ -71,6 +71,7 @@ class Segment:
         ts = (time // 48) & MASK32
         self.counters["CNT_SMP"] += 1
 
+        # check the tag, then expect the one after the received tag
         if sub != self.expected_tag:
             self.counters["CNT_TAG_ERR"] += 1
             self.status |= 1
@@ -79,10 +80,12 @@ class Segment:
         else:
             self.expected_tag = (sub + 1) % SUBCHANNELS
 
+        # update the envelope
         state = self.subs[sub]
         power = value_i * value_i + value_q * value_q
         state.env = (state.env + ((power - state.env) >> self.regs.env_shift)) & MASK24
 
+        # run the detectors and the decimator
         if self.regs.enabled(1):
             self._stf(state, sub, ts, time, value_i, value_q)
         if self.regs.enabled(3):
@@ -90,7 +93,7 @@ class Segment:
         self._decimate(state, sub, ts, time, value_i, value_q)
         state.count += 1
 
-    # short-training detector
+    # detect short training
 
     def _stf(self, state, sub, ts, time, value_i, value_q):
         n = state.count
@@ -99,14 +102,17 @@ class Segment:
             u = (0, 0)
         state.stf_u.append(u)
 
+        # multiply by the conjugate of the lagged sample
         lagged = state.stf_u[n - STF_LAG] if n >= STF_LAG else (0, 0)
         # Keep each part at full precision, because -128 - j128 against itself gives 32768.
         product = (u[0] * lagged[0] + u[1] * lagged[1], u[1] * lagged[0] - u[0] * lagged[1])
+        # slide the window of products
         state.stf_c.append(product)
         old = state.stf_c[n - STF_WINDOW] if n >= STF_WINDOW else (0, 0)
         state.stf_re += product[0] - old[0]
         state.stf_im += product[1] - old[1]
 
+        # compare with the scaled envelope and count the run
         metric = abs(state.stf_re) + abs(state.stf_im)
         if metric * 4096 >= self.regs.stf_thr * 24 * state.env:
             state.stf_run += 1
@@ -116,9 +122,10 @@ class Segment:
         else:
             state.stf_run = 0
 
-    # pulse detector
+    # detect pulses
 
     def _pulse(self, state, sub, ts, time):
+        # start a pulse
         env = state.env
         if not state.in_pulse:
             if env >= self.regs.pulse_hi:
@@ -127,10 +134,12 @@ class Segment:
                 state.pulse_peak = env
             return
 
+        # follow the peak until the envelope falls below PULSE_LO
         state.pulse_peak = max(state.pulse_peak, env)
         if env >= self.regs.pulse_lo:
             return
 
+        # report the pulse
         state.in_pulse = False
         width = min((ts - state.pulse_start) & MASK32, 0xFFFF)
         peak = state.pulse_peak
@@ -142,7 +151,7 @@ class Segment:
             word = EVT_PULSE << 60 | sub << 56 | state.pulse_start << 24 | width << 8 | peak >> 16 & 0xFF
             self.events.append((time, word))
 
-    # decimator and batch collection
+    # decimate and collect batches
 
     def _decimate(self, state, sub, ts, time, value_i, value_q):
         state.dec_sum_i += value_i
@@ -151,6 +160,7 @@ class Segment:
         if state.dec_count < 4:
             return
 
+        # round, shift and saturate the group sums
         shift = self.regs.dec_shift
         if shift:
             half = 1 << (shift - 1)
@@ -167,14 +177,17 @@ class Segment:
         state.dec_sum_q = 0
         self.counters["CNT_DEC"] += 1
 
+        # report the batch when subchannel 3 completes it
         if sub == SUBCHANNELS - 1 and len(state.dec_i) % self.lanes == 0:
             self._batch_ready(len(state.dec_i) // self.lanes - 1, time)
 
-    # correlator job list
+    # schedule the batch's jobs
 
     def _batch_ready(self, batch, time):
         enabled = [r for r in range(REFERENCES) if self.regs.ref_enable >> r & 1]
         pairs = [(ref, sub) for ref in enabled for sub in range(SUBCHANNELS)]
+
+        # rotate when the enabled pairs exceed the budget
         if len(pairs) <= self.budget:
             jobs = pairs
         else:
@@ -189,6 +202,7 @@ class Segment:
         taps = {}
         busy_until = 0
         ready_times = [time for _, time, _ in self.batches]
+        # run jobs back to back, dropping those that miss the batch after next
         for index, (batch, ready, jobs) in enumerate(self.batches):
             deadline = ready_times[index + 2] if index + 2 < len(ready_times) else None
             for ref, sub in jobs:
@@ -201,6 +215,7 @@ class Segment:
                 self.counters["CNT_JOBS"] += 1
                 if ref not in taps:
                     taps[ref] = np.array(self.regs.taps(ref), dtype=np.int64)
+                # report the job's largest peak
                 result = self._job(batch, ref, sub, taps[ref])
                 self.job_log.append((batch, ref, sub, busy_until, result))
                 if result is not None and self.regs.enabled(5):
@@ -212,6 +227,7 @@ class Segment:
                     self.events.append((busy_until, word))
 
     def _job(self, batch, ref, sub, taps):
+        # correlate the batch's outputs, samples before the first counting as 0
         state = self.subs[sub]
         first = batch * self.lanes
         samples_i = np.zeros(TAPS - 1 + len(state.dec_i), dtype=np.int64)
@@ -225,6 +241,7 @@ class Segment:
         y_im = window_q @ taps[:, 0] - window_i @ taps[:, 1]
         magnitude = y_re * y_re + y_im * y_im
         power = (window_i * window_i + window_q * window_q).sum(axis=1)
+        # keep the largest peak, lowest lane first
         peaks = magnitude > self.regs.corr_thr * power
         if not peaks.any():
             return None

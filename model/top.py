@@ -64,7 +64,7 @@ class Top:
         self.status = 0
         self.counters = {"CNT_DESC": 0, "CNT_MERGED": 0, "CNT_ALERT": 0, "CNT_ALERT_OVF": 0, "CNT_DIFF_DROP": 0}
 
-    # timebase
+    # count epochs
 
     def epoch(self, time):
         period = self.regs.pri_epoch
@@ -72,7 +72,7 @@ class Top:
             return 1
         return (1 + (time // SAMPLE_PERIOD) // period) & 0xFFFFF
 
-    # run over the descriptor arrivals
+    # step through the cycles
 
     def run(self, arrivals):
         """Process (time, segment, descriptor) arrivals cycle by cycle until every merged pulse has closed."""
@@ -89,7 +89,7 @@ class Top:
             time += 1
         self.end_time = time
 
-    # merge
+    # fold descriptors
 
     def _take_descriptor(self, time):
         segment = self._grant()
@@ -97,6 +97,8 @@ class Top:
             return
         descriptor = self.queues[segment].popleft()
         self.counters["CNT_DESC"] += 1
+
+        # decode the descriptor
         sub = descriptor & 0x3
         channel = 4 * segment + sub
         start = descriptor >> 32 & MASK32
@@ -104,6 +106,7 @@ class Top:
         peak = descriptor >> 4 & 0xFFF
         end = (start + width) & MASK32
 
+        # find adjacent merged pulses that overlap or touch
         neighbours = 0
         if channel > 0:
             neighbours |= 1 << (channel - 1)
@@ -114,6 +117,7 @@ class Top:
             matches = [pulse for pulse in self.open
                        if pulse.mask & neighbours and start <= pulse.end and end >= pulse.start]
 
+        # join every match into the oldest, or open a new merged pulse
         if matches:
             target = min(matches, key=lambda pulse: pulse.order)
             for other in matches:
@@ -141,6 +145,7 @@ class Top:
             self.opened += 1
             self.open.append(target)
 
+        # classify with the merged values so far
         if self.regs.enabled(1):
             self._classify(target, time)
 
@@ -169,6 +174,7 @@ class Top:
             self._close(pulse, time)
 
     def _close(self, pulse, time):
+        # write the record and the event
         self.open.remove(pulse)
         record = len(self.history)
         self.history.append((pulse.start, pulse.end, pulse.mask, pulse.peak))
@@ -177,6 +183,7 @@ class Top:
             width = min(pulse.width, 0xFFFF)
             word = EVT_MERGED << 60 | pulse.mask << 44 | width << 28 | pulse.start & MASK28
             self.events.append((time, word))
+        # queue the start with the starts of the earlier records
         if not self.regs.enabled(2):
             return
         depth = min(self.regs.pri_depth, MAX_DEPTH)
@@ -190,7 +197,7 @@ class Top:
             self.hazards.append(f"cycle {time}: start queue full")
         self.starts.append(PendingStart(record, pulse.start, earlier))
 
-    # interval search
+    # search intervals
 
     def _search_step(self, time):
         if not self.starts or time < self.diff_free_at:
@@ -207,6 +214,7 @@ class Top:
             self.starts.popleft()
 
     def _update_bin(self, bin_index, time):
+        # count in the bin, a stale tag counting as 0
         epoch = self.epoch(time)
         count, tag = self.bins[bin_index]
         if tag != epoch:
@@ -214,6 +222,7 @@ class Top:
         count = min(count + 1, COUNT_LIMIT)
         self.bins[bin_index] = [count, epoch]
 
+        # enter the interval: same interval, else invalid or stale entry, else lowest count
         peak = self.regs.pri_peak
         enters = count >= peak if self.readings.peak_rule == "at_least" else count == peak
         if not enters:
@@ -231,16 +240,18 @@ class Top:
         if before["valid"] != 1 or before["interval"] != interval:
             self.candidate_log.append((time, slot, interval))
 
-    # classifier
+    # classify
 
     def _classify(self, pulse, time):
         width = pulse.width
         for index in range(PATTERNS):
+            # skip a pattern that is off, already counted or out of its width range
             pattern = self.regs.pattern(index)
             if not pattern["enable"] or index in pulse.marks:
                 continue
             if not pattern["width_min"] <= width <= pattern["width_max"]:
                 continue
+            # judge the interval to the last counted start
             if self.readings.signed_interval:
                 interval = signed32(pulse.start - self.last_time[index])
             else:
@@ -249,11 +260,12 @@ class Top:
                 self.classified.append((time, index, "coincident", interval))
                 continue
             if interval <= pattern["pri_max"] and (self.regs.enabled(4) or self._candidate_match(interval)):
-                self.count[index] = (self.count[index] + 1) & 0xFF
+                self.count[index] = min(self.count[index] + 1, 0xFF)
                 outcome = "count"
             else:
                 self.count[index] = 1
                 outcome = "restart"
+            # mark the merged pulse, and raise the alert when the count completes
             self.classified.append((time, index, outcome, interval))
             self.last_time[index] = pulse.start
             pulse.marks.add(index)

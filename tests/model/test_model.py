@@ -48,7 +48,7 @@ def run_top(writes, arrivals):
     return top
 
 
-# partition
+# check partition units
 
 def test_reference_packing():
     rng = np.random.default_rng(1)
@@ -160,7 +160,7 @@ def test_rotation_share():
     assert segment.counters["CNT_JOBS"] == 120
 
 
-# top
+# check top units
 
 def test_fold_join_and_touch():
     writes = top_writes([], merge_gap=8)
@@ -253,7 +253,7 @@ def test_difference_queue_drop():
     assert updates + top.counters["CNT_DIFF_DROP"] == total
 
 
-# vectors
+# check committed vectors
 
 def test_vectors_match_model():
     folders = sorted(path for path in CASES.iterdir() if (path / "smp.hex").exists())
