@@ -192,9 +192,9 @@ Both revisions are delivered. A0 is closed to the base targets, and B0 is the EC
    * - LEF abstract
      - ``cxd_top``, ``cxd_seg``
      - outline, pins and blockages for the chip's floorplan and router
-   * - Liberty, one file per corner
+   * - Liberty, one file per corner (SS, TT, FF)
      - ``cxd_top``, ``cxd_seg``
-     - timing at SS (0.63 V, 100 C) for setup and at SS and FF for hold
+     - timing for setup at SS (0.63 V, 100 C) and for hold at SS and FF
    * - Netlist
      - ``cxd_top``, ``cxd_seg``
      - gate-level simulation and LVS

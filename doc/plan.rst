@@ -405,7 +405,9 @@ Utilization counts cells and macros against the partition's core area and is pla
 
 **Placeholder.** The partition's cell count and cell area are set from the first full-size synthesis and recorded in runs/.
 
-Every SRAM stands upright (R0, R180, MX or MY). A turn by 90 degrees is impossible because the gates of a FinFET bit cell run in one direction only, and a turned macro would also put its M4 supply pins parallel to the M5 straps that must cross them. The macro row and the room for the pins therefore come from the upright sizes:
+Every SRAM stands upright (R0, R180, MX or MY). A turn by 90 degrees is impossible because the gates of a FinFET bit cell run in one direction only, and a turned macro would also put its M4 supply pins parallel to the M5 straps that must cross them. The macro row and the room for the pins therefore come from the upright sizes.
+
+Every fakeram has its signal pins on its left edge on M4, or on its right edge in MY. Upright, the pins therefore face sideways along the row, never toward the spine. Each macro gets a pin channel beside its pin edge, kept free of cells by a soft blockage, where the nets leave the pins and turn toward the logic on the vertical layers M3 and M5. These offer 48.6 tracks per micrometre (pitches 36 and 48 nm). The channel is sized for its macro's signal pins at half of those tracks, that is the pin count divided by 24.3 per micrometre. Every macro also keeps a 2 um keep-out.
 
 .. list-table::
    :header-rows: 1
@@ -413,22 +415,25 @@ Every SRAM stands upright (R0, R180, MX or MY). A turn by 90 degrees is impossib
    * - Macro
      - Width x height (um)
      - Signal pins
+     - Pin channel (um)
    * - ``fakeram7_64x256``
      - 33.25 x 46.8
      - 521
+     - 21.4
    * - ``fakeram_256x128``
      - 16.72 x 84
      - 267
+     - 11.0
    * - ``fakeram_256x64``
      - 16.72 x 42
      - 139
+     - 5.7
    * - ``fakeram7_256x32``
      - 8.36 x 42
      - 75
+     - 3.1
 
-Every fakeram has its signal pins on its left edge on M4 (on its right edge in MY). Upright, the pins therefore face sideways along the row, never toward the spine. The macros cover M1 to M4, so nets leave a pin on M4 and continue over the macros on M5 and M6. A strip of about 10 um is kept free of cells beside every pin edge so that the pins can escape before they meet cells. A 64x256 bank has 521 pins on 46.8 um of edge, 11 per micrometre against 20.8 M4 tracks, so every pin has a track to leave on, and the strip gives the room to step up to M5 and M6. The first global route of the partition checks the strip width.
-
-The four SRAMs stand in a row along the partition's outer edge. History bank 1 and the reference RAM stand at the middle of the lane array with their pin edges toward the lanes, so the wide sample and tap reads reach the lanes on both sides with similar wires. History bank 0 and the pulse history stand toward the inner end, where intake, STF, pulse detector, event queue and registers sit next to the partition's pins. The row uses about 100 um of macro width and 40 um of pin strips, 140 um of the 250 um partition width, and the lanes fill the rest of the width beside and below it.
+The SRAMs stand in two pairs along the partition's outer edge. In each pair the left macro is placed in R0 with its channel on its left, and the right one in MY with its channel on its right, so the two stand back to back. History bank 1 and the reference RAM form the pair at a third of the width, amid the lane array, so the sample reads enter the lanes on one side of the pair and the tap reads on the other. History bank 0 and the pulse history form the pair at about four fifths of the width, toward the inner end. There intake, STF, pulse detector, event queue and registers sit next to the partition's pins, which take the spine-facing edge from 60 to 98% of the width. With channels and keep-outs the two pairs take about 168 um of the 250 um width, and the lanes fill the rest beside and below them. The first global route of the partition checks the channel widths.
 
 The tallest macro sets the partition height. The reference RAM is 84 um tall upright, so a 100 um partition keeps a band of about 14 um below it (about 50 rows, keep-outs included) for the lanes and the wiring that runs toward the pins.
 
@@ -456,7 +461,7 @@ The top routes over the partitions on M7 only. M7 is vertical in ASAP7, so every
      - 1,168
      - centre, mostly vertical
 
-The densest cut lies east of the centre with 404 nets. M4 offers 20.8 and M6 15.6 tracks per micrometre (pitches 48 and 64 nm), and M2 is left to the cells. If half of those tracks are taken for long nets, 18.2 nets fit per micrometre and the cut needs 22 um. The west edge holds 386 pins and the east edge 404, which at every second track of M4 and M6 also need about 22 um. The bound that decides is the top SRAMs, which stand 42 um tall upright and about 46 um with their keep-outs. The 55 um spine leaves 9 um beside them, where nets on M2 and M4 pass the macros, while M6 passes over them.
+The densest cut lies east of the centre with 404 nets. M4 offers 20.8 and M6 15.6 tracks per micrometre (pitches 48 and 64 nm), and M2 is left to the cells. If half of those tracks are taken for long nets, 18.2 nets fit per micrometre and the cut needs 22 um. The west edge holds 386 pins and the east edge 404, which at every second track of M4 and M6 also need about 22 um. The bound that decides is the top SRAMs, which stand 42 um tall upright and about 46 um with their keep-outs. The 55 um spine leaves about 9 um above and below them together, where nets on M2 and M4 pass the macros, while M6 passes over them.
 
 The spine's centre holds the merge, classifier, interval search, the three top SRAMs, the timebase, the event arbiter and the register hub. Stage A of the pass-through and the sample input registers stand at the west end, and stage B with the event and alert output registers at the east end. The top's 25,000 cells and 1,755 um\ :sup:`2` of macros need about 9,100 um\ :sup:`2` at 63%, a third of the 28,000 um\ :sup:`2` spine.
 
