@@ -34,11 +34,12 @@ module seg_pulse (
 
   localparam int QUEUE_DEPTH = 8;
 
-  // compare the envelope with the thresholds
+  // subchannel state
   logic        active [4];
   logic [31:0] start [4];
   logic [23:0] peak [4];
 
+  // compare the envelope with the thresholds
   logic        compared_valid;
   logic [1:0]  compared_sub;
   logic [31:0] compared_ts;
@@ -105,6 +106,7 @@ module seg_pulse (
     end
   end
 
+  // capture the pulse as it ends
   // The ending sample takes part in the peak.
   always_ff @(posedge clk) begin
     if (compared_valid) begin
@@ -181,7 +183,8 @@ module seg_pulse (
   assign pulse_sub   = described_word[1:0];
 
   // arbitrate the history RAM
-  // Hardware writes go first, and a software read waits one cycle behind one.
+  // Hardware writes go first. A software read that meets one waits a cycle and
+  // then reads the entry as written.
   logic        ram_enable;
   logic        ram_write;
   logic [7:0]  ram_address;

@@ -63,12 +63,15 @@ module seg_stf (
   logic [63:0] stage_word;
 
   // decide whether the staging word must move
+  logic       moving;
   logic       fetch;
   logic [5:0] base;
 
+  assign moving = !(stage_valid && (stage_address == position[in_sub]));
+
   always_ff @(posedge clk) begin
     if (step[0]) begin
-      fetch <= !(stage_valid && (stage_address == position[in_sub]));
+      fetch <= moving;
       base  <= position[in_sub];
     end
   end
@@ -87,7 +90,7 @@ module seg_stf (
       ram_enable <= 1'b0;
       ram_write  <= 1'b0;
       if (step[0]) begin
-        ram_enable <= stage_valid && !(stage_address == position[in_sub]);
+        ram_enable <= stage_valid && moving;
         ram_write  <= 1'b1;
       end
       if (step[1] || step[2] || step[3]) begin
@@ -166,9 +169,9 @@ module seg_stf (
         warm[s]     <= '0;
       end
     end else if (step[7]) begin
-      stage_valid           <= 1'b1;
-      stage_address         <= base;
-      position[in_sub]      <= base + 1'b1;
+      stage_valid      <= 1'b1;
+      stage_address    <= base;
+      position[in_sub] <= base + 1'b1;
       if (warm[in_sub] != 6'd48) begin
         warm[in_sub] <= warm[in_sub] + 1'b1;
       end
@@ -354,11 +357,13 @@ module seg_stf (
     end
   end
 
+  // M stays below 2^21, so it needs no saturation to 24 bits.
   assign stf_sub    = context_sub;
   assign stf_ts     = context_ts;
   assign stf_metric = {3'd0, metric};
 
-  // Only the low quarter of the history word is used.
+  // A history word holds one sample of each subchannel, so only its low
+  // quarter is used.
   logic unused;
 
   assign unused = ^ram_read[255:64];
