@@ -207,7 +207,7 @@ module top_classify (
       end else begin
         outcome = two_state[p];
       end
-      count_plus    = (pattern_state[p] == 8'hFF) ? 8'hFF : pattern_state[p] + 8'd1;
+      count_plus    = pattern_state[p] + 8'd1;
       count_next[p] = outcome.counts ? count_plus : 8'd1;
       counted[p]    = pass & ~outcome.coincident;
       raised[p]     = counted[p] & (count_next[p] == pattern_count[p][7:0]);

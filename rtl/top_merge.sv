@@ -168,7 +168,7 @@ module top_merge (
     if (!rst_n) begin
       a_valid <= 1'b0;
     end else begin
-      a_valid <= merge_enable & (|grant);
+      a_valid <= |grant;
     end
   end
 
@@ -250,10 +250,11 @@ module top_merge (
     end
   end
 
-  // match adjacent subchannels with overlapping or touching intervals
+  // match adjacent subchannels with overlapping or touching intervals, or none while merging is off
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      match[k] = c_valid & slot_valid[k] & current[k].adjacent & current[k].start_in & current[k].end_in;
+      match[k] = c_valid & merge_enable & slot_valid[k] & current[k].adjacent & current[k].start_in
+               & current[k].end_in;
     end
   end
 

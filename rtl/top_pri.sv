@@ -57,7 +57,6 @@ module top_pri (
   logic [1:0]       queue_head;
   logic [1:0]       queue_tail;
   logic [2:0]       queue_count;
-  logic [4:0]       depth;
   logic [4:0]       pairs;
   logic             push;
   logic             drop;
@@ -112,7 +111,6 @@ module top_pri (
   logic [3:1]       sw_stage_history;
 
   // candidate update
-  logic [22:0]      interval_full;
   logic [15:0]      interval;
   logic [3:0]       candidate_current;
   logic [3:0]       same;
@@ -164,8 +162,7 @@ module top_pri (
   end
 
   // queue the start of each closed merged pulse
-  assign depth = (pri_depth > 5'd16) ? 5'd16 : pri_depth;
-  assign pairs = (available < {3'b0, depth}) ? available[4:0] : depth;
+  assign pairs = (available < {3'b0, pri_depth}) ? available[4:0] : pri_depth;
   assign push  = record_valid & search_enable & (pairs != 5'd0);
   assign drop  = push & (queue_count == 3'd4);
 
@@ -430,8 +427,7 @@ module top_pri (
     end
   end
 
-  assign interval_full = {15'b0, hist_address} << pri_shift;
-  assign interval      = (interval_full[22:16] != 7'b0) ? 16'hFFFF : interval_full[15:0];
+  assign interval = {8'b0, hist_address} << pri_shift;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
