@@ -221,6 +221,7 @@ module cxd_top (
   top_alert_queue u_alert (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .open           (core_open),
     .alert_valid    (alert_valid),
     .alert_patterns (alert_patterns),
     .alert_mask     (alert_mask),
@@ -264,6 +265,7 @@ module cxd_top (
   top_events u_events (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .open           (core_open),
     .seg_evt_valid  (seg_evt_valid),
     .seg_evt_ready  (seg_evt_ready),
     .seg_evt_data   (seg_evt_data),

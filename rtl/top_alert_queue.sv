@@ -2,6 +2,7 @@
 module top_alert_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        open,
   input  logic        alert_valid,
   input  logic [3:0]  alert_patterns,
   input  logic [15:0] alert_mask,
@@ -66,8 +67,8 @@ module top_alert_queue (
   assign accepted = ({1'b0, arriving} > space) ? space[2:0] : arriving;
   assign dropped  = arriving - accepted;
 
-  assign pop     = room & (ring_count != 4'd0);
-  assign bypass  = room & (ring_count == 4'd0) & (accepted != 3'd0);
+  assign pop     = open & room & (ring_count != 4'd0);
+  assign bypass  = open & room & (ring_count == 4'd0) & (accepted != 3'd0);
   assign to_ring = accepted - {2'b0, bypass};
 
   // feed the output stage from the ring, or straight from the slice when the ring is empty

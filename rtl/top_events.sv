@@ -2,6 +2,7 @@
 module top_events (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             open,
   input  logic [3:0]       seg_evt_valid,
   output logic [3:0]       seg_evt_ready,
   input  logic [3:0][63:0] seg_evt_data,
@@ -88,7 +89,7 @@ module top_events (
     end
   end
 
-  assign send       = room & (|grant);
+  assign send       = open & room & (|grant);
   assign source_pop = send ? grant : 5'b0;
 
   always_comb begin
