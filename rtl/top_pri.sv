@@ -67,6 +67,9 @@ module top_pri (
   logic [3:1]       engine_stage;
   logic [3:1][31:0] engine_start;
   logic             diff_valid;
+  logic [16:0]      difference_low;
+  logic [15:0]      difference_high;
+  logic [15:0]      difference_less;
   logic [31:0]      difference;
   logic [31:0]      shifted;
   logic             bin_push;
@@ -270,8 +273,16 @@ module top_pri (
     engine_start[1] <= queue_start[queue_head];
     engine_start[2] <= engine_start[1];
     engine_start[3] <= engine_start[2];
-    difference      <= engine_start[3] - times_read[31:0];
   end
+
+  // Subtract the halves apart and pick the upper one by the lower borrow, to keep the stage short.
+  always_ff @(posedge clk) begin
+    difference_low  <= {1'b0, engine_start[3][15:0]} - {1'b0, times_read[15:0]};
+    difference_high <= engine_start[3][31:16] - times_read[31:16];
+    difference_less <= engine_start[3][31:16] - times_read[31:16] - 16'd1;
+  end
+
+  assign difference = {difference_low[16] ? difference_less : difference_high, difference_low[15:0]};
 
   assign in_flight = {2'b0, engine_stage[1]} + {2'b0, engine_stage[2]} + {2'b0, engine_stage[3]}
                    + {2'b0, diff_valid};
