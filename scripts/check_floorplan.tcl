@@ -160,6 +160,14 @@ judge "keep-outs" [expr {$intruders == 0}] "$intruders cells inside"
 # pins: on their planned edges and layers
 set top_layer [lindex [split $signal_layers -] 1]
 set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+set west_pattern {^(smp_|thru_in_|thru_clk|thru_rst_n)}
+set east_pattern {^(evt_|dfs_|thru_out_)}
+set north_count 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![regexp $west_pattern|$east_pattern [$bterm getName]]} {
+        incr north_count
+    }
+}
 set misplaced {}
 set too_high {}
 foreach bterm [$block getBTerms] {
@@ -183,14 +191,14 @@ foreach bterm [$block getBTerms] {
         lassign $pin_span begin end
         set ok [expr {$y < 1.0 && $x >= $begin * $die_x1 - 0.5 && $x <= $end * $die_x1 + 0.5}]
     } else {
-        set west [regexp {^(smp_|thru_in_|thru_clk|thru_rst_n)} $name]
-        set east [regexp {^(evt_|dfs_|thru_out_)} $name]
+        set west [regexp $west_pattern $name]
+        set east [regexp $east_pattern $name]
         if {$west} {
             set ok [expr {$x < 1.0 && $y > $spine_y0 && $y < $spine_y1}]
         } elseif {$east} {
             set ok [expr {$x > $die_x1 - 1.0 && $y > $spine_y0 && $y < $spine_y1}]
         } else {
-            set ok [expr {$y > $die_y1 - 1.0 && abs($x - $die_x1 / 2) <= $north_span / 2 + 0.5}]
+            set ok [expr {$y > $die_y1 - 1.0 && abs($x - $die_x1 / 2) <= $north_count * $north_pitch / 2 + 0.5}]
         }
     }
     if {!$ok} {
