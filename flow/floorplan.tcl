@@ -121,6 +121,7 @@ foreach group $macro_groups {
             set x [expr {$x + $channel}]
         }
         place_inst -name [$inst getName] -location [list $x $y] -orientation $orientation -status FIRM
+        puts "floorplan: [$inst getName] $orientation at ([format %.3f $x], [format %.3f $y]), channel $channel um"
         set x [expr {$x + $macro_width}]
         if {$orientation eq "MY"} {
             set channel_x $x
@@ -128,7 +129,6 @@ foreach group $macro_groups {
         }
         set x [snap [expr {$x + $macro_halo}] 0.054]
         create_blockage -soft -region [list $channel_x [expr {$y - $macro_halo}] [expr {$channel_x + $channel}] [expr {$y + $macro_height}]]
-        puts "floorplan: [$inst getName] ($orientation) at [format %.3f $x], channel $channel um"
     }
 }
 if {[llength $placed] != [llength $macros]} {
