@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# run one named step and count it
+step() {
+  local name=$1
+  shift
+  echo "ci: ---- $name ----"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# judge a sign-off run by its verdict line
+signoff_step() {
+  local out=$1
+  shift
+  signoff run "$@" --out "$out" 2>&1 | tee "$out.log"
+  local status=${PIPESTATUS[0]}
+  grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out.log" && [ "$status" -eq 0 ]
+}
+
+mkdir -p build/ci
+
+# check the testbench, the design files and the lock at both levels
+step "function cxd_seg" signoff_step build/ci/function_seg signoff/cxd_seg.toml --only lock,design,bench,mutants -j 4
+step "function cxd_top" signoff_step build/ci/function_top signoff/cxd_top.toml --only lock,design,bench,mutants -j 4
+
+# check the reference model
+step "model self-test" /usr/bin/python3 tests/model/run_tests.py
+
+# build the layout as far as the flow goes
+step "flow cxd_seg" make place-cxd_seg
+step "flow cxd_top" make place-cxd_top
+
+# hold the placed design to the floorplan and scan targets
+step "floorplan check cxd_seg" make check-floorplan-cxd_seg
+step "floorplan check cxd_top" make check-floorplan-cxd_top
+
+# judge constraints and taps on the placed layouts
+step "early cxd_seg" signoff_step build/ci/early_seg signoff/cxd_seg.toml --early build/flow/cxd_seg/placed.def
+step "early cxd_top" signoff_step build/ci/early_top signoff/cxd_top.toml --early build/flow/cxd_top/placed.def
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
