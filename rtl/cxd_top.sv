@@ -113,12 +113,12 @@ module cxd_top (
   logic [4:0]       diff_dropped;
   logic [7:0]       record_address;
   logic             history_restart;
-  logic             sw_req;
-  logic             sw_history;
-  logic [7:0]       sw_index;
-  logic [1:0]       sw_word;
-  logic             sw_ack;
-  logic [31:0]      sw_data;
+  logic             window_req;
+  logic             window_history;
+  logic [7:0]       window_index;
+  logic [1:0]       window_word;
+  logic             window_ack;
+  logic [31:0]      window_data;
 
   // core reset
   cxd_reset_sync u_core_reset (
@@ -254,12 +254,12 @@ module cxd_top (
     .candidate_interval (candidate_interval),
     .candidate_count    (candidate_count),
     .diff_dropped       (diff_dropped),
-    .sw_req             (sw_req),
-    .sw_history         (sw_history),
-    .sw_index           (sw_index),
-    .sw_word            (sw_word),
-    .sw_ack             (sw_ack),
-    .sw_data            (sw_data)
+    .window_req             (window_req),
+    .window_history         (window_history),
+    .window_index           (window_index),
+    .window_word            (window_word),
+    .window_ack             (window_ack),
+    .window_data            (window_data)
   );
 
   top_events u_events (
@@ -332,12 +332,12 @@ module cxd_top (
     .event_dropped      (merged_dropped),
     .record_address     (record_address),
     .history_restart    (history_restart),
-    .sw_req             (sw_req),
-    .sw_history         (sw_history),
-    .sw_index           (sw_index),
-    .sw_word            (sw_word),
-    .sw_ack             (sw_ack),
-    .sw_data            (sw_data)
+    .window_req             (window_req),
+    .window_history         (window_history),
+    .window_index           (window_index),
+    .window_word            (window_word),
+    .window_ack             (window_ack),
+    .window_data            (window_data)
   );
 
   top_thru u_thru (

@@ -46,19 +46,19 @@ module top_merge (
   logic [1:0]       pointer;
   logic [61:0]      chosen;
 
-  logic             a_valid;
-  logic [31:0]      a_start;
-  logic [31:0]      a_end;
-  logic [3:0]       a_sub;
-  logic [11:0]      a_peak;
+  logic             arbitrated_valid;
+  logic [31:0]      arbitrated_start;
+  logic [31:0]      arbitrated_end;
+  logic [3:0]       arbitrated_sub;
+  logic [11:0]      arbitrated_peak;
 
-  logic             c_valid;
-  logic [31:0]      c_start;
-  logic [31:0]      c_end;
-  logic [3:0]       c_sub;
-  logic [11:0]      c_peak;
-  logic [15:0]      c_onehot;
-  relation_t [4:0]  c_relation;
+  logic             compared_valid;
+  logic [31:0]      compared_start;
+  logic [31:0]      compared_end;
+  logic [3:0]       compared_sub;
+  logic [11:0]      compared_peak;
+  logic [15:0]      compared_onehot;
+  relation_t [4:0]  compared_relation;
 
   logic [3:0]       slot_valid;
   logic [3:0][31:0] slot_start;
@@ -166,63 +166,63 @@ module top_merge (
   // register the arbitrated descriptor with its end
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      a_valid <= 1'b0;
+      arbitrated_valid <= 1'b0;
     end else begin
-      a_valid <= |grant;
+      arbitrated_valid <= |grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    a_start <= chosen[61:30];
-    a_end   <= chosen[61:30] + {16'b0, chosen[29:14]};
-    a_peak  <= chosen[13:2];
-    a_sub   <= {grant[3] | grant[2], grant[3] | grant[1], chosen[1:0]};
+    arbitrated_start <= chosen[61:30];
+    arbitrated_end   <= chosen[61:30] + {16'b0, chosen[29:14]};
+    arbitrated_peak  <= chosen[13:2];
+    arbitrated_sub   <= {grant[3] | grant[2], grant[3] | grant[1], chosen[1:0]};
   end
 
   // compare with the slots and with the descriptor being folded
   always_comb begin
     logic [15:0] onehot;
     logic [15:0] neighbors;
-    onehot    = 16'd1 << a_sub;
+    onehot    = 16'd1 << arbitrated_sub;
     neighbors = (onehot << 1) | (onehot >> 1);
     for (int j = 0; j < 5; j++) begin
       logic [31:0] start;
       logic [31:0] stop;
       logic [11:0] peak;
-      start = (j == 4) ? c_start : slot_start[j];
-      stop  = (j == 4) ? c_end : slot_end[j];
-      peak  = (j == 4) ? c_peak : slot_peak[j];
+      start = (j == 4) ? compared_start : slot_start[j];
+      stop  = (j == 4) ? compared_end : slot_end[j];
+      peak  = (j == 4) ? compared_peak : slot_peak[j];
       if (j == 4) begin
-        relation[j].adjacent = neighbors[c_sub];
+        relation[j].adjacent = neighbors[compared_sub];
       end else begin
         relation[j].adjacent = |(neighbors & slot_mask[j]);
       end
-      relation[j].start_in   = ~earlier(stop, a_start);
-      relation[j].end_in     = ~earlier(a_end, start);
-      relation[j].start_less = earlier(a_start, start);
-      relation[j].start_more = earlier(start, a_start);
-      relation[j].end_more   = earlier(stop, a_end);
-      relation[j].end_less   = earlier(a_end, stop);
-      relation[j].peak_more  = (a_peak > peak);
-      relation[j].peak_less  = (peak > a_peak);
+      relation[j].start_in   = ~earlier(stop, arbitrated_start);
+      relation[j].end_in     = ~earlier(arbitrated_end, start);
+      relation[j].start_less = earlier(arbitrated_start, start);
+      relation[j].start_more = earlier(start, arbitrated_start);
+      relation[j].end_more   = earlier(stop, arbitrated_end);
+      relation[j].end_less   = earlier(arbitrated_end, stop);
+      relation[j].peak_more  = (arbitrated_peak > peak);
+      relation[j].peak_less  = (peak > arbitrated_peak);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      c_valid <= 1'b0;
+      compared_valid <= 1'b0;
     end else begin
-      c_valid <= a_valid;
+      compared_valid <= arbitrated_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    c_start    <= a_start;
-    c_end      <= a_end;
-    c_sub      <= a_sub;
-    c_peak     <= a_peak;
-    c_onehot   <= 16'd1 << a_sub;
-    c_relation <= relation;
+    compared_start    <= arbitrated_start;
+    compared_end      <= arbitrated_end;
+    compared_sub      <= arbitrated_sub;
+    compared_peak     <= arbitrated_peak;
+    compared_onehot   <= 16'd1 << arbitrated_sub;
+    compared_relation <= relation;
   end
 
   // Relations taken against the slot that the previous fold rewrote are rebuilt from its parts: the previous
@@ -230,22 +230,22 @@ module top_merge (
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       if (fold_valid && fold_target[k]) begin
-        current[k] = c_relation[4];
+        current[k] = compared_relation[4];
         for (int j = 0; j < 4; j++) begin
           if (fold_joined[j]) begin
-            current[k].adjacent   = current[k].adjacent | c_relation[j].adjacent;
-            current[k].start_in   = current[k].start_in | c_relation[j].start_in;
-            current[k].end_in     = current[k].end_in | c_relation[j].end_in;
-            current[k].start_less = current[k].start_less & c_relation[j].start_less;
-            current[k].start_more = current[k].start_more | c_relation[j].start_more;
-            current[k].end_more   = current[k].end_more & c_relation[j].end_more;
-            current[k].end_less   = current[k].end_less | c_relation[j].end_less;
-            current[k].peak_more  = current[k].peak_more & c_relation[j].peak_more;
-            current[k].peak_less  = current[k].peak_less | c_relation[j].peak_less;
+            current[k].adjacent   = current[k].adjacent | compared_relation[j].adjacent;
+            current[k].start_in   = current[k].start_in | compared_relation[j].start_in;
+            current[k].end_in     = current[k].end_in | compared_relation[j].end_in;
+            current[k].start_less = current[k].start_less & compared_relation[j].start_less;
+            current[k].start_more = current[k].start_more | compared_relation[j].start_more;
+            current[k].end_more   = current[k].end_more & compared_relation[j].end_more;
+            current[k].end_less   = current[k].end_less | compared_relation[j].end_less;
+            current[k].peak_more  = current[k].peak_more & compared_relation[j].peak_more;
+            current[k].peak_less  = current[k].peak_less | compared_relation[j].peak_less;
           end
         end
       end else begin
-        current[k] = c_relation[k];
+        current[k] = compared_relation[k];
       end
     end
   end
@@ -253,7 +253,7 @@ module top_merge (
   // match adjacent subchannels with overlapping or touching intervals, or none while merging is off
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      match[k] = c_valid & merge_enable & slot_valid[k] & current[k].adjacent & current[k].start_in
+      match[k] = compared_valid & merge_enable & slot_valid[k] & current[k].adjacent & current[k].start_in
                & current[k].end_in;
     end
   end
@@ -277,13 +277,13 @@ module top_merge (
     end
   end
 
-  assign need_close = (c_valid & ~(|match) & ~(|free)) ? earliest : 4'b0;
+  assign need_close = (compared_valid & ~(|match) & ~(|free)) ? earliest : 4'b0;
   assign closing    = gap_close | need_close;
 
   always_comb begin
     if (|match) begin
       target = lowest(match);
-    end else if (!c_valid) begin
+    end else if (!compared_valid) begin
       target = '0;
     end else if (|free) begin
       target = lowest(free);
@@ -318,10 +318,10 @@ module top_merge (
         end
       end
     end
-    new_start = take_start ? c_start : '0;
-    new_end   = take_end ? c_end : '0;
-    new_peak  = take_peak ? c_peak : '0;
-    new_mask  = c_onehot;
+    new_start = take_start ? compared_start : '0;
+    new_end   = take_end ? compared_end : '0;
+    new_peak  = take_peak ? compared_peak : '0;
+    new_mask  = compared_onehot;
     for (int k = 0; k < 4; k++) begin
       new_start = new_start | ({32{pick_start[k]}} & slot_start[k]);
       new_end   = new_end | ({32{pick_end[k]}} & slot_end[k]);
@@ -414,7 +414,7 @@ module top_merge (
       fold_joined <= '0;
       fold_closed <= '0;
     end else begin
-      fold_valid  <= c_valid;
+      fold_valid  <= compared_valid;
       fold_target <= target;
       fold_joined <= match;
       fold_closed <= closing;

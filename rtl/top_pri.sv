@@ -20,12 +20,12 @@ module top_pri (
   output logic [3:0][15:0] candidate_interval,
   output logic [3:0][11:0] candidate_count,
   output logic [4:0]       diff_dropped,
-  input  logic             sw_req,
-  input  logic             sw_history,
-  input  logic [7:0]       sw_index,
-  input  logic [1:0]       sw_word,
-  output logic             sw_ack,
-  output logic [31:0]      sw_data
+  input  logic             window_req,
+  input  logic             window_history,
+  input  logic [7:0]       window_index,
+  input  logic [1:0]       window_word,
+  output logic             window_ack,
+  output logic [31:0]      window_data
 );
 
   localparam int WAIT_LIMIT = 32;
@@ -82,12 +82,12 @@ module top_pri (
   logic [2:0]       bin_count;
 
   // histogram
-  logic             hist_enable;
-  logic             hist_write;
-  logic [7:0]       hist_address;
-  logic [31:0]      hist_wdata;
-  logic [31:0]      hist_rdata;
-  logic [31:0]      hist_read;
+  logic             histogram_enable;
+  logic             histogram_write;
+  logic [7:0]       histogram_address;
+  logic [31:0]      histogram_wdata;
+  logic [31:0]      histogram_rdata;
+  logic [31:0]      histogram_read;
   logic             clearing;
   logic [7:0]       clear_address;
   logic [3:1]       update_stage;
@@ -95,23 +95,23 @@ module top_pri (
   logic [7:0]       last_bin;
   logic             epoch_moved;
   logic             forward;
-  logic             hw_read;
+  logic             update_read;
   logic             clear_write;
   logic [11:0]      base_count;
   logic             base_full;
   logic             check_valid;
 
-  // software access
-  logic             sw_pending;
-  logic             sw_is_history;
-  logic [7:0]       sw_address;
-  logic [1:0]       sw_select;
-  logic [5:0]       sw_wait;
-  logic             sw_block;
-  logic             sw_hist_grant;
-  logic             sw_history_grant;
-  logic [3:1]       sw_stage;
-  logic [3:1]       sw_stage_history;
+  // window reads
+  logic             window_pending;
+  logic             window_is_history;
+  logic [7:0]       window_address;
+  logic [1:0]       window_select;
+  logic [5:0]       window_wait;
+  logic             window_block;
+  logic             window_histogram_grant;
+  logic             window_history_grant;
+  logic [3:1]       window_stage;
+  logic [3:1]       window_stage_history;
 
   // candidate update
   logic [15:0]      interval;
@@ -169,7 +169,7 @@ module top_pri (
   assign push  = record_valid & search_enable & (pairs != 5'd0);
   assign drop  = push & (queue_count == 3'd4);
 
-  assign issue  = (queue_count != 3'd0) & ~clearing & ~record_valid & ~sw_history_grant
+  assign issue  = (queue_count != 3'd0) & ~clearing & ~record_valid & ~window_history_grant
                 & (in_flight + bin_count < 3'd4);
   assign finish = issue & (queue_remaining[queue_head] == 5'd1);
 
@@ -202,8 +202,8 @@ module top_pri (
 
   // schedule the history RAMs: record writes first, then software after a wait, then the search
   always_comb begin
-    sw_history_grant = sw_pending & sw_is_history & ~record_valid
-                     & (sw_block | ~((queue_count != 3'd0) & ~clearing));
+    window_history_grant = window_pending & window_is_history & ~record_valid
+                     & (window_block | ~((queue_count != 3'd0) & ~clearing));
   end
 
   always_ff @(posedge clk) begin
@@ -213,9 +213,9 @@ module top_pri (
       shape_enable <= 1'b0;
       shape_write  <= 1'b0;
     end else begin
-      times_enable <= record_valid | issue | (sw_history_grant & ~sw_select[1]);
+      times_enable <= record_valid | issue | (window_history_grant & ~window_select[1]);
       times_write  <= record_valid;
-      shape_enable <= record_valid | (sw_history_grant & sw_select[1]);
+      shape_enable <= record_valid | (window_history_grant & window_select[1]);
       shape_write  <= record_valid;
     end
   end
@@ -226,9 +226,9 @@ module top_pri (
       shape_address <= record_address;
       times_wdata   <= {record_end, record_start};
       shape_wdata   <= {36'b0, record_peak, record_mask};
-    end else if (sw_history_grant) begin
-      times_address <= sw_address;
-      shape_address <= sw_address;
+    end else if (window_history_grant) begin
+      times_address <= window_address;
+      shape_address <= window_address;
     end else if (issue) begin
       times_address <= queue_address[queue_head];
     end
@@ -303,41 +303,41 @@ module top_pri (
       bin_tail  <= '0;
       bin_count <= '0;
     end else begin
-      bin_head  <= bin_head + {1'b0, hw_read};
+      bin_head  <= bin_head + {1'b0, update_read};
       bin_tail  <= bin_tail + {1'b0, bin_push};
-      bin_count <= bin_count + {2'b0, bin_push} - {2'b0, hw_read};
+      bin_count <= bin_count + {2'b0, bin_push} - {2'b0, update_read};
     end
   end
 
   // let software in after it has waited the limit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sw_pending    <= 1'b0;
-      sw_is_history <= 1'b0;
-      sw_address    <= '0;
-      sw_select     <= '0;
-      sw_wait       <= '0;
-    end else if (sw_req) begin
-      sw_pending    <= 1'b1;
-      sw_is_history <= sw_history;
-      sw_address    <= sw_index;
-      sw_select     <= sw_word;
-      sw_wait       <= '0;
-    end else if (sw_hist_grant || sw_history_grant) begin
-      sw_pending    <= 1'b0;
-    end else if (sw_pending && !sw_block) begin
-      sw_wait       <= sw_wait + 6'd1;
+      window_pending    <= 1'b0;
+      window_is_history <= 1'b0;
+      window_address    <= '0;
+      window_select     <= '0;
+      window_wait       <= '0;
+    end else if (window_req) begin
+      window_pending    <= 1'b1;
+      window_is_history <= window_history;
+      window_address    <= window_index;
+      window_select     <= window_word;
+      window_wait       <= '0;
+    end else if (window_histogram_grant || window_history_grant) begin
+      window_pending    <= 1'b0;
+    end else if (window_pending && !window_block) begin
+      window_wait       <= window_wait + 6'd1;
     end
   end
 
-  assign sw_block = sw_pending & (sw_wait >= 6'(WAIT_LIMIT));
+  assign window_block = window_pending & (window_wait >= 6'(WAIT_LIMIT));
 
   // Schedule the histogram RAM. A read may not follow a read of the cycle before, nor take the slot of the
   // write that a read three cycles before needs, so at most one update is pending when the next one reads.
-  assign clear_write   = clearing & ~sw_block;
-  assign sw_hist_grant = sw_pending & ~sw_is_history & (update_stage == 3'b0)
-                       & (sw_block | (~clearing & (bin_count == 3'b0)));
-  assign hw_read       = ~clearing & ~sw_block & (bin_count != 3'b0) & ~update_stage[1] & ~update_stage[3];
+  assign clear_write   = clearing & ~window_block;
+  assign window_histogram_grant = window_pending & ~window_is_history & (update_stage == 3'b0)
+                       & (window_block | (~clearing & (bin_count == 3'b0)));
+  assign update_read       = ~clearing & ~window_block & (bin_count != 3'b0) & ~update_stage[1] & ~update_stage[3];
 
   // clear every bin after reset
   always_ff @(posedge clk) begin
@@ -352,40 +352,40 @@ module top_pri (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hist_enable <= 1'b0;
-      hist_write  <= 1'b0;
+      histogram_enable <= 1'b0;
+      histogram_write  <= 1'b0;
     end else begin
-      hist_enable <= update_stage[3] | clear_write | sw_hist_grant | hw_read;
-      hist_write  <= update_stage[3] | clear_write;
+      histogram_enable <= update_stage[3] | clear_write | window_histogram_grant | update_read;
+      histogram_write  <= update_stage[3] | clear_write;
     end
   end
 
   always_ff @(posedge clk) begin
     if (update_stage[3]) begin
-      hist_address <= update_bin[3];
+      histogram_address <= update_bin[3];
     end else if (clear_write) begin
-      hist_address <= clear_address;
-    end else if (sw_hist_grant) begin
-      hist_address <= sw_address;
-    end else if (hw_read) begin
-      hist_address <= bin_queue[bin_head];
+      histogram_address <= clear_address;
+    end else if (window_histogram_grant) begin
+      histogram_address <= window_address;
+    end else if (update_read) begin
+      histogram_address <= bin_queue[bin_head];
     end
   end
 
   cxd_ram_256x32 u_histogram (
     .clk        (clk),
-    .enable     (hist_enable),
-    .write      (hist_write),
-    .address    (hist_address),
-    .write_data (hist_wdata),
-    .read_data  (hist_rdata)
+    .enable     (histogram_enable),
+    .write      (histogram_write),
+    .address    (histogram_address),
+    .write_data (histogram_wdata),
+    .read_data  (histogram_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_stage <= '0;
     end else begin
-      update_stage <= {update_stage[2:1], hw_read};
+      update_stage <= {update_stage[2:1], update_read};
     end
   end
 
@@ -397,7 +397,7 @@ module top_pri (
 
   // register the histogram read
   always_ff @(posedge clk) begin
-    hist_read <= hist_rdata;
+    histogram_read <= histogram_rdata;
   end
 
   // Forward the last write when the same bin comes next, unless the epoch has moved since. The flag is
@@ -417,15 +417,15 @@ module top_pri (
   end
 
   // count in the bin, treating a stale tag as 0
-  assign base_count = forward ? hist_wdata[11:0] : ((hist_read[31:12] == epoch) ? hist_read[11:0] : 12'd0);
+  assign base_count = forward ? histogram_wdata[11:0] : ((histogram_read[31:12] == epoch) ? histogram_read[11:0] : 12'd0);
   assign base_full  = &base_count;
 
   // The write data register starts at 0, which the clear writes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hist_wdata <= '0;
+      histogram_wdata <= '0;
     end else if (update_stage[3]) begin
-      hist_wdata <= {epoch, base_full ? base_count : base_count + 12'd1};
+      histogram_wdata <= {epoch, base_full ? base_count : base_count + 12'd1};
     end
   end
 
@@ -438,7 +438,7 @@ module top_pri (
     end
   end
 
-  assign interval = {8'b0, hist_address} << pri_shift;
+  assign interval = {8'b0, histogram_address} << pri_shift;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -453,7 +453,7 @@ module top_pri (
         end
       end
     end
-    if (!check_valid || hist_wdata[11:0] < pri_peak) begin
+    if (!check_valid || histogram_wdata[11:0] < pri_peak) begin
       replace = '0;
     end else if (|same) begin
       replace = lowest(same);
@@ -476,7 +476,7 @@ module top_pri (
           candidate_valid[c]    <= 1'b1;
           candidate_current[c]  <= ~advance;
           candidate_interval[c] <= interval;
-          candidate_count[c]    <= hist_wdata[11:0];
+          candidate_count[c]    <= histogram_wdata[11:0];
         end else if (advance) begin
           candidate_current[c]  <= 1'b0;
         end
@@ -484,28 +484,28 @@ module top_pri (
     end
   end
 
-  // answer software reads
+  // answer window reads
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sw_stage         <= '0;
-      sw_stage_history <= '0;
-      sw_ack           <= 1'b0;
+      window_stage         <= '0;
+      window_stage_history <= '0;
+      window_ack           <= 1'b0;
     end else begin
-      sw_stage         <= {sw_stage[2:1], sw_hist_grant};
-      sw_stage_history <= {sw_stage_history[2:1], sw_history_grant};
-      sw_ack           <= sw_stage[3] | sw_stage_history[3];
+      window_stage         <= {window_stage[2:1], window_histogram_grant};
+      window_stage_history <= {window_stage_history[2:1], window_history_grant};
+      window_ack           <= window_stage[3] | window_stage_history[3];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sw_stage[3]) begin
-      sw_data <= {hist_read[31:12], (hist_read[31:12] == epoch) ? hist_read[11:0] : 12'd0};
-    end else if (sw_stage_history[3]) begin
-      case (sw_select)
-        2'd0:    sw_data <= times_read[31:0];
-        2'd1:    sw_data <= times_read[63:32];
-        2'd2:    sw_data <= {16'b0, shape_read[15:0]};
-        default: sw_data <= {20'b0, shape_read[27:16]};
+    if (window_stage[3]) begin
+      window_data <= {histogram_read[31:12], (histogram_read[31:12] == epoch) ? histogram_read[11:0] : 12'd0};
+    end else if (window_stage_history[3]) begin
+      case (window_select)
+        2'd0:    window_data <= times_read[31:0];
+        2'd1:    window_data <= times_read[63:32];
+        2'd2:    window_data <= {16'b0, shape_read[15:0]};
+        default: window_data <= {20'b0, shape_read[27:16]};
       endcase
     end
   end

@@ -54,12 +54,12 @@ module top_regs (
   input  logic             event_dropped,
   output logic [7:0]       record_address,
   output logic             history_restart,
-  output logic             sw_req,
-  output logic             sw_history,
-  output logic [7:0]       sw_index,
-  output logic [1:0]       sw_word,
-  input  logic             sw_ack,
-  input  logic [31:0]      sw_data
+  output logic             window_req,
+  output logic             window_history,
+  output logic [7:0]       window_index,
+  output logic [1:0]       window_word,
+  input  logic             window_ack,
+  input  logic [31:0]      window_data
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4358_4401;
@@ -195,7 +195,7 @@ module top_regs (
           hub <= (!hub_write && (hub_address[12] || hub_address[12:10] == 3'b010)) ? HUB_RAM : HUB_DONE;
         end
         HUB_RAM: begin
-          if (sw_ack) begin
+          if (window_ack) begin
             hub <= HUB_DONE;
           end
         end
@@ -244,8 +244,8 @@ module top_regs (
   always_ff @(posedge core_clk) begin
     if (hub == HUB_TOP) begin
       resp_data <= hub_write ? 32'b0 : read_value;
-    end else if (hub == HUB_RAM && sw_ack) begin
-      resp_data <= sw_data;
+    end else if (hub == HUB_RAM && window_ack) begin
+      resp_data <= window_data;
     end else if (hub == HUB_SEGMENT && seg_ack[segment]) begin
       resp_data <= seg_rdata[segment];
     end
@@ -275,17 +275,17 @@ module top_regs (
   // ask for a RAM window word
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      sw_req <= 1'b0;
+      window_req <= 1'b0;
     end else begin
-      sw_req <= (hub == HUB_TOP) & ~hub_write & (hub_address[12] | (hub_address[12:10] == 3'b010));
+      window_req <= (hub == HUB_TOP) & ~hub_write & (hub_address[12] | (hub_address[12:10] == 3'b010));
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (hub == HUB_TOP) begin
-      sw_history <= hub_address[12];
-      sw_index   <= hub_address[12] ? hub_address[11:4] : hub_address[9:2];
-      sw_word    <= hub_address[3:2];
+      window_history <= hub_address[12];
+      window_index   <= hub_address[12] ? hub_address[11:4] : hub_address[9:2];
+      window_word    <= hub_address[3:2];
     end
   end
 
