@@ -77,10 +77,11 @@ module top_classify (
   logic [3:0][7:0]  count_next;
 
   // follow a merged pulse through joins, and lose it when its slot closes
-  function automatic logic [3:0] rename(input logic [3:0] home);
-    if (|(home & fold_joined)) begin
-      return fold_target;
-    end else if (|(home & fold_closed)) begin
+  function automatic logic [3:0] rename(input logic [3:0] home, input logic [3:0] joined, input logic [3:0] target,
+                                        input logic [3:0] closed);
+    if (|(home & joined)) begin
+      return target;
+    end else if (|(home & closed)) begin
       return 4'b0;
     end else begin
       return home;
@@ -118,8 +119,8 @@ module top_classify (
   end
 
   // stage one: width and differences to the last counted starts
-  assign home_one_renamed = rename(one_home);
-  assign home_two_renamed = rename(two_home);
+  assign home_one_renamed = rename(one_home, fold_joined, fold_target, fold_closed);
+  assign home_two_renamed = rename(two_home, fold_joined, fold_target, fold_closed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -77,14 +77,18 @@ module top_events (
     logic       found;
     logic [3:0] sum;
     logic [2:0] index;
-    grant = '0;
-    found = 1'b0;
+    logic [7:0] waiting;
+    waiting = {3'b0, source_valid};
+    grant   = '0;
+    found   = 1'b0;
     for (int i = 0; i < 5; i++) begin
       sum   = {1'b0, pointer} + 4'(i);
       index = (sum >= 4'd5) ? 3'(sum - 4'd5) : sum[2:0];
-      if (!found && source_valid[index]) begin
-        grant[index] = 1'b1;
-        found        = 1'b1;
+      if (!found && waiting[index]) begin
+        for (int k = 0; k < 5; k++) begin
+          grant[k] = grant[k] | (index == 3'(k));
+        end
+        found = 1'b1;
       end
     end
   end
