@@ -18,4 +18,5 @@ check_placement
 estimate_parasitics -placement
 save_stage place
 report_stage place
-report_failing_paths -format tsv -max_count 200 -file $build_dir/place.failing.tsv
+# List the registers within 50 ps of failing, with the depth and wire of their worst path.
+report_failing_paths -format tsv -slack_max 50 -max_count 200 -file $build_dir/place.paths.tsv
