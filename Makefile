@@ -110,6 +110,6 @@ ci:
 	bash scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)/cxd_seg $(BUILD)/cxd_top $(BUILD)/*.toml
+	rm -rf $(BUILD)/cxd_seg $(BUILD)/cxd_top
 
 FORCE:
