@@ -1,4 +1,4 @@
-# Floorplan: die, rows, macros, channels and pins
+# Floorplan with macros, channels and pins
 
 source flow/common.tcl
 

@@ -10,7 +10,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # cell rails and straps
-# The partition's M6 straps are its supply pins; the top adds M7, M8 and M9 above them.
+# The partition's M6 straps are its supply pins, and the top adds M7, M8 and M9 above them.
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layers
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

@@ -1,4 +1,4 @@
-# Partition views for the top: abstract and timing of the placed partition at one corner
+# Partition views at one corner
 
 source flow/common.tcl
 

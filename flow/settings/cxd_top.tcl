@@ -8,8 +8,8 @@ set core_margin 0.54
 set macro_halo 2.0
 set channel_layers {M3 M5}
 set channel_share 0.5
-# The top SRAMs stand east of the partitions' pins, which take the spine's centre: amid them the first global
-# route left 3,017 gcell edges short of tracks, and here 20.
+# The top SRAMs stand east of the partitions' pins, which take the spine's centre. Amid those pins the first
+# global route left 3,017 gcell edges short of tracks, and here 20.
 set macro_groups {
     {0.76 {fakeram_256x64 R0 *} {fakeram_256x64 MY *}}
     {0.835 {fakeram7_256x32 R0 *}}
