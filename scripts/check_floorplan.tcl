@@ -75,13 +75,13 @@ foreach {master count} $expected {
 }
 judge "SRAM total" [expr {[llength $macros] == [expr [join [dict values $expected] +]]}] "[llength $macros] placed"
 
-# SRAMs stand upright: a turn by 90 degrees is not allowed in this FinFET process
+# upright SRAMs, since this FinFET process allows no turn by 90 degrees
 foreach inst $macros {
     set orientation [$inst getOrient]
     judge "upright [$inst getName]" [expr {$orientation in {R0 R180 MX MY}}] $orientation
 }
 
-# SRAM row: along the north edge in a partition, inside the spine at the top
+# SRAM row along the partition's north edge, or inside the spine at the top
 set macro_boxes {}
 foreach inst $macros {
     set box [$inst getBBox]
@@ -93,7 +93,7 @@ foreach inst $macros {
     }
 }
 
-# partitions: 2x2 around the spine in their planned orientations
+# partitions around the spine
 if {$level eq "cxd_top"} {
     set plan {u_seg0 {R0 left upper} u_seg1 {MY right upper} u_seg2 {MX left lower} u_seg3 {R180 right lower}}
     dict for {name where} $plan {
@@ -126,7 +126,7 @@ if {$level eq "cxd_top"} {
     }
 }
 
-# keep-outs: no cell within a macro's halo, nor inside a partition or a channel beyond the spine
+# keep-outs around macros and partitions, and the channel beyond the spine
 set intruders 0
 set keep_outs {}
 foreach box $macro_boxes {
@@ -157,7 +157,7 @@ foreach inst $cells {
 }
 judge "keep-outs" [expr {$intruders == 0}] "$intruders cells inside"
 
-# pins: on their planned edges and layers
+# pin edges and layers
 set top_layer [lindex [split $signal_layers -] 1]
 set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 set west_pattern {^(smp_|thru_in_|thru_clk|thru_rst_n)}
@@ -208,7 +208,7 @@ foreach bterm [$block getBTerms] {
 judge "pin sides" [expr {![llength $misplaced]}] "[llength $misplaced] off their edge [lrange $misplaced 0 4]"
 judge "pin layers" [expr {![llength $too_high]}] "[llength $too_high] above $top_layer"
 
-# utilization: cells, taps and macros over the core
+# utilization of cells, taps and macros over the core
 if {$level eq "cxd_seg"} {
     set area 0.0
     foreach inst [concat $cells $macros] {
@@ -226,7 +226,7 @@ judge "signal layers" [expr {$signal_layers eq $planned}] "$signal_layers, plann
 set highest [$block getMaxRoutingLayer]
 judge "routing limit" [expr {$highest == $top_level}] "highest routing level $highest"
 
-# scan: every flop a scan flop on scan_en, every clock gate's test enable on test_mode
+# scan flops and test enables
 
 # Name the port behind a net, through the buffers and inverter pairs of its tree.
 proc port_behind {net} {
