@@ -1,7 +1,7 @@
 Beryl-CXD design review
 =======================
 
-The plan was reviewed by reading, against the requirements alone, in independent passes over the whole plan, ordinary operation, limits and mode changes, and budgets. Each finding was worked through as a concrete case, and rows 16 to 21 come from a second reading done the same way. The `Beryl-CXD plan <plan.rst>`__ and the `Beryl-CXD interface <interface.rst>`__ carry every fix below.
+The plan was reviewed by reading, against the requirements alone, in independent passes over the whole plan, ordinary operation, limits and mode changes, and budgets. Each finding was worked through as a concrete case, and rows 16 to 21 come from a second reading done the same way. The `Beryl-CXD plan <plan.rst>`__ and the `Beryl-CXD interface <interface.rst>`__ carry every fix below, and the testbench runs are those of the `testbench guide <../tb/README.rst>`__.
 
 .. list-table::
    :header-rows: 1
@@ -16,42 +16,42 @@ The plan was reviewed by reading, against the requirements alone, in independent
      - ``cfg_clk`` had no defined phase. If the block's divider starts on the other ``core_clk`` edge from the AXI master's, an AXI input with 625 ps of outside delay keeps 694 - 625 - 21 = 48 ps, and every transfer fails on the chip while the SDC passes.
      - serious
      - New ``core_clk`` input ``cfg_phase`` from the chip's divider, registered into the gate enable. Its timing is given in the integration notes.
-     - Testbench: AXI traffic with ``cfg_phase`` in both start phases.
+     - Testbench run ``cfg_phase``: register traffic with the gate started in each phase.
    * - 2
      - A core reset alone held the divider's enable flop, so ``cfg_clk`` stopped (an AXI response was repeated or lost) or ran at 1.44 GHz, faster than its logic was closed for.
      - serious
      - The enable flop has no reset and follows ``cfg_phase``. No reset stops or changes ``cfg_clk``.
-     - Testbench: core reset alone in mid AXI traffic, then an access in the first cycle after it ends.
+     - Testbench run ``resets``: core reset alone while an AXI read waits, then an access in the first cycle after it.
    * - 3
      - A wide pulse was classified from its weakest copy. The copy nearest the threshold ends first, opens the merged pulse and goes on with a short width (0.8 us against a 0.9 to 1.1 us pattern), while the 15 stronger copies are folded in unseen, so no alert is raised.
      - serious
      - Every descriptor goes down the alert path with the merged values so far. A merged pulse is counted once, at the first descriptor that passes, and its record is written when it closes.
-     - Testbench: a pulse over 16 subchannels with unequal amplitudes raises its alert within 12 cycles of the first passing descriptor.
+     - Testbench run ``workload``: a pulse over 16 subchannels, weakest in segment 0, raises its alert once the strongest copy is folded in. Run ``review`` measures the alert latency.
    * - 4
      - Registered valid/ready boundaries lost or repeated words. With flops on both sides, ready and valid each arrive two cycles late, so the top took one event up to four times and the partition popped events that the top never took. With ``dfs_ready`` low, an alert in the fixed pipeline was overwritten.
      - serious
      - The boundary uses a receiving queue with room for the words in flight. Alerts wait in an east-edge queue with an overflow count, and the 12-cycle latency holds while ``dfs_ready`` is high.
-     - Testbench: random back-pressure on every valid/ready port, with a scoreboard that counts loss and duplication, and alert latency measured with ``dfs_ready`` high.
+     - Testbench run ``backpressure``: random back-pressure on ``evt_`` and ``dfs_`` with loss and repeats counted. Runs ``review`` and ``histogram`` measure the alert latency with ``dfs_ready`` high.
    * - 5
      - The correlator had no job budget. At 8 lanes (three references per sample) with six references enabled, a batch needs 3,072 cycles of work in 1,536, the backlog grows, and after about 14 batches jobs read overwritten samples without a report.
      - serious
      - Exactly 3 x ``LANES`` / 2 jobs per batch. The enabled list rotates when it is longer than the budget, and a sticky overrun flag and a counter record a skipped job.
-     - Testbench: more references enabled than the budget holds, checking the rotation, the stated test rate and no overrun. The workload run measures references per sample.
+     - Testbench run ``rotation``: ten references in one partition, checking jobs, rotation pointer and no overrun. Run ``workload`` measures references per sample.
    * - 6
      - Clock-gated flops never saw the synchronous reset, because no handshake opens their gate during reset. The decimator's sum and phase stayed unknown and the four-state check failed.
      - moderate
      - ``cxd_clock_gate`` opens while its domain's reset is asserted (except the ``cfg_clk`` gate).
-     - Four-state reset simulation with no control output unknown, and gate-level simulation from random start states.
+     - Four-state reset simulation with no control output unknown. Testbench run ``reset_min`` from a random state, on RTL and netlists.
    * - 7
      - One-cycle signals were doubled or lost at the 2:1 crossing. A ``cfg_clk`` request was seen on two ``core_clk`` edges and issued twice, and a one-cycle ``cfg_ack`` in the odd cycle was missed, so the register hub stalled.
      - moderate
      - A ``cfg_clk`` strobe acts only in the cycle in which the gate enable is high. A ``core_clk`` event is held in a flag until the ``cfg_clk`` side takes it.
-     - Testbench: partition register reads with side effects at every cycle offset, and resets in each cycle of a transfer between the clocks.
+     - Testbench runs ``axi`` (partition register accesses) and ``reset_min`` (each reset swept over every cycle of a partition access).
    * - 8
      - The histogram's epoch tag survived a core reset, so the bin of a departed radar still read 4,095, and the forward crossed an epoch change, so a new epoch started at 4,095.
      - moderate
      - All 256 bins are cleared after a core reset before any difference is taken. A flag registered a cycle early blocks the forward across an epoch change.
-     - Testbench: core reset alone after a radar train, then no alert from the old interval. Back-to-back updates of one bin across an epoch change.
+     - Testbench run ``histogram``: core reset alone after a radar train, bins cleared, and the same train again without an early alert. The forward across an epoch change has no directed case yet.
    * - 9
      - Boundary flops on ``scan_en`` and ``test_mode`` put them on the chains, so shift captured functional data in mid-load, or ``scan_en`` arrived two shift cycles late.
      - moderate
@@ -61,7 +61,7 @@ The plan was reviewed by reading, against the requirements alone, in independent
      - Merging on timestamps alone split a 100 us chirp across a subchannel boundary into two 50 us pulses, and a window wide enough to join them folded a radar pulse into a Wi-Fi frame in another segment.
      - moderate
      - Only a descriptor of a neighbouring subchannel whose interval overlaps or touches the merged one is folded in. A fold that changes the width is classified again.
-     - Testbench: a chirp across a subchannel boundary gives one pulse, and a short pulse after a frame in another segment stays separate.
+     - Testbench case ``chirp`` (run ``review``): one merged pulse across the segment 0 to 1 boundary, and a short pulse after a frame stays separate.
    * - 11
      - The B0 transition limit falls on nets whose drivers (flops, SRAM outputs) the ECO may not resize, so each needs an added buffer from the 3% budget, some on the tightest SRAM paths.
      - moderate
@@ -91,17 +91,17 @@ The plan was reviewed by reading, against the requirements alone, in independent
      - One wide radar pulse became four merged pulses because nothing joined open merged pulses. A pulse that ends in all 16 subchannels is reported lowest subchannel first by each partition, and the round robin takes subchannels 0, 4, 8 and 12 first, which opens four.
      - serious
      - A descriptor that matches several open merged pulses joins them into one. The classifier ignores a pulse that starts less than ``PRI_MIN`` after the last counted one, and a join keeps the counted marks.
-     - Testbench: case wide16.
+     - Testbench case ``wide16`` (run ``review``).
    * - 17
      - The asynchronous assertion of a reset reached flops as synchronous data and as clock-gate enables, with metastability, runt gated clock pulses and disturbed SRAM controls as the result.
      - serious
      - Every reset synchronizer is fully synchronous, assertion included. Only its output drives resets, gate enables and the partitions' ``rst_n``, and the minimum reset length (32 core cycles) covers its delay.
-     - Testbench: the minimum-length reset runs. Sign-off's crossings check.
+     - Testbench run ``reset_min``. Sign-off's crossings check.
    * - 18
      - The merged width was that of the widest piece, so a 70 us chirp across a subchannel boundary measured 35 us and missed a 50 to 100 us pattern. The merged interval was also ambiguous.
      - serious
      - A merged pulse keeps its earliest start and latest end, and its width is their difference.
-     - Testbench: the chirp case.
+     - Testbench case ``chirp`` (run ``review``).
    * - 19
      - SRAMs turned by 90 degrees cannot be made in a FinFET process, whose gates run in one direction, and their M4 supply pins would run parallel to the M5 straps.
      - serious
@@ -116,4 +116,4 @@ The plan was reviewed by reading, against the requirements alone, in independent
      - A reset of one domain alone left a stale answer or a hung AXI access. A cfg reset during a partition read, followed by a read of another register, returned the first register's data. A core reset cleared the request, and the slave waited for its answer forever.
      - serious
      - During a cfg reset the ``core_clk`` side completes and discards the outstanding request, and the slave accepts no address until that is done. After a core reset a pending access ends with SLVERR.
-     - Testbench: the reset-alone runs.
+     - Testbench runs ``resets`` and ``reset_min``.
