@@ -36,3 +36,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement, and the RTL ties scan_out low"
+
+# Every partition port has a flop right behind it on both sides of the boundary, so until flat timing of the
+# first full pass measures the split, each side gets half the period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.347]
+output_ns = [0.0, 0.347]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
