@@ -145,9 +145,9 @@ Each segment is an ordinary valid/ready interface. A sample is transferred at a 
 Events and alerts
 ~~~~~~~~~~~~~~~~~
 
-``evt_*`` and ``dfs_*`` are ordinary valid/ready outputs. A word is transferred at a rising ``core_clk`` edge at which valid and ready are both high. Valid stays high and the data stays unchanged until the word is taken. ``dfs_ready`` may be held low for at most 32 consecutive cycles. Alerts then wait in an 8-entry queue at the east edge, and an alert that finds the queue full is dropped and counted in ``ALERT_OVF``.
+``evt_*`` and ``dfs_*`` are ordinary valid/ready outputs. A word is transferred at a rising ``core_clk`` edge at which valid and ready are both high. Valid stays high and the data stays unchanged until the word is taken. ``dfs_ready`` may be held low for at most 32 consecutive cycles. Alerts then wait in an 8-entry queue at the east edge (the output and skid registers included), and an alert that finds 8 held is dropped and counted in ``CNT_ALERT_OVF``. A word taken in the same cycle does not make room.
 
-The alert latency is the number of ``core_clk`` cycles from the rising edge at which a partition's ``desc_valid`` is first seen high at the partition boundary to the rising edge at which ``dfs_valid`` is first high for the alert that this descriptor raises. It is at most 12 cycles while ``dfs_ready`` is high and no other descriptor arrived in the previous 8 cycles.
+The alert latency is the number of ``core_clk`` cycles from the rising edge at which the top's boundary register first samples a partition's ``desc_valid`` high to the rising edge at which ``dfs_valid`` is first high for the alert that this descriptor raises. It is at most 12 cycles while ``dfs_ready`` is high and no other descriptor arrived in the previous 8 cycles.
 
 Event words
 ^^^^^^^^^^^
@@ -173,7 +173,7 @@ Bits [63:60] give the type. For partition events, bits [59:58] hold the segment,
      - top
      - [59:44] subchannel mask, [43:28] merged width (saturated at 65535), [27:0] start timestamp bits [27:0]
 
-The top forwards the events of the four partitions and its own by round robin over the five sources.
+The top forwards the events of the four partitions and its own by round robin over the five sources. The top's MERGED events wait in a 4-word queue, and one that finds it full is dropped and sets ``STATUS`` [3].
 
 DFS alert word
 ^^^^^^^^^^^^^^
@@ -199,7 +199,7 @@ DFS alert word
 AXI4-Lite
 ~~~~~~~~~
 
-The slave handles one access at a time. A write needs both the address and the data channel. When a write address and a read address are both offered in the same cycle while the slave is idle, the write is served first. Only full-word writes are performed: a write with ``wstrb`` other than 0xF changes nothing and is answered SLVERR. ``awprot`` and ``arprot`` are not present. An address in 0xA000 to 0xFFFF is answered SLVERR (reads return 0). Bits [1:0] of an address are ignored.
+The slave handles one access at a time. A write needs both the address and the data channel, and W may be accepted before AW. Once AW or W is held, no AR is accepted, and a held AR blocks AW and W. When a write address and a read address are both offered in the same cycle while the slave is idle, the write is served first. Only full-word writes are performed: a write with ``wstrb`` other than 0xF changes nothing and is answered SLVERR. ``awprot`` and ``arprot`` are not present. An address in 0xA000 to 0xFFFF is answered SLVERR (reads return 0). These two SLVERR cases are answered by the slave itself, so they complete during a core reset. Writes to read-only or unused addresses inside the map, and to the read-only RAM windows, change nothing and are answered OKAY. Bits [1:0] of an address are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +317,7 @@ and the window power is ``P[m] = sum over k = 0 .. 127 of |x[m - 127 + k]|^2``. 
 
 Work is done in batches. Batch *b* of a subchannel holds its decimated samples *bL* to *bL* + *L* - 1, where *L* = ``LANES``. A batch is ready when subchannel 3 completes it. The job budget of a batch is *B* = floor(3*L*/2) jobs, and a job tests one reference against the *L* outputs of one subchannel in the batch. The enabled references *r*\ :sub:`1` < *r*\ :sub:`2` < ... < *r*\ :sub:`N` (from ``CORR_REF_EN``, read when the batch is ready) give the job list of 4*N* pairs in the order (*r*\ :sub:`1`, 0), (*r*\ :sub:`1`, 1), (*r*\ :sub:`1`, 2), (*r*\ :sub:`1`, 3), (*r*\ :sub:`2`, 0) and so on. If 4*N* <= *B*, every pair is run in every batch. Otherwise *B* pairs are run, starting at the rotation pointer, which then advances by *B* modulo 4*N*. Each pair is then tested in a share *B* / (4*N*) of the batches. The pointer returns to 0 when ``CORR_REF_EN`` changes. With 16 lanes, *B* is 24 and six references are tested against every sample.
 
-A job takes exactly 128 cycles and jobs follow each other with no idle cycle, so a batch's jobs end before the next batch is ready. A job that has not started when the batch after next is ready is not run, and sets the overrun flag and counter.
+A job takes exactly 128 cycles and jobs follow each other with no idle cycle. With an even ``LANES`` the *B* jobs of a batch fill exactly the *L* x 192 cycles until the next batch is ready, so the correlator keeps pace. Choose an even ``LANES``: an odd one leaves the budget 2 to 5% short of 3 x ``LANES`` / 8 references per sample. A job that has not started when the batch after next is ready is not run, and sets the overrun flag and counter.
 
 A job's output *m* is a peak when ``|y[m]|^2 > CORR_THR * P[m]``. Each job raises at most one SYNC event, for its largest peak (the lowest lane among equals). The lane field is *m* - *bL*.
 
@@ -356,6 +356,8 @@ The top takes descriptors from the four partitions' receiving queues by round ro
 
 Every descriptor is passed to the classifier with the merged values so far, in the cycle after it was folded.
 
+Subchannel *c* of segment *g* is global subchannel 4*g* + *c*, so subchannel 3 of one segment is next to subchannel 0 of the next. Timestamps are ordered by the sign of their 32-bit difference, so comparisons survive the wrap. A join keeps the lowest slot. A close by need takes the lowest slot among equal earliest ends, and a descriptor that needs a new merged pulse takes a slot that closes by gap in the same cycle instead. At most one merged pulse closes by gap in a cycle, lowest slot first, so the history order of merged pulses that expire together is free. While ``CTRL`` [0] is 0, descriptors are still taken and counted, and each opens a merged pulse of its own.
+
 Classifier
 ~~~~~~~~~~
 
@@ -365,14 +367,16 @@ Four patterns are programmed with a width range, an interval range and a pulse c
 * if ``PRI_MIN`` <= *d* <= ``PRI_MAX`` and *d* is within ``PRI_TOL`` of a valid candidate interval (or ``CAND_BYPASS`` is set), *n* increments;
 * otherwise *n* becomes 1.
 
-In the last two cases *T* becomes *S* and the merged pulse is marked as counted for *p*. When *n* reaches the pattern's count, a DFS alert is raised and *n* returns to 0. A join keeps the marks of all joined merged pulses.
+In the last two cases *T* becomes *S* and the merged pulse is marked as counted for *p*. When *n* reaches the pattern's count, a DFS alert is raised and *n* returns to 0. A join keeps the marks of all joined merged pulses, including those set by the descriptor of the cycle before. *d* is taken as a signed 32-bit value, so a start before *T* is coincident. *T* is 0 after reset. *n* is 8 bits and wraps, so a pattern whose count is 0 raises no alert until *n* wraps. *W* is compared before saturation. When one descriptor passes several patterns, each raises its own alert, lowest pattern first.
 
 Interval search
 ~~~~~~~~~~~~~~~
 
 A closed merged pulse is written to the merged pulse history, and its start is queued. For each queued start, the differences to the starts of up to ``PRI_DEPTH`` earlier records are formed. A difference *d* updates histogram bin *d* >> ``PRI_SHIFT`` if that is below 256. The queue holds 4 starts. When a start arrives and the queue is full, the oldest start's remaining differences are dropped and counted in ``CNT_DIFF_DROP``.
 
-Each bin holds a 12-bit count that saturates at 4095 and a 20-bit epoch tag. A bin whose tag differs from the current epoch counts as 0. The epoch advances every ``PRI_EPOCH`` sample periods (never if 0). A bin update reads the bin and writes it in the next cycle. When an update's count reaches ``PRI_PEAK``, the bin's interval (bin << ``PRI_SHIFT``) enters the 4-entry candidate table, replacing an entry of the same interval, else an invalid or older-epoch entry, else the entry with the lowest count.
+Earlier records are those written since the last core reset or since ``CNT_MERGED`` was last cleared, taken nearest first. A record with no earlier record queues nothing. The start in progress counts as one of the 4 in the queue, and ``CNT_DIFF_DROP`` counts the differences that were not yet formed.
+
+Each bin holds a 12-bit count that saturates at 4095 and a 20-bit epoch tag. A bin whose tag differs from the current epoch counts as 0. The epoch advances every ``PRI_EPOCH`` sample periods (never if 0). A bin update reads the bin and writes it in the next cycle. When an update's count reaches ``PRI_PEAK``, the bin's interval (bin << ``PRI_SHIFT``) enters the 4-entry candidate table, replacing an entry of the same interval, else an invalid or older-epoch entry, else the entry with the lowest count (lowest index among equals). Every update whose count is at least ``PRI_PEAK`` refreshes its entry with the new count. The interval is ``bin << PRI_SHIFT`` truncated to 16 bits. An entry of an older epoch stays valid for matching, and the epoch counter wraps at 2\ :sup:`20`.
 
 Histogram clear
 ^^^^^^^^^^^^^^^
@@ -387,7 +391,7 @@ Pass-through
 Top registers
 -------------
 
-Offsets are from 0x0000. RW registers reset to the value given. Counters are 32 bits, saturate at 0xFFFFFFFF and are cleared by a write of any value. In a cycle in which a write and a hardware event meet on the same register, the write is applied first and then the event: a counter becomes 1 if it counted in that cycle, and a W1C flag stays set if it was set in that cycle.
+Offsets are from 0x0000. RW registers reset to the value given. Counters are 32 bits, saturate at 0xFFFFFFFF and are cleared by a write of any value. In a cycle in which a write and a hardware event meet on the same register, the write is applied first and then the event: a counter becomes the amount counted in that cycle (1 for most counters, up to 4 for ``CNT_ALERT``, ``CNT_ALERT_OVF`` and ``CNT_DIFF_DROP``), and a W1C flag stays set if it was set in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +512,7 @@ Offsets are from 0x0000. RW registers reset to the value given. Counters are 32 
 Top RAM access order
 ~~~~~~~~~~~~~~~~~~~~
 
-The histogram and the merged history are single-port. Hardware has priority. A software read waits for a cycle that hardware does not use, and is given one within 64 cycles, because the interval search leaves a free cycle after at most 32 busy cycles whenever software is waiting. A read returns the word as it is in the cycle the read is made, so a bin read that waits behind an update returns the updated count.
+The histogram and the merged history are single-port. Hardware has priority. A software read waits for a cycle that hardware does not use, and is given one within 64 cycles, because the interval search, the 256-cycle clear included, leaves a free cycle after at most 32 busy cycles whenever software is waiting. A histogram read also waits until no update of a bin is pending. A read returns the word as it is in the cycle the read is made, so a bin read that waits behind an update returns the updated count.
 
 Partition registers
 -------------------
