@@ -19,8 +19,9 @@ module cxd_tb;
   localparam int TOP_REGISTERS = 34;
   localparam int SEG_REGISTERS = 19;
 
-  // cycles from the last sample of a pulse at the sample port to desc_valid at the partition boundary
-  localparam int LATENCY_ALLOWANCE = 18;
+  // cycles from the transfer of the last sample of a pulse to the edge at which the top's boundary register
+  // samples desc_valid high, in the RTL as built
+  localparam int LATENCY_ALLOWANCE = 19;
   localparam int LATENCY_LIMIT = 12;
 
   // ---------------------------------------------------------------- ports
@@ -1154,17 +1155,27 @@ module cxd_tb;
     mark = u_axi.ar_cycle;
     u_samples.strict = 0;
     fork
-      u_axi.read(seg_address(1, 'h020), value, status);
+      begin
+        u_axi.read(seg_address(1, 'h020), value, status);
+        if (status != SLVERR)
+          error($sformatf("read waiting on the core side across a core reset answered %0d, data 0x%08h", status, value));
+
+        // The slave answers these two itself, so they complete while the core side is in reset.
+        u_axi.read(16'hA000, value, status);
+        if (core_rst_n !== 1'b0 || status != SLVERR || value !== 32'h0)
+          error($sformatf("read of 0xA000 during core reset answered %0d with 0x%08h", status, value));
+        u_axi.write(16'h000C, 32'h0, 4'h3, status);
+        if (core_rst_n !== 1'b0 || status != SLVERR)
+          error($sformatf("partial write during core reset answered %0d", status));
+      end
       begin
         while (u_axi.ar_cycle == mark) core_drive_point();
         u_samples.auto_pulses = 0;
-        core_reset(40);
+        core_reset(64);
         release_edge = core_cycle + 1;
         u_samples.clear_counts();
       end
     join
-    if (status != SLVERR) error($sformatf("read waiting on the core side across a core reset answered %0d, data 0x%08h",
-                                          status, value));
 
     // first cycle after the core reset: the sample player offers at once, and an AXI read follows
     u_axi.read(seg_address(0, 'h004), value, status);
@@ -1588,6 +1599,16 @@ module cxd_tb;
         u_axi.read(seg_address(seg, 'h800 + 8 * entry), value, status);
         if (status != OKAY) error($sformatf("partition %0d pulse history entry %0d answered %0d", seg, entry, status));
       end
+
+    // writes to the read-only RAM windows change nothing and are answered OKAY
+    for (int i = 0; i < 3; i++) begin
+      logic [15:0] address;
+      logic [31:0] kept;
+      address = i == 0 ? 16'h0800 + 16'd40 : i == 1 ? 16'h1000 + 16'd36 : seg_address(2, 'h800 + 8 * 17);
+      reg_read(address, kept);
+      reg_write(address, ~kept);
+      reg_expect(address, kept, "read-only RAM window after a write");
+    end
 
     // unused addresses read 0 and ignore writes
     foreach (bad_address[i]) bad_address[i] = '0;
