@@ -299,12 +299,12 @@ Short-training detector
 
 The detector works on *u* = *x* >>> 4 (8-bit I and Q) at the raw sample rate of each subchannel, with lag 24 and a window of 24:
 
-* ``c[n] = u[n] * conj(u[n-24])``, complex, 16 bits a part
+* ``c[n] = u[n] * conj(u[n-24])``, complex, 17 bits a part
 * ``C[n] = C[n-1] + c[n] - c[n-24]``, the sum of the last 24 products
 * ``M[n] = |Re C[n]| + |Im C[n]|``
 * the condition holds when ``M[n] * 4096 >= STF_THR * 24 * env[n]``, with ``env[n]`` the envelope after sample *n*
 
-Samples before the first 48 of a subchannel after reset count as 0. An STF event is raised when the condition has held for exactly ``STF_HOLD`` consecutive samples of the subchannel. The count then restarts only after the condition fails once. The event carries *M* of that sample, saturated to 24 bits.
+Samples before the first sample of a subchannel after reset count as 0. An STF event is raised when the condition has held for exactly ``STF_HOLD`` consecutive samples of the subchannel. The count then restarts only after the condition fails once. The event carries *M* of that sample, saturated to 24 bits.
 
 Correlator
 ~~~~~~~~~~
@@ -324,7 +324,7 @@ A job's output *m* is a peak when ``|y[m]|^2 > CORR_THR * P[m]``. Each job raise
 Pulse detector
 ~~~~~~~~~~~~~~
 
-Each subchannel's envelope drives a detector with hysteresis. While idle, a sample with ``env >= PULSE_HI`` starts a pulse, and its timestamp is the start. While in a pulse, the peak is the largest envelope seen, and a sample with ``env < PULSE_LO`` ends it. The width is the end sample's timestamp minus the start, saturated at 65535. A pulse of width at least ``PULSE_MINW`` gives a descriptor.
+Each subchannel's envelope drives a detector with hysteresis. While idle, a sample with ``env >= PULSE_HI`` starts a pulse, and its timestamp is the start. While in a pulse, the peak is the largest envelope seen, and a sample with ``env < PULSE_LO`` ends it. The width is the end sample's timestamp minus the start, saturated at 65535. A pulse of width at least ``PULSE_MINW`` gives a descriptor. The sample that ends a pulse counts towards its peak, and a sample that starts a pulse cannot end it.
 
 .. list-table:: Pulse descriptor
    :header-rows: 1
@@ -643,3 +643,8 @@ The reference RAM has no write mask, so a 32-bit write reads the 128-bit word, m
 The pulse history is written by hardware, which has priority. A software read that meets a write waits one cycle, and then reads the entry as written.
 
 The two history banks are used by hardware alone and have no software window.
+
+Disabled units
+~~~~~~~~~~~~~~
+
+While ``CTRL`` [0] is 0, samples are still taken at the port and paced, then dropped before the tag check and ``CNT_SMP``, and every unit holds its state. Clearing ``CTRL`` [1] restarts every subchannel of the short-training detector as after reset (sums, hold counts and history warm-up). Clearing ``CTRL`` [3] in the middle of a pulse drops that pulse with no descriptor and no event. The event enables ``CTRL`` [4] to [6] are sampled when a detection is made, and a disabled source's detections are neither queued nor counted as drops.
