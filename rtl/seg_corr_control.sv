@@ -42,6 +42,7 @@ module seg_corr_control #(
 );
 
   localparam int LANES = cxd_pkg::LANES;
+  localparam logic [6:0] LAST_TAP = 7'(cxd_pkg::TAPS - 1);
 
   // prepare the head job on the free feeder
   // A job reads 127 samples before its outputs, so its stream starts 127 samples before the batch.
@@ -59,7 +60,7 @@ module seg_corr_control #(
   assign prepare      = head_valid && !preparing && !restart;
   assign preload_done = (preloaded == 5'(LANES));
   assign preload_take = preparing && !preload_done && (prepare_feeder ? can_take_1 : can_take_0);
-  assign launch       = preparing && preload_done && !restart && (!timer_active || (timer == 7'd127));
+  assign launch       = preparing && preload_done && !restart && (!timer_active || (timer == LAST_TAP));
   assign pop          = launch;
 
   assign start_0    = prepare && !prepare_feeder;
@@ -104,7 +105,7 @@ module seg_corr_control #(
       run_feeder   <= prepare_feeder;
     end else if (timer_active) begin
       timer <= timer + 7'd1;
-      if (timer == 7'd127) begin
+      if (timer == LAST_TAP) begin
         timer_active <= 1'b0;
       end
     end
@@ -139,7 +140,7 @@ module seg_corr_control #(
   logic                  window_end;
 
   assign window_start = timer_active && (timer == 7'd3);
-  assign window_end   = window_active && (window_count == 7'd127);
+  assign window_end   = window_active && (window_count == LAST_TAP);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,7 +153,7 @@ module seg_corr_control #(
     end else begin
       load_early  <= timer_active && (timer == 7'd2);
       first_early <= window_start;
-      last_early  <= window_active && (window_count == 7'd126);
+      last_early  <= window_active && (window_count == LAST_TAP - 7'd1);
       if (window_start) begin
         window_active <= 1'b1;
         window_count  <= 7'd0;
@@ -164,7 +165,7 @@ module seg_corr_control #(
       end
       if (window_start) begin
         shift_early <= 1'b1;
-      end else if (window_active && (window_count == 7'd126)) begin
+      end else if (window_active && (window_count == LAST_TAP - 7'd1)) begin
         shift_early <= 1'b0;
       end
     end
@@ -183,15 +184,18 @@ module seg_corr_control #(
   // drain the results to the post-processor
   logic       draining;
   logic [4:0] drain_count;
+  logic       drain_wait;
   logic       drain_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      drain_wait  <= 1'b0;
       drain_start <= 1'b0;
       draining    <= 1'b0;
       drain_count <= 5'd0;
     end else begin
-      drain_start <= last_early;
+      drain_wait  <= last_early;
+      drain_start <= drain_wait;
       if (drain_start) begin
         draining    <= 1'b1;
         drain_count <= 5'd0;

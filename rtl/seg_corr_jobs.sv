@@ -25,6 +25,7 @@ module seg_corr_jobs #(
 );
 
   localparam int BUDGET = cxd_pkg::JOB_BUDGET;
+  localparam int REFS   = cxd_pkg::REFS;
 
   typedef struct packed {
     logic                  valid;
@@ -40,7 +41,7 @@ module seg_corr_jobs #(
   // find the lowest enabled reference
   function automatic logic [4:0] lowest(input logic [31:0] mask);
     lowest = 5'd0;
-    for (int r = 31; r >= 0; r--) begin
+    for (int r = REFS - 1; r >= 0; r--) begin
       if (mask[r]) begin
         lowest = 5'(r);
       end
@@ -93,7 +94,7 @@ module seg_corr_jobs #(
 
   always_comb begin
     enabled = 6'd0;
-    for (int r = 0; r < 32; r++) begin
+    for (int r = 0; r < REFS; r++) begin
       enabled = enabled + 6'(accept_mask[r]);
     end
   end

@@ -119,8 +119,6 @@ module seg_corr_lane (
   logic               accumulate_clk;
   logic signed [19:0] accumulated_real;
   logic signed [19:0] accumulated_imag;
-  logic signed [19:0] sum_real;
-  logic signed [19:0] sum_imag;
 
   cxd_clock_gate u_accumulate_gate (
     .clk         (clk),
@@ -129,18 +127,14 @@ module seg_corr_lane (
     .gated_clk   (accumulate_clk)
   );
 
-  assign sum_real = (product_first ? 20'sd0 : accumulated_real) + 20'(product_ii) + 20'(product_qq);
-  assign sum_imag = (product_first ? 20'sd0 : accumulated_imag) + 20'(product_qi) - 20'(product_iq);
-
   always_ff @(posedge accumulate_clk) begin
-    accumulated_real <= sum_real;
-    accumulated_imag <= sum_imag;
+    accumulated_real <= (product_first ? 20'sd0 : accumulated_real) + 20'(product_ii) + 20'(product_qq);
+    accumulated_imag <= (product_first ? 20'sd0 : accumulated_imag) + 20'(product_qi) - 20'(product_iq);
   end
 
   // accumulate the window power
   logic        power_clk;
   logic [22:0] accumulated_power;
-  logic [22:0] sum_power;
 
   cxd_clock_gate u_power_gate (
     .clk         (clk),
@@ -149,35 +143,38 @@ module seg_corr_lane (
     .gated_clk   (power_clk)
   );
 
-  assign sum_power = (first ? 23'd0 : accumulated_power) + 23'(window_power);
-
   always_ff @(posedge power_clk) begin
-    accumulated_power <= sum_power;
+    accumulated_power <= (first ? 23'd0 : accumulated_power) + 23'(window_power);
   end
 
   // hold the results and pass them towards lane 0
-  // The power total is one stage ahead of the product sums, so it loads one cycle earlier.
+  // The results load from the accumulators one cycle after the last sum, to keep the adders short.
+  logic result_last;
   logic result_clk;
   logic power_result_clk;
 
+  always_ff @(posedge clk) begin
+    result_last <= product_last;
+  end
+
   cxd_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (product_last || drain),
+    .enable      (result_last || drain),
     .test_enable (test_mode),
     .gated_clk   (result_clk)
   );
 
   cxd_clock_gate u_power_result_gate (
     .clk         (clk),
-    .enable      (last || drain),
+    .enable      (product_last || drain),
     .test_enable (test_mode),
     .gated_clk   (power_result_clk)
   );
 
   always_ff @(posedge result_clk) begin
-    if (product_last) begin
-      result_real <= sum_real;
-      result_imag <= sum_imag;
+    if (result_last) begin
+      result_real <= accumulated_real;
+      result_imag <= accumulated_imag;
     end else begin
       result_real <= chain_real_in;
       result_imag <= chain_imag_in;
@@ -185,8 +182,8 @@ module seg_corr_lane (
   end
 
   always_ff @(posedge power_result_clk) begin
-    if (last) begin
-      result_power <= sum_power;
+    if (product_last) begin
+      result_power <= accumulated_power;
     end else begin
       result_power <= chain_power_in;
     end

@@ -58,9 +58,20 @@ module seg_corr_stamps #(
   end
 
   // read one timestamp
+  logic [31:0] selected;
+
+  always_comb begin
+    selected = 32'd0;
+    for (int e = 0; e < STAMP_DEPTH; e++) begin
+      if (32'(read_index) == e) begin
+        selected = entry[read_sub][e];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (read) begin
-      read_stamp <= entry[read_sub][read_index];
+      read_stamp <= selected;
     end
   end
 
