@@ -923,6 +923,14 @@ module cxd_tb;
     end
   endtask
 
+  // Enable no reference, so that random samples run no job on taps that were never written.
+  task automatic quiet_correlator();
+    for (int seg = 0; seg < 4; seg++) begin
+      reg_write(seg_address(seg, 'h014), 32'h0);
+      shadow_seg[seg][5] = 32'h0;
+    end
+  endtask
+
   task automatic random_writes(input int count);
     string name;
     int offset;
@@ -947,8 +955,9 @@ module cxd_tb;
           index = int'(u_samples.random32() % SEG_REGISTERS);
           seg_register(index, name, offset, reset, mask, kind);
         end while (kind != RW);
-        // keep the intake on so that traffic goes on
+        // keep the intake on so that traffic goes on, and the correlator off
         if (offset == 'h004) value[0] = 1'b1;
+        if (offset == 'h014) value = 32'h0;
         reg_write(seg_address(seg, offset), value);
         shadow_seg[seg][index] = value & mask;
       end
@@ -1100,6 +1109,7 @@ module cxd_tb;
     watchdog_cycles = 200000;
     power_up(64, 16, 16);
     read_ids();
+    quiet_correlator();
     reset_shadows();
 
     // Give the configuration and the reference RAM values that differ from reset.
@@ -1200,6 +1210,7 @@ module cxd_tb;
     check_histogram_clear("after core reset", 1);
 
     // traffic goes on, and the counters follow it
+    quiet_correlator();
     events = u_sink.evt_taken;
     u_samples.auto_pulses = 1;
     wait_core(3000);
@@ -1285,6 +1296,7 @@ module cxd_tb;
     check_histogram_clear("after minimum power-up reset", 7);
 
     // each reset alone at its minimum from a random state
+    quiet_correlator();
     random_writes(24);
     start_random(1);
     wait_core(1500);
@@ -1298,6 +1310,7 @@ module cxd_tb;
     check_histogram_clear("after minimum core reset", 5);
 
     u_samples.auto_pulses = 1;
+    quiet_correlator();
     random_writes(24);
     wait_core(500);
     $display("reset_min: cfg reset alone at cycle %0d", core_cycle);
@@ -1652,6 +1665,7 @@ module cxd_tb;
     bad_strobe[4] = 4'h8;
     bad_strobe[5] = 4'hE;
     bad_strobe[6] = 4'h5;
+    reg_write(seg_address(2, 'h1000 + 16 * 9 + 4), 32'h1234_5678);
     foreach (bad_strobe[i]) begin
       u_axi.write(16'h000C, 32'h0000_0077, bad_strobe[i], status);
       if (status != SLVERR) error($sformatf("write with wstrb 0x%h answered %0d", bad_strobe[i], status));
@@ -1662,7 +1676,7 @@ module cxd_tb;
     end
     reg_expect(16'h000C, 32'd8, "MERGE_GAP after partial writes");
     reg_expect(seg_address(1, 'h010), 32'h2000, "partition 1 CORR_THR after partial writes");
-    reg_expect(seg_address(2, 'h1000 + 16 * 9 + 4), 32'h0, "reference RAM after partial writes");
+    reg_expect(seg_address(2, 'h1000 + 16 * 9 + 4), 32'h1234_5678, "reference RAM after partial writes");
 
     // addresses 0xA000 to 0xFFFF, some of them aliases of partition registers if decoded short
     bad_address[0] = 16'hA000;
@@ -1707,6 +1721,7 @@ module cxd_tb;
 
     // order of a software read and a hardware write on one pulse history entry
     $display("axi: pulse history sweep at cycle %0d", core_cycle);
+    quiet_correlator();
     sweep_pulse_history();
 
     // counters and flags set by traffic
@@ -1836,6 +1851,7 @@ module cxd_tb;
     logic [63:0] alert;
 
     // one-sample envelope, every top function with MERGED events and no candidate needed
+    quiet_correlator();
     for (int seg = 0; seg < 4; seg++) reg_write(seg_address(seg, 'h008), 32'h0600);
     reg_write(16'h0004, 32'h1F);
     reg_write(16'h0040, 32'hFFFF_0000);
