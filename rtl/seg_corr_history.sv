@@ -50,6 +50,7 @@ module seg_corr_history #(
   end
 
   // hold the sample until its word is merged
+  // The merge ends four cycles after its read, well inside the 12 cycles between decimated samples.
   logic        pending;
   logic        pending_read;
   logic [5:0]  pending_word;
@@ -83,6 +84,7 @@ module seg_corr_history #(
   end
 
   // choose the access of this cycle
+  // A merge write owns the cycle in which the read register holds its word, so it comes first.
   logic   issue_read;
   logic   issue_write;
   logic   read_merge;
