@@ -2,7 +2,7 @@
 package cxd_pkg;
 
   // correlator lanes per partition (accepted 6 to 20)
-  localparam int LANES = 16;
+  localparam int LANES = 20;
 
   // correlator jobs per batch
   localparam int JOB_BUDGET = (3 * LANES) / 2;
