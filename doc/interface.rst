@@ -319,6 +319,8 @@ Work is done in batches. Batch *b* of a subchannel holds its decimated samples *
 
 A job takes exactly 128 cycles and jobs follow each other with no idle cycle. With an even ``LANES`` the *B* jobs of a batch fill exactly the *L* x 192 cycles until the next batch is ready, so the correlator keeps pace. Choose an even ``LANES``: an odd one leaves the budget 2 to 5% short of 3 x ``LANES`` / 8 references per sample. A job that has not started when the batch after next is ready is not run, and sets the overrun flag and counter.
 
+The enable mask of a batch is the ``CORR_REF_EN`` value one cycle before the batch is ready, and the rotation pointer returns to 0 in the cycle after ``CORR_REF_EN`` changes. Clearing ``CTRL`` [2] stops only the taking of new batches: jobs already queued still run and report, and the skip rule applies to every batch. A job has started when its 128 cycles begin. SYNC results are defined only while subchannel tags arrive in order, because a tag error can leave a batch's samples stale or not yet written.
+
 A job's output *m* is a peak when ``|y[m]|^2 > CORR_THR * P[m]``. Each job raises at most one SYNC event, for its largest peak (the lowest lane among equals). The lane field is *m* - *bL*.
 
 Pulse detector
