@@ -1914,7 +1914,65 @@ module cxd_tb;
         error($sformatf("alert %016h: expected pattern 1, mask 0x000F and width 13", alert));
     end
     reg_expect(16'h0054 + 16'h8, 32'h0, "pattern 1 count after its alert");
+    directed_overflow();
     stop_samples();
+  endtask
+
+  // Sixteen descriptors that each open a merged pulse of their own fill the alert queue while dfs_ready is
+  // held low past its limit, and the closes by need fill the difference queue.
+  task automatic directed_overflow();
+    logic [31:0] alerts_before;
+    logic [31:0] overflow_before;
+    logic [31:0] alerts_after;
+    logic [31:0] overflow_after;
+    logic [31:0] dropped;
+    logic [31:0] status;
+    int taken;
+
+    // patterns 2 and 3 still hold a count of 0
+    reg_write(16'h0010, 32'h0FFF_0100);
+    reg_write(16'h0058, 32'h0);
+    for (int pattern = 2; pattern < 4; pattern++) begin
+      reg_write(16'h0040 + 16'(16 * pattern), 32'hFFFF_0000);
+      reg_write(16'h0044 + 16'(16 * pattern), 32'hFFFF_0000);
+      reg_write(16'h0048 + 16'(16 * pattern), 32'h8000_0001);
+    end
+    reg_read(16'h0020, alerts_before);
+    reg_read(16'h0024, overflow_before);
+    reg_write(16'h0028, 32'h0);
+    reg_write(16'h001C, 32'hF);
+    u_sink.dfs_policy = 2;
+    taken = u_sink.dfs_taken;
+
+    // two waves in every second subchannel; the same subchannel is no neighbour, so nothing folds
+    directed_start();
+    for (int subchannel = 0; subchannel < 16; subchannel += 2) schedule_pulse(subchannel, 2, 600);
+    wait_core(48 * 4);
+    for (int subchannel = 0; subchannel < 16; subchannel += 2) schedule_pulse(subchannel, 2, 600);
+    wait_core(48 * 8);
+    if (u_sink.dfs_taken != taken) error("alerts taken while dfs_ready was held low");
+    u_sink.dfs_policy = 0;
+    wait_core(48 * (int'(merge_gap) + 4));
+
+    reg_read(16'h0020, alerts_after);
+    reg_read(16'h0024, overflow_after);
+    reg_read(16'h0028, dropped);
+    reg_read(16'h001C, status);
+    $display("overflow: %0d alerts raised, %0d dropped, %0d taken, %0d differences dropped, STATUS 0x%08h",
+             alerts_after - alerts_before, overflow_after - overflow_before, u_sink.dfs_taken - taken, dropped, status);
+    if (alerts_after - alerts_before != 32) error($sformatf("%0d alerts for 16 descriptors and 2 patterns",
+                                                           alerts_after - alerts_before));
+    if (u_sink.dfs_taken - taken != 8) error($sformatf("%0d alerts taken from a full alert queue", u_sink.dfs_taken - taken));
+    if (overflow_after - overflow_before != alerts_after - alerts_before - 32'(u_sink.dfs_taken - taken))
+      error("CNT_ALERT_OVF differs from the alerts raised but not taken");
+    if (u_sink.dfs_words[taken][59:58] != 2'd2 || u_sink.dfs_words[taken + 1][59:58] != 2'd3
+        || u_sink.dfs_words[taken][39:0] != u_sink.dfs_words[taken + 1][39:0])
+      error($sformatf("one descriptor passing patterns 2 and 3 gave %016h and %016h", u_sink.dfs_words[taken],
+                      u_sink.dfs_words[taken + 1]));
+    if (dropped == 0 || status[1:0] != 2'b11)
+      error($sformatf("full queues left CNT_DIFF_DROP %0d and STATUS 0x%08h", dropped, status));
+    reg_write(16'h001C, 32'h3);
+    reg_expect(16'h001C, status & 32'hC, "STATUS after clearing bits 0 and 1");
   endtask
 
   task automatic run_review();

@@ -249,7 +249,7 @@ module cxd_tb_sink (
           evt_ready = 1'b1;
           evt_high_run--;
         end else begin
-          evt_low_run = int'(random32() % 2500);
+          evt_low_run = int'(random32() % 6000);
           evt_high_run = 1 + int'(random32() % 60);
           evt_ready = 1'b1;
         end
