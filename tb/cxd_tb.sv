@@ -614,6 +614,7 @@ module cxd_tb;
   end
 
   // ---------------------------------------------------------------- cases
+  string case_root = "tests/cases";
   string case_folder;
   logic [47:0] case_regs [0:8191];
   int case_reg_count = 0;
@@ -622,7 +623,7 @@ module cxd_tb;
   task automatic load_case(input string name, output bit ok);
     int file;
     ok = 0;
-    case_folder = {"tests/cases/", name};
+    case_folder = {case_root, "/", name};
     $display("case %s: loading", name);
 
     file = $fopen({case_folder, "/regs.hex"}, "r");
@@ -2116,12 +2117,72 @@ module cxd_tb;
     // the same train again must raise the same alerts, none early from the old interval
     forget_writes();
     run_case("histogram", 0);
+
+    check_epoch_forward();
+  endtask
+
+  // Read the count of the candidate that holds interval 0.
+  task automatic candidate_zero(output int count);
+    logic [31:0] value;
+    count = -1;
+    for (int i = 0; i < 4; i++) begin
+      reg_read(16'h0080 + 16'(4 * i), value);
+      if (value[31] && value[15:0] == 16'h0) count = int'(value[27:16]);
+    end
+  endtask
+
+  // Pairs of pulses whose differences all fall into bin 0 give back-to-back updates of that bin. With every
+  // update entering the candidate table, its count is that of the last update.
+  task automatic check_epoch_forward();
+    int count;
+    int expected;
+
+    $display("histogram: updates of one bin across epoch changes at cycle %0d", core_cycle);
+    power_up(64, 16, 16);
+    quiet_correlator();
+    for (int seg = 0; seg < 4; seg++) reg_write(seg_address(seg, 'h008), 32'h0600);
+    reg_write(16'h000C, 32'd1);
+    reg_write(16'h0010, 32'h0001_0108);
+    reg_write(16'h0014, 32'h0);
+    u_samples.flush_request = 1;
+    wait_core(4);
+    start_random(0);
+
+    // no epoch change: the count is every difference formed, min(k, 16) for record k
+    expected = 0;
+    for (int pair = 0; pair < 10; pair++) begin
+      wait_period_start();
+      schedule_pulse(0, 2, 600);
+      schedule_pulse(2, 2, 600);
+      wait_core(48 * 3);
+      expected += (2 * pair < 16 ? 2 * pair : 16) + (2 * pair + 1 < 16 ? 2 * pair + 1 : 16);
+    end
+    wait_core(48 * 6);
+    reg_expect(16'h002C, 32'd20, "CNT_MERGED after 10 pairs");
+    candidate_zero(count);
+    if (count != expected) error($sformatf("candidate count %0d with no epoch change, expected %0d", count, expected));
+
+    // An epoch of one sample period holds at most 24 updates, so a higher count was carried across an epoch change.
+    reg_write(16'h0014, 32'h1);
+    for (int pair = 0; pair < 10; pair++) begin
+      wait_period_start();
+      schedule_pulse(0, 2, 600);
+      schedule_pulse(2, 2, 600);
+      wait_core(48 * 3);
+    end
+    wait_core(48 * 6);
+    candidate_zero(count);
+    $display("histogram: with an epoch of one sample period the last update counted %0d", count);
+    if (count < 1 || count > 24) error($sformatf("candidate count %0d after 32 updates in at most 48 cycles each epoch",
+                                                 count));
+    stop_samples();
   endtask
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("cases=%s", case_root));
     u_axi.rng ^= 32'(seed) * 32'h9E37_79B9;
     u_samples.rng ^= 32'(seed) * 32'h85EB_CA6B;
     u_sink.rng ^= 32'(seed) * 32'hC2B2_AE35;

@@ -132,6 +132,7 @@ module cxd_tb_samples (
       'h004: begin
         intake_on[seg] = data[0];
         detect_on[seg] = data[3];
+        if (!data[3]) for (int sub = 0; sub < 4; sub++) in_pulse[seg][sub] = 0;
       end
       'h008: env_shift[seg] = int'(data[2:0]);
       'h018: pulse_hi[seg] = int'(data[23:0]);
