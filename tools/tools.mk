@@ -29,3 +29,11 @@ endef
 define layout_check
 FLOW_LEVEL=$(1) FLOW_LAYOUT=$(3) $(PIN) laypnr -threads $(THREADS) -no_splash -exit $(2)
 endef
+
+# Four-state simulation of a file list, with the cells' timing checks and path delays off. The log is kept
+# beside the run, and the simulator's exit status is the make step's.
+# $(call simulate,FILE_LIST,TOP,LOG)
+SIM_THREADS := 4
+define simulate
+rm -f $(3).status; { $(PIN) poppy sim --threads $(SIM_THREADS) -nospecify -f $(1) --top $(2) 2>&1; echo $$? > $(3).status; } | tee $(3); test "$$(cat $(3).status)" = 0
+endef
