@@ -1,6 +1,8 @@
 # Scan chains and the test simulations
 
 BUILD ?= build/flow
+SCAN_BUILD := build/scan
+SCAN_CELLS := $(SCAN_BUILD)/asap7_cells.v
 
 # stitching, a layout stage between placement and the clock tree
 CTS_INPUT := stitch
@@ -18,3 +20,43 @@ $(BUILD)/$(1)/stitch.odb $(BUILD)/$(1)/stitch.v $(BUILD)/$(1)/chains.txt &: $(BU
 endef
 $(eval $(call stitch_rules,cxd_seg,))
 $(eval $(call stitch_rules,cxd_top,$(BUILD)/cxd_seg/chains.txt))
+
+# the kit's cell models under every threshold flavour's names, for the simulations
+$(SCAN_CELLS): scripts/scan_shift_cells.tcl
+	@mkdir -p $(dir $@)
+	@tclsh $< $@
+
+# Shift every chain of a stitched netlist and compare it with the chain order.
+# $(call scan_shift,LEVEL,CHAIN_FILE,OUT_DIR,NETLISTS,OPTIONS)
+define scan_shift
+( tclsh scripts/scan_shift.tcl $(5) $(1) $(2) $(3) $(SCAN_CELLS) $(4) && { $(call simulate,$(3)/files.f,scan_shift_tb,$(3)/sim.log); } )
+endef
+
+.PHONY: check-scan check-scan-bad
+
+# The top's simulation holds the partitions' netlists too, so chains 0 to 31 are shifted end to end.
+check-scan: $(SCAN_CELLS) $(foreach level,cxd_seg cxd_top,$(BUILD)/$(level)/stitch.v $(BUILD)/$(level)/chains.txt)
+	@failed=""; \
+	echo "check-scan: cxd_seg"; \
+	$(call scan_shift,cxd_seg,$(BUILD)/cxd_seg/chains.txt,$(SCAN_BUILD)/cxd_seg,$(BUILD)/cxd_seg/stitch.v) \
+		|| failed="$$failed cxd_seg"; \
+	echo "check-scan: cxd_top"; \
+	$(call scan_shift,cxd_top,$(BUILD)/cxd_top/chains.txt,$(SCAN_BUILD)/cxd_top,$(BUILD)/cxd_top/stitch.v $(BUILD)/cxd_seg/stitch.v) \
+		|| failed="$$failed cxd_top"; \
+	if [ -n "$$failed" ]; then echo "check-scan: FAIL in$$failed"; exit 1; fi; \
+	echo "check-scan: PASS, every chain of both levels shifts as its chain order predicts"
+
+# The simulation must refuse the partition with the faults of tests/scan/faults.txt, in exactly the chains
+# that they touch.
+check-scan-bad: $(SCAN_CELLS) $(BUILD)/cxd_seg/stitch.v $(BUILD)/cxd_seg/chains.txt
+	@echo "check-scan-bad: cxd_seg with the faults of tests/scan/faults.txt"
+	@if $(call scan_shift,cxd_seg,$(BUILD)/cxd_seg/chains.txt,$(SCAN_BUILD)/bad,$(BUILD)/cxd_seg/stitch.v,-faults tests/scan/faults.txt); then \
+		echo "check-scan-bad: FAIL, the simulation passed the faulty chains"; exit 1; \
+	fi; \
+	refused=$$(awk '/^ *[0-9]+ .*FAIL$$/ {print $$1}' $(SCAN_BUILD)/bad/sim.log | sort -n | xargs); \
+	faulty=$$(awk '!/^#/ && NF {print $$2}' tests/scan/faults.txt | sort -n | xargs); \
+	if [ -n "$$faulty" ] && [ "$$refused" = "$$faulty" ]; then \
+		echo "check-scan-bad: PASS, the simulation refused chains $$refused, as it must"; \
+	else \
+		echo "check-scan-bad: FAIL, the simulation refused chains '$$refused', not the faulty '$$faulty'"; exit 1; \
+	fi
