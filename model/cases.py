@@ -1,13 +1,14 @@
 """Test case definitions"""
 
 from dataclasses import dataclass
+from math import gcd
 
 import numpy as np
 
 from . import regs as r
-from .stimulus import Stream, lte_pss, nr_pss, quantize_taps, random_taps, stf_waveform, taps_waveform
+from .options import LANES, SUBCHANNELS
+from .stimulus import Stream, lte_pss, nr_pss, quantize_taps, random_taps, stf_waveform
 
-LANES = 16
 LTE_ROOTS = (25, 29, 34)
 NR_IDS = (0, 1, 2)
 
@@ -21,6 +22,19 @@ class Case:
 
 
 # build register writes
+
+def drop_reset_writes(writes):
+    """Leave out each write that sets a register to its reset value before anything else has written it."""
+    kept = []
+    written = set()
+    for address, data in writes:
+        reset = r.reset_value(address)
+        if reset is not None and address not in written and data & reset[1] == reset[0]:
+            continue
+        written.add(address)
+        kept.append((address, data))
+    return kept
+
 
 def partition_writes(k, ctrl=0x7F, env_shift=2, dec_shift=4, stf_thr=8, stf_hold=16, corr_thr=0x2000,
                      ref_enable=0, pulse_hi=200000, pulse_lo=100000, pulse_minw=2):
@@ -75,7 +89,22 @@ def reference_set(seed):
 
 # workload
 
-def workload(lanes=LANES, batches=10):
+def sync_batch(lanes, batches, pairs):
+    """Return the first whole batch whose jobs, with every reference enabled, test all (reference, subchannel) pairs
+    and whose outputs can end a burst that starts at or after the first sample."""
+    budget = 3 * lanes // 2
+    total = SUBCHANNELS * r.REFERENCES
+    for batch in range(batches):
+        if (batch + 1) * lanes < r.TAPS:
+            continue
+        first = batch * budget % total
+        window = {(first + j) % total for j in range(budget)}
+        if all(SUBCHANNELS * ref + sub in window for ref, sub in pairs):
+            return batch
+    raise ValueError(f"no batch of {batches} at {lanes} lanes tests {pairs}")
+
+
+def workload(lanes=LANES, batches=8):
     samples = 4 * lanes * batches
     stream = Stream(samples, seed=7)
     stream.add_noise(48)
@@ -88,11 +117,18 @@ def workload(lanes=LANES, batches=10):
         data = 150 / np.sqrt(2) * (stream.rng.standard_normal(80) + 1j * stream.rng.standard_normal(80))
         stream.add(channel, 340, data)
 
-    # LTE and NR sync bursts, aligned to decimation groups so batch 8 finds them
+    # LTE burst in channel 9 and NR burst in channel 12, each ending at its own lane of a batch that tests it
     refs = reference_set(seed=11)
-    pss_first = 8
-    stream.add(9, 4 * pss_first, np.repeat(lte_pss(LTE_ROOTS[1]) * 120, 4))
-    stream.add(12, 4 * pss_first, np.repeat(nr_pss(NR_IDS[1]) * 100, 4))
+    lte_ref = 16 + 1
+    nr_ref = 19 + 1
+    batch = sync_batch(lanes, batches, [(lte_ref, 9 % SUBCHANNELS), (nr_ref, 12 % SUBCHANNELS)])
+    lowest_lane = max(0, r.TAPS - 1 - batch * lanes)
+    lte_lane = max(3 * lanes // 4, lowest_lane)
+    nr_lane = max(lanes // 2 - 1, lowest_lane)
+    lte_first = batch * lanes + lte_lane - (r.TAPS - 1)
+    nr_first = batch * lanes + nr_lane - (r.TAPS - 1)
+    stream.add(9, 4 * lte_first, np.repeat(lte_pss(LTE_ROOTS[1]) * 120, 4))
+    stream.add(12, 4 * nr_first, np.repeat(nr_pss(NR_IDS[1]) * 100, 4))
 
     # radar train A over channels 2 and 3, then train B over 10 and 11
     for index in range(9):
@@ -113,9 +149,10 @@ def workload(lanes=LANES, batches=10):
         amplitude = 1900 if channel == 9 else segment_amplitude[channel // 4]
         stream.add(channel, wide_first, stream.tone(30, amplitude))
 
+    # load every reference, then enable all 32
     writes = []
     for k in range(4):
-        writes += partition_writes(k, env_shift=3, stf_hold=32, corr_thr=1000)[:-1]
+        writes += partition_writes(k, env_shift=3, stf_hold=32, corr_thr=1000, pulse_minw=1)[:-1]
     for k in range(4):
         for ref in range(r.REFERENCES):
             writes += r.reference_writes(k, ref, refs[ref])
@@ -129,9 +166,9 @@ def workload(lanes=LANES, batches=10):
     ]
     writes += top_writes(patterns, merge_gap=20, pri_depth=2)
     summary = (f"All four segments at full rate for {batches} correlator batches with all 32 references enabled, "
-               "a Wi-Fi short training field, LTE and NR sync bursts, two radar trains and a wide pulse over "
-               "16 channels")
-    return Case("workload", summary, writes, stream.slots())
+               f"a Wi-Fi short training field, LTE and NR sync bursts found in batch {batch} at lanes {lte_lane} "
+               f"and {nr_lane}, two radar trains and a wide pulse over 16 channels")
+    return Case("workload", summary, drop_reset_writes(writes), stream.slots())
 
 
 def quiet_partitions(env_shift=2, **settings):
@@ -171,7 +208,7 @@ def chirp(lanes=LANES):
     writes += top_writes(patterns, merge_gap=36)
     summary = ("A chirp that moves from channel 3 to channel 4 gives one merged pulse of its full length, and a "
                "short pulse in channel 12 after a frame over channels 8 to 11 stays separate")
-    return Case("chirp", summary, writes, stream.slots())
+    return Case("chirp", summary, drop_reset_writes(writes), stream.slots())
 
 
 # wide pulse over all 16 channels
@@ -197,12 +234,17 @@ def wide16(lanes=LANES):
     writes += top_writes(patterns)
     summary = ("One pulse over all 16 channels that ends in all of them at once gives one merged pulse and one "
                "count for each pattern")
-    return Case("wide16", summary, writes, stream.slots())
+    return Case("wide16", summary, drop_reset_writes(writes), stream.slots())
 
 
 # correlator rotation with ten references in partition 0
 
-def rotation(lanes=LANES, batches=5):
+def rotation(lanes=LANES, references=10):
+    # run until the pointer is back at 0
+    budget = 3 * lanes // 2
+    pairs = SUBCHANNELS * references
+    batches = pairs // gcd(pairs, budget)
+    runs = batches * budget // pairs
     samples = 4 * lanes * batches
     stream = Stream(samples, seed=41)
     stream.add_noise(48, segments=(1, 2, 3))
@@ -210,17 +252,17 @@ def rotation(lanes=LANES, batches=5):
 
     # Partition 0 sees strong noise so that the SYNC magnitudes are not 0, with the pulse detector off.
     refs = reference_set(seed=11)
-    enabled = list(range(16, 26))
-    writes = quiet_partitions()
-    writes.append((r.partition_address(0, r.SEG_CTRL), 0x25))
+    enabled = list(range(16, 16 + references))
+    writes = partition_writes(0, ctrl=0x25, stf_hold=32, corr_thr=0)[:-1]
+    for k in range(1, 4):
+        writes += partition_writes(k, ctrl=0x6F, stf_hold=32)
     for ref in enabled:
         writes += r.reference_writes(0, ref, refs[ref])
-    writes.append((r.partition_address(0, r.SEG_CORR_THR), 0))
     writes.append((r.partition_address(0, r.SEG_CORR_REF_EN), sum(1 << ref for ref in enabled)))
     writes += top_writes([])
-    summary = (f"Ten references in partition 0 with CORR_THR at 0, so every job gives one SYNC event, over "
-               f"{batches} batches: the job list rotates and each pair runs in 3 of 5 batches")
-    return Case("rotation", summary, writes, stream.slots())
+    summary = (f"{references} references in partition 0 with CORR_THR at 0, so every job gives one SYNC event, over "
+               f"{batches} batches: the job list rotates and each pair runs in {runs} of {batches} batches")
+    return Case("rotation", summary, drop_reset_writes(writes), stream.slots())
 
 
 # radar train for the histogram
@@ -239,4 +281,4 @@ def histogram(lanes=LANES, pulses=16):
     writes += top_writes(patterns, merge_gap=1, pri_shift=2, pri_depth=4, pri_peak=6, pri_tol=2)
     summary = (f"A train of {pulses} pulses in channel 6 every {period} sample periods fills histogram bins 2, 4, "
                "6 and 8, enters four candidates and raises alerts")
-    return Case("histogram", summary, writes, stream.slots())
+    return Case("histogram", summary, drop_reset_writes(writes), stream.slots())

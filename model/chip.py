@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-from .options import DEFAULT_READINGS, DEFAULT_TIMING, SAMPLE_PERIOD
+from .options import DEFAULT_READINGS, DEFAULT_TIMING, LANES, SAMPLE_PERIOD
 from .regs import ChipRegs, PARTITIONS
 from .segment import Segment
 from .top import Top
@@ -24,7 +24,7 @@ class Result:
         return [word for _, word in self.alerts]
 
 
-def run(writes, slots, lanes=16, timing=DEFAULT_TIMING, readings=DEFAULT_READINGS):
+def run(writes, slots, lanes=LANES, timing=DEFAULT_TIMING, readings=DEFAULT_READINGS):
     """Run the register writes and the sample slots; slots[n][k] is None or (sub, I, Q) of segment k."""
     regs = ChipRegs(writes)
     segments = [Segment(regs.partitions[k], lanes, timing, readings) for k in range(PARTITIONS)]

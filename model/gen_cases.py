@@ -13,7 +13,7 @@ if str(ROOT) not in sys.path:
 
 from model import cases, chip, vectors  # noqa: E402
 from model.compare import compare_alerts, compare_events  # noqa: E402
-from model.options import DEFAULT_READINGS, DEFAULT_TIMING, Readings, Timing  # noqa: E402
+from model.options import DEFAULT_READINGS, DEFAULT_TIMING, LANES  # noqa: E402
 
 CASES = ("workload", "chirp", "wide16", "rotation", "histogram")
 
@@ -99,7 +99,8 @@ def main(argv=None):
     parser.add_argument("cases", nargs="*", default=list(CASES), help="cases to generate (default: all)")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"), help="vector folder")
     parser.add_argument("--log", default=str(ROOT / "build" / "model" / "gen_cases.log"), help="sweep report")
-    parser.add_argument("--lanes", type=int, default=cases.LANES, help="correlator lanes of the partition")
+    parser.add_argument("--lanes", type=int, default=LANES,
+                        help=f"correlator lanes of the partition (default {LANES}, from rtl/cxd_pkg.sv)")
     parser.add_argument("--no-sweep", action="store_true", help="skip the timing and reading sweep")
     args = parser.parse_args(argv)
 

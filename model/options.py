@@ -1,10 +1,25 @@
 """Model timing and reading options"""
 
+import re
 from dataclasses import dataclass, replace
+from pathlib import Path
 
 SLOT_CYCLES = 12
 SAMPLE_PERIOD = 48
 SUBCHANNELS = 4
+
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "cxd_pkg.sv"
+
+
+def package_lanes(path=PACKAGE):
+    """Return LANES as the design package sets it."""
+    match = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", Path(path).read_text())
+    if match is None:
+        raise ValueError(f"{path} sets no LANES")
+    return int(match.group(1))
+
+
+LANES = package_lanes()
 
 
 @dataclass(frozen=True)

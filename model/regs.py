@@ -197,6 +197,16 @@ class ChipRegs:
             self.partitions[index].write(address & 0x1FFF, data)
 
 
+def reset_value(address):
+    """Return the reset value and writable bits of a register address, or None for a RAM or unused word."""
+    address &= 0xFFFC
+    if address < PARTITION_BASE:
+        return TOP_RESET.get(address)
+    if address < PARTITION_BASE + PARTITIONS * PARTITION_SPAN:
+        return SEG_RESET.get((address - PARTITION_BASE) % PARTITION_SPAN)
+    return None
+
+
 def partition_address(index, offset):
     return PARTITION_BASE + PARTITION_SPAN * index + offset
 

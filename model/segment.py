@@ -3,7 +3,7 @@
 import numpy as np
 
 from .fixed import MASK24, MASK32, saturate
-from .options import SLOT_CYCLES, SUBCHANNELS, DEFAULT_READINGS, DEFAULT_TIMING
+from .options import LANES, SLOT_CYCLES, SUBCHANNELS, DEFAULT_READINGS, DEFAULT_TIMING
 from .regs import REFERENCES, TAPS
 
 EVT_STF = 1
@@ -43,7 +43,7 @@ class Subchannel:
 
 class Segment:
 
-    def __init__(self, regs, lanes=16, timing=DEFAULT_TIMING, readings=DEFAULT_READINGS):
+    def __init__(self, regs, lanes=LANES, timing=DEFAULT_TIMING, readings=DEFAULT_READINGS):
         self.regs = regs
         self.lanes = lanes
         self.budget = 3 * lanes // 2

@@ -1,6 +1,7 @@
 """Reference model self-test"""
 
 import sys
+from math import gcd
 from pathlib import Path
 
 import numpy as np
@@ -11,7 +12,7 @@ if str(ROOT) not in sys.path:
 
 from model import chip, regs, vectors  # noqa: E402
 from model.cases import partition_writes, top_writes  # noqa: E402
-from model.options import DEFAULT_TIMING, SAMPLE_PERIOD, timestamp  # noqa: E402
+from model.options import DEFAULT_TIMING, LANES, SAMPLE_PERIOD, timestamp  # noqa: E402
 from model.regs import ChipRegs  # noqa: E402
 from model.segment import Segment  # noqa: E402
 from model.top import Top  # noqa: E402
@@ -138,26 +139,29 @@ def test_correlator_peak_on_matching_reference():
     segment = single_segment(settings, [sample for sample in subchannel_stream(values)])
     syncs = [word for _, word in segment.events if word >> 60 == 2]
     energy = int(sum(i * i + q * q for i, q in taps))
-    peak = [word for word in syncs if (word >> 19) & 31 == 9 and (word >> 14) & 31 == 15]
-    assert peak, "no SYNC event at lane 15"
+    lane = (16 + 127) % LANES
+    peak = [word for word in syncs if (word >> 19) & 31 == 9 and (word >> 14) & 31 == lane]
+    assert peak, f"no SYNC event at lane {lane}"
     # the decimated burst is four times the taps
     assert peak[0] & 0x3FFF == min((16 * energy * energy) >> 26, 16383)
     assert segment.counters["CNT_JOBS"] == len(segment.batches) * 4
 
 
 def test_rotation_share():
+    budget = 3 * LANES // 2
+    batches = 40 // gcd(40, budget)
     settings = partition_writes(0, ctrl=0x07, corr_thr=0, ref_enable=0x3FF)
     settings += [write for ref in range(10) for write in regs.reference_writes(0, ref, [(1, 1)] * 128)]
-    values = np.full(4 * 16 * 5, 100 + 50j)
+    values = np.full(4 * LANES * batches, 100 + 50j)
     segment = single_segment(settings, subchannel_stream(values))
     runs = {}
-    for _, jobs in [(batch, jobs) for batch, _, jobs in segment.batches]:
+    for _, _, jobs in segment.batches:
         for pair in jobs:
             runs[pair] = runs.get(pair, 0) + 1
-    assert len(segment.batches) == 5
-    assert len(runs) == 40 and set(runs.values()) == {3}
+    assert len(segment.batches) == batches
+    assert len(runs) == 40 and set(runs.values()) == {batches * budget // 40}
     assert segment.rotation == 0
-    assert segment.counters["CNT_JOBS"] == 120
+    assert segment.counters["CNT_JOBS"] == batches * budget
 
 
 # check top units
