@@ -3,6 +3,7 @@
 BUILD ?= build/flow
 SCAN_BUILD := build/scan
 SCAN_CELLS := $(SCAN_BUILD)/asap7_cells.v
+XRESET_RTL = $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 
 # stitching, a layout stage between placement and the clock tree
 CTS_INPUT := stitch
@@ -32,7 +33,7 @@ define scan_shift
 ( tclsh scripts/scan_shift.tcl $(5) $(1) $(2) $(3) $(SCAN_CELLS) $(4) && { $(call simulate,$(3)/files.f,scan_shift_tb,$(3)/sim.log); } )
 endef
 
-.PHONY: check-scan check-scan-bad
+.PHONY: check-scan check-scan-bad check-xreset check-xreset-bad
 
 # The top's simulation holds the partitions' netlists too, so chains 0 to 31 are shifted end to end.
 check-scan: $(SCAN_CELLS) $(foreach level,cxd_seg cxd_top,$(BUILD)/$(level)/stitch.v $(BUILD)/$(level)/chains.txt)
@@ -59,4 +60,33 @@ check-scan-bad: $(SCAN_CELLS) $(BUILD)/cxd_seg/stitch.v $(BUILD)/cxd_seg/chains.
 		echo "check-scan-bad: PASS, the simulation refused chains $$refused, as it must"; \
 	else \
 		echo "check-scan-bad: FAIL, the simulation refused chains '$$refused', not the faulty '$$faulty'"; exit 1; \
+	fi
+
+# four-state simulation of the top's RTL, partitions included, from the resets of minimum length
+check-xreset: $(SCAN_CELLS)
+	@mkdir -p $(SCAN_BUILD)/xreset
+	@printf '%s\n' $(SCAN_CELLS) sim/*.sv $(XRESET_RTL) scripts/reset_xcheck_tb.sv > $(SCAN_BUILD)/xreset/files.f
+	@echo "check-xreset: cxd_top RTL from all unknown"
+	@if $(call simulate,$(SCAN_BUILD)/xreset/files.f,reset_xcheck_tb,$(SCAN_BUILD)/xreset/sim.log); then \
+		echo "check-xreset: PASS, every control output is known after its reset"; \
+	else \
+		echo "check-xreset: FAIL"; exit 1; \
+	fi
+
+# The same simulation must refuse a copy of the RTL in which the port hold after reset has no reset.
+check-xreset-bad: $(SCAN_CELLS)
+	@rm -rf $(SCAN_BUILD)/xreset_bad
+	@mkdir -p $(SCAN_BUILD)/xreset_bad
+	@cp -r rtl $(SCAN_BUILD)/xreset_bad/
+	@echo "check-xreset-bad: cxd_top RTL with tests/scan/reset_hold_without_reset.patch"
+	@patch -p1 -d $(SCAN_BUILD)/xreset_bad < tests/scan/reset_hold_without_reset.patch \
+		|| { echo "check-xreset-bad: FAIL, the patch no longer applies"; exit 1; }
+	@printf '%s\n' $(SCAN_CELLS) sim/*.sv $(addprefix $(SCAN_BUILD)/xreset_bad/,$(XRESET_RTL)) scripts/reset_xcheck_tb.sv \
+		> $(SCAN_BUILD)/xreset_bad/files.f
+	@if $(call simulate,$(SCAN_BUILD)/xreset_bad/files.f,reset_xcheck_tb,$(SCAN_BUILD)/xreset_bad/sim.log); then \
+		echo "check-xreset-bad: FAIL, the simulation passed the RTL without the reset"; exit 1; \
+	elif grep -q "control output is unknown after its reset" $(SCAN_BUILD)/xreset_bad/sim.log; then \
+		echo "check-xreset-bad: PASS, the simulation refused the RTL without the reset, as it must"; \
+	else \
+		echo "check-xreset-bad: FAIL, the simulation did not run to its verdict"; exit 1; \
 	fi
