@@ -3,7 +3,7 @@
 from dataclasses import dataclass, field
 
 from .options import DEFAULT_READINGS, DEFAULT_TIMING, LANES, SAMPLE_PERIOD
-from .regs import ChipRegs, PARTITIONS
+from .regs import ChipRegs, PARTITIONS, PARTITION_BASE, PARTITION_SPAN
 from .segment import Segment
 from .top import Top
 
@@ -24,13 +24,24 @@ class Result:
         return [word for _, word in self.alerts]
 
 
-def run(writes, slots, lanes=LANES, timing=DEFAULT_TIMING, readings=DEFAULT_READINGS):
-    """Run the register writes and the sample slots; slots[n][k] is None or (sub, I, Q) of segment k."""
+def run(writes, slots, lanes=LANES, timing=DEFAULT_TIMING, readings=DEFAULT_READINGS, timed_writes=()):
+    """Run the register writes and the sample slots; slots[n][k] is None or (sub, I, Q) of segment k.
+
+    timed_writes holds (slot, address, data) partition writes made just before that slot's samples.
+    """
     regs = ChipRegs(writes)
     segments = [Segment(regs.partitions[k], lanes, timing, readings) for k in range(PARTITIONS)]
+    pending = {}
+    for slot, address, data in timed_writes:
+        index = (address - PARTITION_BASE) // PARTITION_SPAN
+        if not 0 <= index < PARTITIONS:
+            raise ValueError(f"timed write to 0x{address:04X} is not a partition register")
+        pending.setdefault(slot, []).append((index, address & (PARTITION_SPAN - 1), data))
 
     # stream samples
     for slot, entry in enumerate(slots):
+        for index, offset, data in pending.get(slot, ()):
+            segments[index].write(offset, data)
         for k, sample in enumerate(entry):
             if sample is not None:
                 segments[k].accept(slot, *sample)
@@ -42,7 +53,7 @@ def run(writes, slots, lanes=LANES, timing=DEFAULT_TIMING, readings=DEFAULT_READ
     arrivals = []
     for k, segment in enumerate(segments):
         for time, descriptor in segment.descriptors:
-            arrivals.append((time + timing.desc_delay, k, descriptor | k << 2))
+            arrivals.append((time + timing.fold_delay, k, descriptor | k << 2))
     top.run(arrivals)
 
     # gather events by creation time

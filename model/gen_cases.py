@@ -20,16 +20,14 @@ CASES = ("workload", "chirp", "wide16", "rotation", "histogram")
 TIMING_VARIANTS = (
     [("latency", value) for value in (0, 12, 24, 36, 47, 53)]
     + [("desc_delay", value) for value in (2, 30)]
+    + [("fold_delay", value) for value in (1, 12)]
+    + [("close_delay", value) for value in (0, 12)]
     + [("arbitration", value) for value in ("fixed", "fixed1", "fixed2", "fixed3", "reverse")]
     + [("job_delay", 40), ("diff_cycles", 3), ("ts_base", 5000)]
 )
 
 READING_VARIANTS = (
-    ("stf_history", "first48"),
-    ("signed_interval", False),
-    ("peak_rule", "equal"),
     ("short_pulse_event", True),
-    ("tag_resync", False),
 )
 
 COUNT_PREFIXES = ("SEG0_", "SEG1_", "SEG2_", "SEG3_")

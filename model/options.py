@@ -24,10 +24,19 @@ LANES = package_lanes()
 
 @dataclass(frozen=True)
 class Timing:
-    # cycles from slot offer to the intake stamp, taken into the timestamp phase
+    # cycles from slot offer to the ts_count that stamps it, taken into the timestamp phase
     latency: int = 6
-    # cycles from the end sample's stamp to the descriptor in the top queue
-    desc_delay: int = 8
+    # cycles from that ts_count to the partition port taking the sample
+    # The stamp is made two cycles after the port take, from ts_count delayed by two registers.
+    take_delay: int = 1
+    # cycles from the port taking a pulse's end sample to desc_valid
+    desc_delay: int = 14
+    # cycles from the port taking a pulse's end sample to the PULSE event's evt_valid
+    event_delay: int = 15
+    # cycles from desc_valid to the fold at the merge
+    fold_delay: int = 4
+    # cycles from a ts_count step to a close by gap
+    close_delay: int = 3
     # cycles from batch ready to the first job start
     job_delay: int = 4
     # cycles per histogram update
@@ -40,16 +49,8 @@ class Timing:
 
 @dataclass(frozen=True)
 class Readings:
-    # STF history before the first sample: "zero" (negative indices) or "first48"
-    stf_history: str = "zero"
-    # classifier interval S - T: signed (True) or unsigned 32-bit
-    signed_interval: bool = True
-    # candidate entry on a bin count at or above PRI_PEAK ("at_least") or equal to it
-    peak_rule: str = "at_least"
     # PULSE event also for a pulse shorter than PULSE_MINW
     short_pulse_event: bool = False
-    # after a tag error the expected tag follows the received one (True) or stays
-    tag_resync: bool = True
 
 
 DEFAULT_TIMING = Timing()

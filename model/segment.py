@@ -3,7 +3,7 @@
 import numpy as np
 
 from .fixed import MASK24, MASK32, saturate
-from .options import LANES, SLOT_CYCLES, SUBCHANNELS, DEFAULT_READINGS, DEFAULT_TIMING
+from .options import LANES, SAMPLE_PERIOD, SLOT_CYCLES, SUBCHANNELS, DEFAULT_READINGS, DEFAULT_TIMING
 from .regs import REFERENCES, TAPS
 
 EVT_STF = 1
@@ -12,7 +12,6 @@ EVT_PULSE = 3
 
 STF_LAG = 24
 STF_WINDOW = 24
-STF_SETTLE = 48
 JOB_CYCLES = 128
 
 
@@ -31,14 +30,18 @@ class Subchannel:
         self.dec_i = []
         self.dec_q = []
         self.dec_ts = []
+        self.restart_stf()
+        self.in_pulse = False
+        self.pulse_start = 0
+        self.pulse_peak = 0
+
+    def restart_stf(self):
+        self.stf_count = 0
         self.stf_u = []
         self.stf_c = []
         self.stf_re = 0
         self.stf_im = 0
         self.stf_run = 0
-        self.in_pulse = False
-        self.pulse_start = 0
-        self.pulse_peak = 0
 
 
 class Segment:
@@ -53,6 +56,7 @@ class Segment:
         self.expected_tag = 0
         self.events = []
         self.descriptors = []
+        self.ready_times = []
         self.batches = []
         self.rotation = 0
         self.counters = {
@@ -62,23 +66,40 @@ class Segment:
         self.status = 0
         self.job_log = []
 
+    # write a register while samples stream
+
+    def write(self, offset, data):
+        ctrl = self.regs.ctrl
+        enable = self.regs.ref_enable
+        self.regs.write(offset, data)
+        cleared = ctrl & ~self.regs.ctrl
+
+        # restart the STF and drop pulses in progress when their units are turned off
+        if cleared >> 1 & 1:
+            for state in self.subs:
+                state.restart_stf()
+        if cleared >> 3 & 1:
+            for state in self.subs:
+                state.in_pulse = False
+
+        # restart the rotation on a new reference set
+        if self.regs.ref_enable != enable:
+            self.rotation = 0
+
     # take one raw sample
 
     def accept(self, slot, sub, value_i, value_q):
         if not self.regs.enabled(0):
             return
         time = slot * SLOT_CYCLES + self.timing.latency
-        ts = (time // 48) & MASK32
+        ts = (time // SAMPLE_PERIOD) & MASK32
         self.counters["CNT_SMP"] += 1
 
         # check the tag, then expect the one after the received tag
         if sub != self.expected_tag:
             self.counters["CNT_TAG_ERR"] += 1
             self.status |= 1
-            if self.readings.tag_resync:
-                self.expected_tag = (sub + 1) % SUBCHANNELS
-        else:
-            self.expected_tag = (sub + 1) % SUBCHANNELS
+        self.expected_tag = (sub + 1) % SUBCHANNELS
 
         # update the envelope
         state = self.subs[sub]
@@ -89,23 +110,23 @@ class Segment:
         if self.regs.enabled(1):
             self._stf(state, sub, ts, time, value_i, value_q)
         if self.regs.enabled(3):
-            self._pulse(state, sub, ts, time)
+            self._pulse(state, sub, ts, time + self.timing.take_delay)
         self._decimate(state, sub, ts, time, value_i, value_q)
         state.count += 1
 
     # detect short training
 
     def _stf(self, state, sub, ts, time, value_i, value_q):
-        n = state.count
+        n = state.stf_count
+        state.stf_count += 1
         u = (value_i >> 4, value_q >> 4)
-        if self.readings.stf_history == "first48" and n < STF_SETTLE:
-            u = (0, 0)
         state.stf_u.append(u)
 
         # multiply by the conjugate of the lagged sample
         lagged = state.stf_u[n - STF_LAG] if n >= STF_LAG else (0, 0)
         # Keep each part at full precision, because -128 - j128 against itself gives 32768.
         product = (u[0] * lagged[0] + u[1] * lagged[1], u[1] * lagged[0] - u[0] * lagged[1])
+
         # slide the window of products
         state.stf_c.append(product)
         old = state.stf_c[n - STF_WINDOW] if n >= STF_WINDOW else (0, 0)
@@ -124,7 +145,7 @@ class Segment:
 
     # detect pulses
 
-    def _pulse(self, state, sub, ts, time):
+    def _pulse(self, state, sub, ts, taken):
         # start a pulse
         env = state.env
         if not state.in_pulse:
@@ -146,10 +167,10 @@ class Segment:
         gives_descriptor = width >= self.regs.pulse_minw
         if gives_descriptor:
             descriptor = state.pulse_start << 32 | width << 16 | (peak >> 12 & 0xFFF) << 4 | sub
-            self.descriptors.append((time, descriptor))
+            self.descriptors.append((taken + self.timing.desc_delay, descriptor))
         if self.regs.enabled(6) and (gives_descriptor or self.readings.short_pulse_event):
             word = EVT_PULSE << 60 | sub << 56 | state.pulse_start << 24 | width << 8 | peak >> 16 & 0xFF
-            self.events.append((time, word))
+            self.events.append((taken + self.timing.event_delay, word))
 
     # decimate and collect batches
 
@@ -184,6 +205,10 @@ class Segment:
     # schedule the batch's jobs
 
     def _batch_ready(self, batch, time):
+        # Every ready batch sets a deadline, also one that a cleared CTRL [2] leaves untaken.
+        self.ready_times.append(time)
+        if not self.regs.enabled(2):
+            return
         enabled = [r for r in range(REFERENCES) if self.regs.ref_enable >> r & 1]
         pairs = [(ref, sub) for ref in enabled for sub in range(SUBCHANNELS)]
 
@@ -196,15 +221,13 @@ class Segment:
         self.batches.append((batch, time, jobs))
 
     def finish(self):
-        """Run the correlator jobs of every ready batch, in order, after the last sample."""
-        if not self.regs.enabled(2):
-            return
+        """Run the correlator jobs of every taken batch, in order, after the last sample."""
         taps = {}
         busy_until = 0
-        ready_times = [time for _, time, _ in self.batches]
+
         # run jobs back to back, dropping those that miss the batch after next
-        for index, (batch, ready, jobs) in enumerate(self.batches):
-            deadline = ready_times[index + 2] if index + 2 < len(ready_times) else None
+        for batch, ready, jobs in self.batches:
+            deadline = self.ready_times[batch + 2] if batch + 2 < len(self.ready_times) else None
             for ref, sub in jobs:
                 start = max(ready + self.timing.job_delay, busy_until)
                 if deadline is not None and start >= deadline:
@@ -215,6 +238,7 @@ class Segment:
                 self.counters["CNT_JOBS"] += 1
                 if ref not in taps:
                     taps[ref] = np.array(self.regs.taps(ref), dtype=np.int64)
+
                 # report the job's largest peak
                 result = self._job(batch, ref, sub, taps[ref])
                 self.job_log.append((batch, ref, sub, busy_until, result))
@@ -241,6 +265,7 @@ class Segment:
         y_im = window_q @ taps[:, 0] - window_i @ taps[:, 1]
         magnitude = y_re * y_re + y_im * y_im
         power = (window_i * window_i + window_q * window_q).sum(axis=1)
+
         # keep the largest peak, lowest lane first
         peaks = magnitude > self.regs.corr_thr * power
         if not peaks.any():

@@ -16,10 +16,14 @@ COUNT_LIMIT = 4095
 MAX_DEPTH = 16
 
 
+def earlier(first, second):
+    """Order two timestamps by the sign of their 32-bit difference."""
+    return signed32(first - second) < 0
+
+
 class MergedPulse:
 
-    def __init__(self, order, mask, start, end, peak):
-        self.order = order
+    def __init__(self, mask, start, end, peak):
         self.mask = mask
         self.start = start
         self.end = end
@@ -30,13 +34,21 @@ class MergedPulse:
     def width(self):
         return (self.end - self.start) & MASK32
 
+    def fold(self, mask, start, end, peak):
+        self.mask |= mask
+        if earlier(start, self.start):
+            self.start = start
+        if earlier(self.end, end):
+            self.end = end
+        self.peak = max(self.peak, peak)
+
 
 class PendingStart:
 
-    def __init__(self, record, start, earlier):
+    def __init__(self, record, start, earlier_starts):
         self.record = record
         self.start = start
-        self.earlier = deque(earlier)
+        self.earlier = deque(earlier_starts)
 
 
 class Top:
@@ -47,8 +59,8 @@ class Top:
         self.readings = readings
         self.queues = [deque() for _ in range(PARTITIONS)]
         self.next_grant = 0
-        self.open = []
-        self.opened = 0
+        self.slots = [None] * OPEN_LIMIT
+        self.last_target = None
         self.history = []
         self.starts = deque()
         self.diff_free_at = 0
@@ -62,6 +74,7 @@ class Top:
         self.hazards = []
         self.classified = []
         self.status = 0
+        self.end_time = 0
         self.counters = {"CNT_DESC": 0, "CNT_MERGED": 0, "CNT_ALERT": 0, "CNT_ALERT_OVF": 0, "CNT_DIFF_DROP": 0}
 
     # count epochs
@@ -78,76 +91,94 @@ class Top:
         """Process (time, segment, descriptor) arrivals cycle by cycle until every merged pulse has closed."""
         arrivals = deque(sorted(arrivals, key=lambda item: (item[0], item[1])))
         time = 0
-        while arrivals or self.open or self.starts or any(self.queues):
+        while arrivals or any(self.slots) or self.starts or any(self.queues):
             while arrivals and arrivals[0][0] <= time:
-                arrival_time, segment, descriptor = arrivals.popleft()
+                _, segment, descriptor = arrivals.popleft()
                 self.queues[segment].append(descriptor)
-            if time % SAMPLE_PERIOD == 0:
-                self._close_expired(time)
+            self._merge_step(time)
             self._search_step(time)
-            self._take_descriptor(time)
             time += 1
         self.end_time = time
 
-    # fold descriptors
+    # fold descriptors and close merged pulses
 
-    def _take_descriptor(self, time):
+    def _merge_step(self, time):
+        due = self._due_slots(time)
+        gap_slot = due[0] if due else None
+
+        # decode the granted descriptor
         segment = self._grant()
-        if segment is None:
-            return
-        descriptor = self.queues[segment].popleft()
-        self.counters["CNT_DESC"] += 1
+        descriptor = None
+        matches = []
+        if segment is not None:
+            descriptor = self.queues[segment].popleft()
+            self.counters["CNT_DESC"] += 1
+            channel = 4 * segment + (descriptor & 0x3)
+            start = descriptor >> 32 & MASK32
+            end = (start + (descriptor >> 16 & 0xFFFF)) & MASK32
+            peak = descriptor >> 4 & 0xFFF
+            matches = self._matches(channel, start, end)
 
-        # decode the descriptor
-        sub = descriptor & 0x3
-        channel = 4 * segment + sub
-        start = descriptor >> 32 & MASK32
-        width = descriptor >> 16 & 0xFFFF
-        peak = descriptor >> 4 & 0xFFF
-        end = (start + width) & MASK32
+        # close the lowest due slot, unless the descriptor folds into it
+        if gap_slot is not None and gap_slot not in matches:
+            if len(due) > 1:
+                self.hazards.append(f"cycle {time}: {len(due)} merged pulses expire together")
+            self._close(gap_slot, time)
 
+        self.last_target = None
+        if descriptor is not None:
+            self.last_target = self._place(matches, channel, start, end, peak, time)
+
+    def _due_slots(self, time):
+        ts = (time - self.timing.close_delay) // SAMPLE_PERIOD
+        limit = (ts - self.regs.merge_gap) & MASK32
+        return [k for k, pulse in enumerate(self.slots)
+                if pulse is not None and k != self.last_target and earlier(pulse.end, limit)]
+
+    def _matches(self, channel, start, end):
         # find adjacent merged pulses that overlap or touch
+        if not self.regs.enabled(0):
+            return []
         neighbours = 0
         if channel > 0:
             neighbours |= 1 << (channel - 1)
         if channel < 15:
             neighbours |= 1 << (channel + 1)
-        matches = []
-        if self.regs.enabled(0):
-            matches = [pulse for pulse in self.open
-                       if pulse.mask & neighbours and start <= pulse.end and end >= pulse.start]
+        return [k for k, pulse in enumerate(self.slots)
+                if pulse is not None and pulse.mask & neighbours
+                and not earlier(pulse.end, start) and not earlier(end, pulse.start)]
 
-        # join every match into the oldest, or open a new merged pulse
+    def _place(self, matches, channel, start, end, peak, time):
+        # join every match into the lowest slot
         if matches:
-            target = min(matches, key=lambda pulse: pulse.order)
-            for other in matches:
-                if other is target:
-                    continue
-                target.mask |= other.mask
-                target.start = min(target.start, other.start)
-                target.end = max(target.end, other.end)
-                target.peak = max(target.peak, other.peak)
-                target.marks |= other.marks
-                self.open.remove(other)
-            target.mask |= 1 << channel
-            target.start = min(target.start, start)
-            target.end = max(target.end, end)
-            target.peak = max(target.peak, peak)
+            target = matches[0]
+            pulse = self.slots[target]
+            for k in matches[1:]:
+                other = self.slots[k]
+                pulse.fold(other.mask, other.start, other.end, other.peak)
+                pulse.marks |= other.marks
+                self.slots[k] = None
+            pulse.fold(1 << channel, start, end, peak)
+
+        # else take the lowest free slot, or close the earliest end (lowest slot among equals)
         else:
-            if len(self.open) == OPEN_LIMIT:
-                earliest = min(pulse.end for pulse in self.open)
-                victims = [pulse for pulse in self.open if pulse.end == earliest]
-                if len(victims) > 1:
-                    self.hazards.append(f"cycle {time}: early close between equal ends")
+            free = [k for k, pulse in enumerate(self.slots) if pulse is None]
+            if free:
+                target = free[0]
+            else:
+                target = 0
+                for k in range(1, OPEN_LIMIT):
+                    if earlier(self.slots[k].end, self.slots[target].end):
+                        target = k
                 self.status |= 4
-                self._close(victims[0], time)
-            target = MergedPulse(self.opened, 1 << channel, start, end, peak)
-            self.opened += 1
-            self.open.append(target)
+                self._close(target, time)
+            pulse = MergedPulse(1 << channel, start, end, peak)
+            self.slots[target] = pulse
 
         # classify with the merged values so far
         if self.regs.enabled(1):
-            self._classify(target, time)
+            self._classify(pulse, time)
+        return target
 
     def _grant(self):
         ready = [segment for segment in range(PARTITIONS) if self.queues[segment]]
@@ -165,17 +196,10 @@ class Top:
                 return segment
         return None
 
-    def _close_expired(self, time):
-        ts = time // SAMPLE_PERIOD
-        expired = [pulse for pulse in self.open if ts > pulse.end + self.regs.merge_gap]
-        if len(expired) > 1:
-            self.hazards.append(f"cycle {time}: {len(expired)} merged pulses close in one cycle")
-        for pulse in sorted(expired, key=lambda pulse: (pulse.end, pulse.order)):
-            self._close(pulse, time)
-
-    def _close(self, pulse, time):
+    def _close(self, slot, time):
         # write the record and the event
-        self.open.remove(pulse)
+        pulse = self.slots[slot]
+        self.slots[slot] = None
         record = len(self.history)
         self.history.append((pulse.start, pulse.end, pulse.mask, pulse.peak))
         self.counters["CNT_MERGED"] += 1
@@ -183,19 +207,20 @@ class Top:
             width = min(pulse.width, 0xFFFF)
             word = EVT_MERGED << 60 | pulse.mask << 44 | width << 28 | pulse.start & MASK28
             self.events.append((time, word))
+
         # queue the start with the starts of the earlier records
         if not self.regs.enabled(2):
             return
         depth = min(self.regs.pri_depth, MAX_DEPTH)
-        earlier = [self.history[record - k][0] for k in range(1, depth + 1) if record - k >= 0]
-        if not earlier:
+        earlier_starts = [self.history[record - k][0] for k in range(1, depth + 1) if record - k >= 0]
+        if not earlier_starts:
             return
         if len(self.starts) == START_QUEUE:
             dropped = self.starts.popleft()
             self.counters["CNT_DIFF_DROP"] += len(dropped.earlier)
             self.status |= 2
             self.hazards.append(f"cycle {time}: start queue full")
-        self.starts.append(PendingStart(record, pulse.start, earlier))
+        self.starts.append(PendingStart(record, pulse.start, earlier_starts))
 
     # search intervals
 
@@ -204,8 +229,8 @@ class Top:
             return
         head = self.starts[0]
         if head.earlier:
-            earlier = head.earlier.popleft()
-            difference = (head.start - earlier) & MASK32
+            earlier_start = head.earlier.popleft()
+            difference = (head.start - earlier_start) & MASK32
             bin_index = difference >> self.regs.pri_shift
             if bin_index < BINS:
                 self._update_bin(bin_index, time)
@@ -223,11 +248,9 @@ class Top:
         self.bins[bin_index] = [count, epoch]
 
         # enter the interval: same interval, else invalid or stale entry, else lowest count
-        peak = self.regs.pri_peak
-        enters = count >= peak if self.readings.peak_rule == "at_least" else count == peak
-        if not enters:
+        if count < self.regs.pri_peak:
             return
-        interval = min(bin_index << self.regs.pri_shift, 0xFFFF)
+        interval = (bin_index << self.regs.pri_shift) & 0xFFFF
         table = self.candidates
         slot = next((i for i, entry in enumerate(table) if entry["valid"] and entry["interval"] == interval), None)
         if slot is None:
@@ -251,20 +274,19 @@ class Top:
                 continue
             if not pattern["width_min"] <= width <= pattern["width_max"]:
                 continue
+
             # judge the interval to the last counted start
-            if self.readings.signed_interval:
-                interval = signed32(pulse.start - self.last_time[index])
-            else:
-                interval = (pulse.start - self.last_time[index]) & MASK32
+            interval = signed32(pulse.start - self.last_time[index])
             if interval < pattern["pri_min"]:
                 self.classified.append((time, index, "coincident", interval))
                 continue
             if interval <= pattern["pri_max"] and (self.regs.enabled(4) or self._candidate_match(interval)):
-                self.count[index] = min(self.count[index] + 1, 0xFF)
+                self.count[index] = (self.count[index] + 1) & 0xFF
                 outcome = "count"
             else:
                 self.count[index] = 1
                 outcome = "restart"
+
             # mark the merged pulse, and raise the alert when the count completes
             self.classified.append((time, index, outcome, interval))
             self.last_time[index] = pulse.start

@@ -12,19 +12,21 @@ if str(ROOT) not in sys.path:
 
 from model import chip, regs, vectors  # noqa: E402
 from model.cases import partition_writes, top_writes  # noqa: E402
-from model.options import DEFAULT_TIMING, LANES, SAMPLE_PERIOD, timestamp  # noqa: E402
+from model.options import DEFAULT_TIMING, LANES, SAMPLE_PERIOD, SLOT_CYCLES, timestamp  # noqa: E402
 from model.regs import ChipRegs  # noqa: E402
 from model.segment import Segment  # noqa: E402
-from model.top import Top  # noqa: E402
+from model.top import MergedPulse, Top  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 
 
-def single_segment(settings, samples):
-    """Run one partition on (sub, I, Q) samples at full rate and return it."""
+def single_segment(settings, samples, timed=None):
+    """Run one partition on (sub, I, Q) samples at full rate and return it; timed maps a slot to (offset, data) writes."""
     chip_regs = ChipRegs(settings)
     segment = Segment(chip_regs.partitions[0])
     for slot, sample in enumerate(samples):
+        for offset, data in (timed or {}).get(slot, ()):
+            segment.write(offset, data)
         segment.accept(slot, *sample)
     segment.finish()
     return segment
@@ -114,6 +116,33 @@ def test_stf_metric_and_hold():
     assert events[0] & 0xFFFFFF == int(metric[fired])
 
 
+def test_stf_restarts_when_cleared():
+    rng = np.random.default_rng(4)
+    period = (rng.integers(-60, 60, 24) + 1j * rng.integers(-60, 60, 24)) * 16
+    values = np.tile(period, 10)
+    samples = subchannel_stream(values)
+    settings = partition_writes(0, ctrl=0x13, env_shift=3, stf_thr=8, stf_hold=16)
+    restart = 150
+
+    # clear CTRL [1] for one sample of subchannel 0 in the middle of a held condition
+    timed = {4 * restart: [(regs.SEG_CTRL, 0x11)], 4 * restart + 1: [(regs.SEG_CTRL, 0x13)]}
+    segment = single_segment(settings, samples, timed)
+    events = [(time, word) for time, word in segment.events if (word >> 56) & 3 == 0]
+    assert len(events) == 2
+
+    # the second event matches a fresh detector that starts after the restart with the same envelope
+    fresh = Segment(ChipRegs(settings).partitions[0])
+    for slot, sample in enumerate(samples[:4 * (restart + 1)]):
+        fresh.accept(slot, *sample)
+    fresh.write(regs.SEG_CTRL, 0x11)
+    fresh.write(regs.SEG_CTRL, 0x13)
+    fresh.events.clear()
+    for slot, sample in enumerate(samples[4 * (restart + 1):], start=4 * (restart + 1)):
+        fresh.accept(slot, *sample)
+    assert [word for _, word in fresh.events if (word >> 56) & 3 == 0] == [events[1][1]]
+    assert events[1][0] >= SLOT_CYCLES * 4 * (restart + 1 + 24)
+
+
 def test_pulse_descriptor_fields():
     values = [10 + 0j] * 10 + [700 + 0j, 900 + 0j, 800 + 0j, 700 + 0j, 600 + 0j] + [10 + 0j] * 5
     settings = partition_writes(0, ctrl=0x49, env_shift=0, pulse_hi=400000, pulse_lo=200000, pulse_minw=2)
@@ -127,6 +156,32 @@ def test_pulse_descriptor_fields():
     assert word & 0xF == 2
     event = segment.events[0][1]
     assert event >> 60 == 3 and (event >> 56) & 3 == 2 and event & 0xFF == 810000 >> 16
+
+    # desc_valid 14 cycles and the PULSE event 15 cycles after the port takes the end sample
+    taken = SLOT_CYCLES * (4 * 15 + 2) + DEFAULT_TIMING.latency + DEFAULT_TIMING.take_delay
+    assert segment.descriptors[0][0] == taken + 14
+    assert segment.events[0][0] == taken + 15
+
+
+def test_tag_error_resync():
+    samples = [(sub, 0, 0) for sub in (0, 1, 3, 2, 3, 0, 1)]
+    segment = single_segment(partition_writes(0, ctrl=0x01), samples)
+    assert segment.counters["CNT_TAG_ERR"] == 2
+    assert segment.status & 1
+    assert segment.counters["CNT_SMP"] == 7
+
+
+def test_pulse_dropped_when_detector_cleared():
+    pulse = [10 + 0j] * 4 + [700 + 0j] * 4 + [10 + 0j] * 4
+    values = pulse * 3
+    settings = partition_writes(0, ctrl=0x49, env_shift=0, pulse_hi=400000, pulse_lo=200000, pulse_minw=1)
+
+    # clear CTRL [3] in the middle of the second pulse and set it again before the third
+    timed = {4 * 18: [(regs.SEG_CTRL, 0x41)], 4 * 20: [(regs.SEG_CTRL, 0x49)]}
+    segment = single_segment(settings, subchannel_stream(values), timed)
+    starts = [word >> 32 for _, word in segment.descriptors]
+    assert starts == [timestamp(4 * 4, DEFAULT_TIMING.latency), timestamp(4 * 28, DEFAULT_TIMING.latency)]
+    assert len([word for _, word in segment.events if word >> 60 == 3]) == 2
 
 
 def test_correlator_peak_on_matching_reference():
@@ -164,6 +219,35 @@ def test_rotation_share():
     assert segment.counters["CNT_JOBS"] == batches * budget
 
 
+def test_rotation_restarts_on_new_reference_set():
+    budget = 3 * LANES // 2
+    settings = partition_writes(0, ctrl=0x07, corr_thr=0, ref_enable=0x3FF)
+    settings += [write for ref in range(11) for write in regs.reference_writes(0, ref, [(1, 1)] * 128)]
+    values = np.full(4 * LANES * 3, 100 + 50j)
+
+    # enable reference 10 as well during the second batch
+    timed = {16 * LANES + 8: [(regs.SEG_CORR_REF_EN, 0x7FF)]}
+    segment = single_segment(settings, subchannel_stream(values), timed)
+    first, second, third = (jobs for _, _, jobs in segment.batches)
+    assert first[0] == (0, 0) and second[0] == (0, 0)
+    assert third[0] == divmod(budget, 4)
+    assert segment.rotation == 2 * budget % 44
+
+
+def test_correlator_clear_keeps_queued_jobs():
+    settings = partition_writes(0, ctrl=0x07, corr_thr=0, ref_enable=0x3)
+    settings += [write for ref in range(2) for write in regs.reference_writes(0, ref, [(1, 1)] * 128)]
+    values = np.full(4 * LANES * 3, 100 + 50j)
+
+    # clear CTRL [2] just after batch 0 is ready
+    timed = {16 * LANES: [(regs.SEG_CTRL, 0x03)]}
+    segment = single_segment(settings, subchannel_stream(values), timed)
+    assert [batch for batch, _, _ in segment.batches] == [0]
+    assert len(segment.ready_times) == 3
+    assert segment.counters["CNT_JOBS"] == 8
+    assert segment.counters["CNT_DEC"] == 4 * LANES * 3
+
+
 # check top units
 
 def test_fold_join_and_touch():
@@ -186,7 +270,7 @@ def test_fold_join_and_touch():
 def test_close_after_gap_and_early_close():
     writes = top_writes([], merge_gap=5)
     top = run_top(writes, [(0, 0, descriptor(0, 0, 10, 4))])
-    assert top.events[0][0] == SAMPLE_PERIOD * (10 + 4 + 5 + 1)
+    assert top.events[0][0] == SAMPLE_PERIOD * (10 + 4 + 5 + 1) + DEFAULT_TIMING.close_delay
 
     arrivals = [(k, k % 4, descriptor(k % 4, 2 * (k // 4), 100 + k, 20 + k)) for k in range(5)]
     top = run_top(top_writes([], merge_gap=50), arrivals)
@@ -220,6 +304,87 @@ def test_marks_survive_a_join():
     outcomes = [outcome for _, _, outcome, _ in top.classified]
     assert outcomes == ["restart", "coincident"]
     assert top.count[0] == 1
+
+
+def test_join_and_close_by_need_take_the_lowest_slot():
+    writes = top_writes([], merge_gap=5)
+    arrivals = [
+        (0, 0, descriptor(0, 0, 100, 2)),
+        (1, 1, descriptor(1, 0, 100, 30)),
+        (2, 2, descriptor(2, 0, 100, 30)),
+        (SAMPLE_PERIOD * 110, 3, descriptor(3, 0, 100, 30)),
+        (SAMPLE_PERIOD * 110 + 1, 3, descriptor(3, 2, 100, 30)),
+        (SAMPLE_PERIOD * 111, 2, descriptor(2, 2, 105, 10)),
+    ]
+    top = run_top(writes, arrivals)
+
+    # channel 0 closes by gap, channel 12 reuses its slot 0 and is closed first among four equal ends
+    masks = [mask for _, _, mask, _ in top.history]
+    assert masks[:2] == [1 << 0, 1 << 12]
+    assert top.status & 4
+
+    # a descriptor that joins two slots keeps the lower one
+    arrivals = [
+        (0, 0, descriptor(0, 2, 100, 10)),
+        (1, 0, descriptor(0, 0, 100, 10)),
+        (2, 0, descriptor(0, 1, 102, 10)),
+    ]
+    top = Top(ChipRegs(top_writes([], merge_gap=5)).top)
+    for time, segment, word in arrivals:
+        top.queues[segment].append(word)
+        top._merge_step(time)
+    assert top.slots[0].mask == 0b111 and top.slots[1] is None
+
+
+def test_merge_across_the_timestamp_wrap():
+    writes = top_writes([], merge_gap=2)
+    arrivals = [
+        (0, 0, descriptor(0, 0, 0xFFFFFFF0, 0x20)),
+        (1, 0, descriptor(0, 1, 0x00000005, 4)),
+    ]
+    top = run_top(writes, arrivals)
+    assert top.history == [(0xFFFFFFF0, 0x10, 0b11, 0x100)]
+    assert (top.events[0][1] >> 28) & 0xFFFF == 0x20
+
+
+def test_pattern_count_wraps():
+    patterns = [((1, 100), (10, 20), 0)]
+    top = Top(ChipRegs(top_writes(patterns, ctrl=0x1F)).top)
+    for index in range(256):
+        top._classify(MergedPulse(1, 1000 + 15 * index, 1005 + 15 * index, 0x100), index)
+        if index == 254:
+            assert top.count[0] == 255 and not top.alerts
+    assert len(top.alerts) == 1 and top.count[0] == 0
+
+
+def test_interval_search_queue():
+    top = Top(ChipRegs(top_writes([], pri_shift=0, pri_depth=16, pri_peak=4095)).top)
+
+    # the first record has no earlier record and queues nothing
+    def close(start):
+        top.slots[0] = MergedPulse(1, start, start + 1, 0x100)
+        top._close(0, 0)
+
+    close(100)
+    assert not top.starts
+    for start in (110, 120, 130, 140):
+        close(start)
+    assert [len(pending.earlier) for pending in top.starts] == [1, 2, 3, 4]
+
+    # the start in progress counts as one of the four and loses only its unformed differences
+    top._search_step(0)
+    top._search_step(10)
+    assert [len(pending.earlier) for pending in top.starts] == [1, 3, 4]
+    close(150)
+    assert top.counters["CNT_DIFF_DROP"] == 0
+    close(160)
+    assert top.counters["CNT_DIFF_DROP"] == 1 and top.status & 2
+
+
+def test_candidate_interval_is_truncated():
+    top = Top(ChipRegs(top_writes([], pri_shift=9, pri_peak=1)).top)
+    top._update_bin(200, 0)
+    assert top.candidates[0]["interval"] == (200 << 9) & 0xFFFF
 
 
 def test_histogram_saturation_epoch_and_candidates():
