@@ -70,3 +70,10 @@ for {set chain 0} {$chain < 38} {incr chain} {
 }
 port_budget $core 380 $core_chains
 port_budget $thru 380 {scan_in[38] scan_in[39] scan_out[38] scan_out[39]}
+
+# scan data in functional mode
+# With scan_en held at 0 no flop takes its scan input, so a chain's ports carry no data in this mode, and the paths
+# through the partitions' chain ends are false here. The shift mode times them at 100 MHz. Sign-off's equivalence of
+# the stitched netlist with scan_en at 0 against the RTL, in which scan_in is unread, shows that they are false.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]

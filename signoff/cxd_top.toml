@@ -45,4 +45,21 @@ model = ["sim/fakeram7_256x32.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after the first global placement, and the RTL ties the top's scan_out bits low"
+reason = "scan chains are stitched after placement; the RTL leaves scan_in unread and ties the top's own scan_out bits low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from cfg_clk to core_clk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "thru_rst_n"]
+modes = ["func"]
+reason = "each reset port is synchronized, assertion and release alike, by its domain's three-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n", "thru_rst_n"]
+modes = ["shift"]
+reason = "test_mode hands each reset port straight to its domain, and the resets are held static while the chains shift"
