@@ -39,7 +39,7 @@ step "function cxd_seg" signoff_step build/ci/function_seg signoff/cxd_seg.toml 
 step "function cxd_top" signoff_step build/ci/function_top signoff/cxd_top.toml --only lock,design,bench,mutants -j 4
 
 # check the reference model
-step "model self-test" /usr/bin/python3 tests/model/run_tests.py
+step "model self-test" /usr/bin/python3 tests/model/test_model.py
 
 # build the layout as far as the flow goes
 step "flow cxd_seg" make place-cxd_seg
@@ -48,10 +48,19 @@ step "flow cxd_top" make place-cxd_top
 # hold the placed design to the floorplan and scan targets
 step "floorplan check cxd_seg" make check-floorplan-cxd_seg
 step "floorplan check cxd_top" make check-floorplan-cxd_top
+step "floorplan check refuses a bad floorplan" make check-floorplan-bad
+
+# stitch the chains and shift through every one of them
+step "scan shift" make check-scan
+step "scan shift refuses a broken chain" make check-scan-bad
+
+# no control output unknown after the resets
+step "four-state reset" make check-xreset
+step "four-state reset refuses a missing reset" make check-xreset-bad
 
 # judge constraints and taps on the placed layouts
-step "early cxd_seg" signoff_step build/ci/early_seg signoff/cxd_seg.toml --early build/flow/cxd_seg/placed.def
-step "early cxd_top" signoff_step build/ci/early_top signoff/cxd_top.toml --early build/flow/cxd_top/placed.def
+step "early cxd_seg" signoff_step build/ci/early_seg signoff/cxd_seg.toml --early build/flow/cxd_seg/place.def
+step "early cxd_top" signoff_step build/ci/early_top signoff/cxd_top.toml --early build/flow/cxd_top/place.def
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
