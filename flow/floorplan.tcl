@@ -161,14 +161,52 @@ if {$level eq "cxd_seg"} {
     set_io_pin_constraint -pin_names [get_ports {evt_* dfs_* thru_out_*}] -region $east_edge
 
     # North pins run down the channel to the centre on M7, the one layer that may cross the partitions, so
-    # they are set in a row centred on the channel, clock and controls first.
+    # they are set in a row centred on the channel, controls first.
     set north [get_ports {core_clk core_rst_n cfg_rst_n cfg_phase test_mode scan_en}]
     lappend north {*}[lsort -dictionary [get_ports s_axi_*]] {*}[lsort -dictionary [get_ports {scan_in* scan_out*}]]
-    set x [expr {$die_width / 2 - [llength $north] * $north_pitch / 2}]
-    foreach port $north {
-        place_pin -pin_name [get_full_name $port] -layer $north_layer -location [list $x $die_height] -force_to_die_boundary
-        set x [expr {$x + $north_pitch}]
+
+    # Each takes an M7 track clear of the M7 straps, which the grid lays later, so that its wire runs
+    # straight down over the partition, where no horizontal layer is free to step aside. The row is set up
+    # again from a new start until it is centred.
+    set strap_step [expr {$upper_strap_width + $upper_strap_spacing}]
+    set clearance [expr {$upper_strap_width / 2 + $north_pitch}]
+    set origin [lindex [[$block findTrackGrid [$tech findLayer $north_layer]] getGridX] 0]
+    set origin [expr {$origin / double($dbu)}]
+    set start [expr {$die_width / 2 - [llength $north] * $north_pitch / 2}]
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set start [expr {$origin + round(($start - $origin) / $north_pitch) * $north_pitch}]
+        set slots {}
+        set x $start
+        while {[llength $slots] < [llength $north]} {
+            set free 1
+            foreach rail {0 1} {
+                set first [expr {$core_margin + $upper_strap_offset + $rail * $strap_step}]
+                set strap [expr {$first + round(($x - $first) / $upper_strap_pitch) * $upper_strap_pitch}]
+                if {abs($x - $strap) < $clearance} {
+                    set free 0
+                }
+            }
+            if {$free} {
+                lappend slots $x
+            }
+            set x [expr {$x + $north_pitch}]
+        }
+        set start [expr {$start + $die_width / 2 - ([lindex $slots 0] + [lindex $slots end]) / 2}]
     }
+
+    # The clock takes the slot nearest the centre, over the channel, where its wider wire has room beside it.
+    set centre 0
+    foreach x $slots {
+        if {abs($x - $die_width / 2) < abs([lindex $slots $centre] - $die_width / 2)} {
+            set centre [lsearch -exact $slots $x]
+        }
+    }
+    set clock [get_ports core_clk]
+    set north [linsert [lsearch -all -inline -not -exact $north $clock] $centre $clock]
+    foreach port $north x $slots {
+        place_pin -pin_name [get_full_name $port] -layer $north_layer -location [list $x $die_height] -force_to_die_boundary
+    }
+    puts "floorplan: north pins from [format %.3f [lindex $slots 0]] to [format %.3f [lindex $slots end]] um"
 }
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
 

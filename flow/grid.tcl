@@ -20,7 +20,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 if {$level eq "cxd_top"} {
-    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $upper_strap_pitch -offset 1.0
+    add_pdn_stripe -grid core -layer M7 -width $upper_strap_width -spacing $upper_strap_spacing \
+        -pitch $upper_strap_pitch -offset $upper_strap_offset
     add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 2.0
     add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 2.0
 

@@ -168,6 +168,11 @@ foreach bterm [$block getBTerms] {
         incr north_count
     }
 }
+# The north row skips the tracks beside each pair of M7 straps.
+if {$level eq "cxd_top"} {
+    set blocked [expr {2 * $upper_strap_width + $upper_strap_spacing + 2 * $north_pitch}]
+    set north_half_row [expr {$north_count * $north_pitch / 2 * $upper_strap_pitch / ($upper_strap_pitch - $blocked) + $blocked}]
+}
 set misplaced {}
 set too_high {}
 foreach bterm [$block getBTerms] {
@@ -198,7 +203,7 @@ foreach bterm [$block getBTerms] {
         } elseif {$east} {
             set ok [expr {$x > $die_x1 - 1.0 && $y > $spine_y0 && $y < $spine_y1}]
         } else {
-            set ok [expr {$y > $die_y1 - 1.0 && abs($x - $die_x1 / 2) <= $north_count * $north_pitch / 2 + 0.5}]
+            set ok [expr {$y > $die_y1 - 1.0 && abs($x - $die_x1 / 2) <= $north_half_row + 0.5}]
         }
     }
     if {!$ok} {

@@ -1,7 +1,9 @@
 # Segment partition settings
 
 # floorplan
-set die_width 250.128
+# The width holds the synthesized partition at 20 lanes (16,950 um2 of cells, taps and SRAMs after placement)
+# at 63% of the core.
+set die_width 271.89
 set die_height 100.44
 set core_margin 0.54
 set macro_halo 2.0
@@ -15,7 +17,8 @@ set macro_groups {
 set pin_edge bottom
 set pin_span {0.60 0.98}
 set pin_hor_layers {M4}
-set pin_ver_layers {M3 M5}
+# All pins on M3, so that the mirrored copies at the top can have them on the top's tracks too.
+set pin_ver_layers {M3}
 set signal_layers M2-M6
 
 # grid
@@ -27,3 +30,4 @@ set tap_distance 25
 
 # placement
 set place_density 0.68
+

@@ -3,7 +3,9 @@
 # floorplan
 # The die follows from the partition's abstract: two partitions and the channel wide, half as high.
 set partition_views [file join [file dirname $build_dir] cxd_seg views]
-set channel_width 10.0
+# The channel is 10.026 um rather than 10, so that the pins of the mirrored partitions on the right fall
+# on the top's M3 tracks (pitch 36 nm, offset 9 nm), which they must reach.
+set channel_width 10.026
 set core_margin 0.54
 set macro_halo 2.0
 set channel_layers {M3 M5}
@@ -15,7 +17,9 @@ set macro_groups {
     {0.835 {fakeram7_256x32 R0 *}}
 }
 set north_layer M7
-set north_pitch 0.128
+# North pins take every third M7 track. At every second track the global router ran out of M7 in the gcell
+# columns of the row's end and stepped aside over the partition, where no horizontal layer is free.
+set north_pitch 0.192
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M7}
 set signal_layers M2-M7
@@ -24,6 +28,9 @@ set signal_layers M2-M7
 set grid_pin_layers M9
 set strap_pitch 5.4
 set upper_strap_pitch 10.8
+set upper_strap_width 0.544
+set upper_strap_spacing 0.096
+set upper_strap_offset 1.0
 set mesh_pitch 21.6
 
 # taps
@@ -31,3 +38,4 @@ set tap_distance 25
 
 # placement
 set place_density 0.60
+
