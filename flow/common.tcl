@@ -8,24 +8,38 @@ source flow/settings/$level.tcl
 # The flow closes at the slow corner; views are also written for the others.
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
 
-# Read one corner's Liberty, and the partition's own view at the top.
-proc read_timing_views {} {
+# Read the Liberty of one corner, or of several, each with the partition's own view at the top.
+proc read_timing_views {{corners ""}} {
     global level partition_views corner
-    foreach lib [corner_libs $corner] {
-        read_liberty $lib
+    if {$corners eq ""} {
+        set corners $corner
     }
-    if {$level eq "cxd_top"} {
-        read_liberty $partition_views/cxd_seg_$corner.lib
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach name $corners {
+        set scene [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
+        foreach lib [corner_libs $name] {
+            read_liberty {*}$scene $lib
+        }
+        if {$level eq "cxd_top"} {
+            read_liberty {*}$scene $partition_views/cxd_seg_$name.lib
+        }
     }
 }
 
-# Take up the database of an earlier stage with its constraints.
-proc load_stage {stage} {
+# Take up the database of an earlier stage with its constraints. Behind the clock tree the port budgets
+# follow the tree, so a script sets ::clock_tree_built before it loads such a stage.
+proc load_stage {stage {corners ""}} {
     global build_dir platform_dir dont_use_cells
-    read_timing_views
+    read_timing_views $corners
     read_db $build_dir/$stage.odb
     read_sdc $::env(FLOW_SDC)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
     set_dont_use $dont_use_cells
 }
 
@@ -35,10 +49,13 @@ proc save_stage {stage} {
     write_def $build_dir/$stage.def
 }
 
-# Count standard cells by threshold flavour, since SLVT may make up at most 32% of them.
+# Count standard cells by threshold flavour, fill left out, since SLVT may make up at most 32% of them.
 proc flavour_shares {} {
     set counts {L 0 R 0 SL 0}
     foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            continue
+        }
         if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
             dict incr counts $flavour
         }
@@ -69,4 +86,190 @@ proc report_stage {stage} {
         report_checks -path_delay max -fields {fanout} >> $report
     }
     report_design_area
+}
+
+# Name the kind of cell that drives a net: flop, sram, partition, port or logic.
+proc driver_kind {net} {
+    global sram_masters
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return port
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master getName] in $sram_masters} {
+        return sram
+    }
+    if {[$master isBlock]} {
+        return partition
+    }
+    if {[$master isSequential]} {
+        return flop
+    }
+    return logic
+}
+
+# Count the data nets whose slew passes a limit at any pin, by the kind of their driver.
+proc slew_census {limit} {
+    set counts {flop 0 sram 0 partition 0 port 0 logic 0}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+            continue
+        }
+        foreach term [$net getITerms] {
+            if {[get_property [get_pins [$term getName /]] slew_max] > $limit} {
+                dict incr counts [driver_kind $net]
+                break
+            }
+        }
+    }
+    return $counts
+}
+
+# Return the highest slew at any pin of the clock network, and the pin.
+proc clock_slew_max {} {
+    set worst 0.0
+    set where ""
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach term [$net getITerms] {
+            set slew [get_property [get_pins [$term getName /]] slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set where [$term getName /]
+            }
+        }
+    }
+    return [list $worst $where]
+}
+
+# Find the registers on the paths of the data ports, through any logic. The static test ports are held by
+# case analysis and time nothing.
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {scan_en test_mode}} {
+            continue
+        }
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set todo [list $net]
+        set seen {}
+        while {[llength $todo] && [dict size $seen] < 5000} {
+            set todo [lassign $todo net]
+            if {[dict exists $seen $net]} {
+                continue
+            }
+            dict set seen $net 1
+            foreach term [$net getITerms] {
+                if {$input ? ![$term isInputSignal] : ![$term isOutputSignal]} {
+                    continue
+                }
+                set inst [$term getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [$master getName] in $::sram_masters} {
+                    continue
+                }
+                if {[$master isSequential]} {
+                    dict set found [$inst getName] 1
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+                        lappend todo [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# Give, for each corner, the mean clock arrival at the registers, their spread, and the largest distance of a
+# port register from that mean.
+proc register_arrivals {clock} {
+    set ports {}
+    foreach name [port_registers] {
+        dict set ports $name 1
+    }
+    set figures {}
+    dict for {scene pins} [::clock_arrival::sinks $clock] {
+        set mean [::clock_arrival::mean $pins]
+        set times [dict values $pins]
+        set worst 0.0
+        dict for {pin time} $pins {
+            if {[dict exists $ports [get_name [$pin instance]]]} {
+                set worst [expr {max($worst, abs($time - $mean))}]
+            }
+        }
+        set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+        dict set figures $scene [format "mean %.1f spread %.1f port_offset %.1f" $mean $spread $worst]
+    }
+    return $figures
+}
+
+# Return the worst slack of one side (min or max) at one corner.
+proc corner_slack {side scene} {
+    with_output_to_variable text [list report_checks -path_delay $side -scenes $scene -format slack_only]
+    set worst Inf
+    foreach {match slack} [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)$} $text] {
+        set worst [expr {min($worst, $slack)}]
+    }
+    return $worst
+}
+
+# Print the figures that the run table keeps for a stage behind the clock tree.
+proc report_figures {stage} {
+    global register_net_slew
+    set lines {}
+    foreach scene {SS FF} {
+        lappend lines "setup $scene [corner_slack max $scene] ps, hold $scene [corner_slack min $scene] ps"
+    }
+    with_output_to_variable tns {report_tns}
+    lappend lines [string trim $tns]
+    foreach clock [all_clocks] {
+        if {![get_property $clock is_generated]} {
+            dict for {scene text} [register_arrivals [get_name $clock]] {
+                lappend lines "clock [get_name $clock] $scene: $text"
+            }
+        }
+    }
+    lappend lines "clock slew [clock_slew_max]"
+    lappend lines "nets over $register_net_slew ps by driver: [slew_census $register_net_slew]"
+    lappend lines [flavour_shares]
+    set channel [open $::build_dir/$stage.figures w]
+    foreach line $lines {
+        puts "$stage: $line"
+        puts $channel $line
+    }
+    close $channel
+}
+
+# Repair the nets of flops, SRAMs and partitions to the tighter B0 slew limit, since the ECO can resize none
+# of these drivers. Every other net is held while the limit is in force, and the constraints are read again
+# after it.
+proc repair_register_nets {} {
+    global register_net_slew
+    set_max_transition $register_net_slew [current_design]
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [driver_kind $net] ni {flop sram partition}} {
+            lappend held [$net getName]
+        }
+    }
+    set_dont_touch [get_nets $held]
+    repair_design
+    unset_dont_touch [get_nets $held]
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+# Count the violations in a report of the router's checker.
+proc router_violations {report} {
+    set channel [open $report]
+    set count [regexp -all {violation type} [read $channel]]
+    close $channel
+    return $count
 }

@@ -31,3 +31,23 @@ set tap_distance 25
 # placement
 set place_density 0.68
 
+# clock tree
+# The tree aims below the 100 ps limit, which leaves room for what routing adds.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_slew 80
+set clock_max_skew 20
+
+# SRAM clock buffers: the tree nets within reach (um) may feed one, the first guess of its delay and of its
+# wire's (ps, ps per um), and the largest distance from the registers' mean arrival (ps)
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_reach 80.0
+set sram_clock_delay 36.0
+set sram_clock_wire_delay 0.15
+set sram_clock_tolerance 8.0
+
+# repair
+# Hold is repaired 6 ps past its limit, which flat timing across the levels takes back.
+set register_net_slew 120
+set hold_margin 6
+
