@@ -4,8 +4,9 @@ source flow/common.tcl
 
 # The view is written without the outside driver, whose delay would enter every arc.
 set ::cxd_timing_view 1
-load_stage place
-estimate_parasitics -placement
+set ::clock_tree_built 1
+load_stage finish
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 
 set views_dir $build_dir/views
 file mkdir $views_dir

@@ -51,3 +51,10 @@ set sram_clock_tolerance 8.0
 set register_net_slew 120
 set hold_margin 6
 
+# routing
+set clock_layers M4-M6
+set route_adjustment 0.1
+
+# finish
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set b0_hold_uncertainty 10

@@ -1,0 +1,35 @@
+# Global and detailed routing
+
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage cts {SS FF}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+# route globally
+# The global router stops on any overflow that it can't remove, so no congested layout reaches detailed routing.
+global_route -verbose -congestion_report_file $build_dir/route.congestion.rpt
+estimate_parasitics -global_routing
+report_figures route_global
+
+# repair on global routes
+global_route -start_incremental
+repair_design
+repair_register_nets
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+repair_register_nets
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $build_dir/route.congestion.rpt
+estimate_parasitics -global_routing
+write_db $build_dir/route_global.odb
+report_figures route_repaired
+
+# route in detail
+detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1]
+puts "route: [router_violations $build_dir/route.drc.rpt] router violations"
+
+save_stage route
+report_stage route
