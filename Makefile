@@ -4,7 +4,7 @@ include tools/tools.mk
 
 LEVELS := cxd_seg cxd_top
 BUILD := build/flow
-STAGES := floorplan taps grid scan place
+STAGES := floorplan taps grid scan place cts route finish
 RTL := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 FLOW_COMMON := flow/common.tcl flow/asap7.tcl tools/tools.mk
 SDC_cxd_seg := constraints/cxd_seg.func.sdc constraints/asap7_margins.sdc
@@ -13,14 +13,17 @@ CORNERS := SS TT FF
 PARTITION_VIEWS := $(BUILD)/cxd_seg/views/cxd_seg.lef $(foreach corner,$(CORNERS),$(BUILD)/cxd_seg/views/cxd_seg_$(corner).lib)
 INPUTS_cxd_top := $(PARTITION_VIEWS)
 
-.PHONY: flow synth floorplan place views early check clean FORCE
+.PHONY: flow synth floorplan place cts route finish gds images views early check signoff clean FORCE
 .DELETE_ON_ERROR:
 
-flow: place views check early
+flow: gds check early
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
+cts: $(foreach level,$(LEVELS),cts-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
+finish: $(foreach level,$(LEVELS),finish-$(level))
 views: views-cxd_seg
 early: $(foreach level,$(LEVELS),early-$(level))
 check: $(foreach level,$(LEVELS),check-floorplan-$(level)) check-floorplan-bad
@@ -48,29 +51,40 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 # layout stages, each from the database of the one before
-# $(call stage_rules,LEVEL,STAGE,INPUT_FILES)
+# $(call stage_rules,LEVEL,STAGE,PREVIOUS_STAGE,OTHER_INPUTS)
 define stage_rules
 .PHONY: $(2)-$(1)
 $(2)-$(1): $(BUILD)/$(1)/$(2).odb
-$(BUILD)/$(1)/$(2).stamp: FORCE $(3)
-	$$(call stamp,$$@,$(3) flow/$(2).tcl flow/settings/$(1).tcl $(FLOW_COMMON) $(SDC_$(1)))
+$(BUILD)/$(1)/$(2).stamp: FORCE $(if $(3),$(BUILD)/$(1)/$(3).odb) $(4)
+	$$(call stamp,$$@,$(if $(3),$(BUILD)/$(1)/$(3).odb) $(4) flow/$(2).tcl flow/settings/$(1).tcl $(FLOW_COMMON) $(SDC_$(1)))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@echo "layout: $(1) $(2)"
-	@$$(call layout,$(1),$(BUILD)/$(1),$(2),$(BUILD)/$(1)/netlist.v,constraints/$(1).func.sdc)
+	@FLOW_PREVIOUS=$(3) $$(call layout,$(1),$(BUILD)/$(1),$(2),$(BUILD)/$(1)/netlist.v,constraints/$(1).func.sdc)
 	@cat $(BUILD)/$(1)/$(2).time
 endef
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,$(BUILD)/$(level)/netlist.v $(INPUTS_$(level)))))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),taps,$(BUILD)/$(level)/floorplan.odb)))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),grid,$(BUILD)/$(level)/taps.odb)))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),scan,$(BUILD)/$(level)/grid.odb)))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,$(BUILD)/$(level)/scan.odb)))
 
-# Partition views for the top: the abstract LEF and the placed partition's timing, one session a corner,
+# The scan stitch stage, where there is one, goes between placement and the clock tree and sets CTS_INPUT.
+CTS_INPUT := place
+-include flow/scan.mk
+
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,,$(BUILD)/$(level)/netlist.v $(INPUTS_$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),taps,floorplan)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),grid,taps)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),scan,grid)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,scan)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,$(CTS_INPUT))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,cts)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),finish,route)))
+
+# The finish stage also leaves the DEF and netlist that sign-off reads.
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def): $(BUILD)/%/final.def: $(BUILD)/%/finish.odb ;
+
+# Partition views for the top: the routed partition's abstract LEF and its timing, one session a corner,
 # since a session with several corners gives every view the slow clock-to-output.
 .PHONY: views-cxd_seg
 views-cxd_seg: $(PARTITION_VIEWS)
-$(BUILD)/cxd_seg/views.stamp: FORCE $(BUILD)/cxd_seg/place.odb
-	$(call stamp,$@,$(BUILD)/cxd_seg/place.odb flow/views.tcl flow/settings/cxd_seg.tcl $(FLOW_COMMON) $(SDC_cxd_seg))
+$(BUILD)/cxd_seg/views.stamp: FORCE $(BUILD)/cxd_seg/finish.odb
+	$(call stamp,$@,$(BUILD)/cxd_seg/finish.odb flow/views.tcl flow/settings/cxd_seg.tcl $(FLOW_COMMON) $(SDC_cxd_seg))
 $(PARTITION_VIEWS) &: $(BUILD)/cxd_seg/views.stamp
 	@for corner in $(CORNERS); do \
 		echo "layout: cxd_seg views $$corner"; \
@@ -78,6 +92,46 @@ $(PARTITION_VIEWS) &: $(BUILD)/cxd_seg/views.stamp
 		$(call layout,cxd_seg,$(BUILD)/cxd_seg,views,$(BUILD)/cxd_seg/netlist.v,constraints/cxd_seg.func.sdc); \
 		cat $(BUILD)/cxd_seg/views.time; \
 	done
+
+# GDS of each level, merged by KLayout from the routed DEF and the cells' layouts, with the partition's GDS
+# in the top's. The SRAMs have no layout in the kit.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+VTS := L R SL
+LEF_FILES := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VTS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach ram,fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM)/lef/$(ram).lef)
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEF_cxd_top := $(BUILD)/cxd_seg/views/cxd_seg.lef
+GDS_BLOCKS_cxd_top := $(BUILD)/cxd_seg/final.gds
+
+define gds_rules
+.PHONY: gds-$(1)
+gds-$(1): $(BUILD)/$(1)/final.gds
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/finish.odb flow/merge_gds.py $(GDS_LEF_$(1)) $(GDS_BLOCKS_$(1))
+	@echo "gds: $(1)"
+	@$(PIN) $(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/$(1)/final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
+		--lef $(LEF_FILES) $(GDS_LEF_$(1)) --cells $(CELL_GDS) --blocks $(GDS_BLOCKS_$(1)) \
+		--allow-empty '^fakeram' --out $$@ > $(BUILD)/$(1)/gds.log 2>&1 || { cat $(BUILD)/$(1)/gds.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+gds: $(foreach level,$(LEVELS),gds-$(level))
+
+# layout pictures for the documents, drawn by OpenROAD
+images: $(foreach level,$(LEVELS),doc/images/$(level).png)
+doc/images/%.png: $(BUILD)/%/final.def flow/image.tcl
+	@mkdir -p doc/images $(BUILD)/xdg
+	FLOW_LEVEL=$* FLOW_LAYOUT=$(BUILD)/$*/final.def FLOW_IMAGE=$@ FLOW_PARTITION_LEF=$(BUILD)/cxd_seg/views/cxd_seg.lef \
+		QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD)/xdg) \
+		$(PIN) openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(BUILD)/$*/image.log 2>&1 || { tail -5 $(BUILD)/$*/image.log; exit 1; }
+
+# Whole sign-off of each level, the partition first, since the top checks its run. One runs at a time,
+# as each takes much of the machine's memory, and the top runs even when the partition fails.
+SIGNOFF_JOBS := 4
+signoff: gds
+	@status=0; \
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	done; \
+	exit $$status
 
 # Sign-off's early checks on each placed level. Until signoff/NAME.toml exists a draft in the build folder
 # stands in for it.
