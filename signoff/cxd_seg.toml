@@ -31,11 +31,16 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
+# the top's histogram RAM, simulated only because the partition is tested where it stands in the top's testbench
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after the first global placement, and the RTL ties scan_out low"
+reason = "scan chains are stitched after placement; the RTL leaves scan_in unread and ties scan_out low"
 
 # Every partition port has a flop right behind it on both sides of the boundary, so until flat timing of the
 # first full pass measures the split, each side gets half the period.
