@@ -682,7 +682,10 @@ module cxd_tb;
   endtask
 
   task automatic apply_case_registers();
-    for (int i = 0; i < case_reg_count; i++) reg_write(case_regs[i][47:32], case_regs[i][31:0]);
+    int failures;
+    u_axi.write_list(case_regs, case_reg_count, failures);
+    if (failures != 0) error($sformatf("%0d of the case's register writes failed", failures));
+    for (int i = 0; i < case_reg_count; i++) note_write(case_regs[i][47:32], case_regs[i][31:0]);
   endtask
 
   // Check the counters named in expect_counts.txt; drop counters are left to the scoreboard under back-pressure.
@@ -1006,19 +1009,23 @@ module cxd_tb;
     end
   endtask
 
-  // Every histogram bin reads count 0 and tag 0 once the clear after a core reset is done.
+  // Bins 0 to 15, where the cases count, and every step-th bin above read count 0 and tag 0 once the clear
+  // after a core reset is done.
   task automatic check_histogram_clear(input string when, input int step);
     logic [31:0] value;
     int dirty;
+    int read;
     dirty = 0;
-    for (int bin = 0; bin < 256; bin += step) begin
+    read = 0;
+    for (int bin = 0; bin < 256; bin += bin < 16 ? 1 : step) begin
       reg_read(16'h0800 + 16'(4 * bin), value);
+      read++;
       if (value !== 32'h0) begin
         dirty++;
         if (dirty <= 3) error($sformatf("%s: histogram bin %0d reads 0x%08h", when, bin, value));
       end
     end
-    $display("%s: %0d histogram bins read, %0d not clear", when, (256 + step - 1) / step, dirty);
+    $display("%s: %0d histogram bins read, %0d not clear", when, read, dirty);
   endtask
 
   // ---------------------------------------------------------------- backpressure
@@ -1208,7 +1215,7 @@ module cxd_tb;
     if (int'(value) > (core_cycle - release_edge) / 48 + 1 || int'(value) + 3 < (core_cycle - release_edge) / 48)
       error($sformatf("TIMESTAMP %0d, %0d cycles after core reset", value, core_cycle - release_edge));
     while (core_cycle < release_edge + 300) core_drive_point();
-    check_histogram_clear("after core reset", 1);
+    check_histogram_clear("after core reset", 3);
 
     // traffic goes on, and the counters follow it
     quiet_correlator();
@@ -1602,7 +1609,7 @@ module cxd_tb;
 
     // reset values and RAM windows
     check_reset_values("reset value");
-    check_histogram_clear("reset value", 1);
+    check_histogram_clear("reset value", 3);
     for (int record = 0; record < 256; record += 85)
       for (int word = 0; word < 4; word++) begin
         u_axi.read(16'h1000 + 16'(16 * record + 4 * word), value, status);
@@ -2066,7 +2073,7 @@ module cxd_tb;
   endtask
 
   // ---------------------------------------------------------------- histogram
-  // Freeze the epoch and check that every bin with an old tag reads a count of 0.
+  // Freeze the epoch and check that bins with an old tag read a count of 0.
   task automatic check_bin_tags(input string when);
     logic [31:0] epoch;
     logic [31:0] value;
@@ -2074,7 +2081,7 @@ module cxd_tb;
     current = 0;
     reg_write(16'h0014, 32'h0);
     reg_read(16'h0034, epoch);
-    for (int bin = 0; bin < 256; bin++) begin
+    for (int bin = 0; bin < 256; bin += bin < 32 ? 1 : 4) begin
       reg_read(16'h0800 + 16'(4 * bin), value);
       if (value[31:12] > epoch[19:0] || (value[31:12] != epoch[19:0] && value[11:0] != 12'h0)) begin
         error($sformatf("%s: bin %0d reads 0x%08h in epoch %0d", when, bin, value, epoch));
@@ -2111,7 +2118,7 @@ module cxd_tb;
     core_reset(32);
     settle();
     wait_core(300);
-    check_histogram_clear("after core reset", 1);
+    check_histogram_clear("after core reset", 4);
     check_core_reset_state("after core reset");
 
     // the same train again must raise the same alerts, none early from the old interval

@@ -172,6 +172,68 @@ module cxd_tb_axi (
     write_open = 0;
   endtask
 
+  // Write a list of {address, data} words, each offered while the one before waits for its response.
+  task automatic write_list(ref logic [47:0] words [0:8191], input int count, output int failures);
+    int next;
+    int responses;
+    int cycles;
+    bit aw_done;
+    bit w_done;
+
+    next = 0;
+    responses = 0;
+    cycles = 0;
+    aw_done = 0;
+    w_done = 0;
+    failures = 0;
+    accesses += count;
+
+    first_step();
+    wstrb = 4'hF;
+    write_open = 1;
+    while (responses < count) begin
+      if (next < count) begin
+        awaddr = words[next][47:32];
+        wdata = words[next][31:0];
+      end
+      awvalid = next < count && !aw_done;
+      wvalid = next < count && !w_done;
+      bready = 1'b1;
+      step();
+      if (!cfg_rst_n) begin
+        failures += count - responses;
+        break;
+      end
+      if (bvalid === 1'b1) begin
+        if (bresp !== 2'b00) begin
+          failures++;
+          error($sformatf("write %0d of a list answered 0x%0h", responses, bresp));
+        end
+        responses++;
+        cycles = 0;
+      end
+      if (awvalid && awready === 1'b1) begin
+        aw_done = 1;
+        aw_cycle = core_cycle;
+      end
+      if (wvalid && wready === 1'b1) w_done = 1;
+      if (aw_done && w_done) begin
+        next++;
+        aw_done = 0;
+        w_done = 0;
+      end
+      cycles++;
+      if (cycles > TIMEOUT_CYCLES) begin
+        error($sformatf("write %0d of a list timed out", responses));
+        failures += count - responses;
+        break;
+      end
+    end
+    resp_cycle = core_cycle;
+    idle();
+    write_open = 0;
+  endtask
+
   // Read one word.
   task automatic read(input logic [15:0] addr, output logic [31:0] data, output int status);
     int cycles;
