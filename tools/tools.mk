@@ -19,7 +19,7 @@ endef
 # One layout stage, a script of flow/ on the level's database.
 # $(call layout,LEVEL,BUILD_DIR,STAGE,NETLIST,SDC)
 define layout
-FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_NETLIST=$(4) FLOW_SDC=$(5) \
+FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_NETLIST=$(4) FLOW_SDC=$(5) FLOW_HOOKS=tools/layout_hooks.tcl \
 	$(call timed,$(2)/$(3)) $(PIN) laypnr -threads $(THREADS) -no_splash -exit flow/$(3).tcl > $(2)/$(3).log 2>&1 \
 	|| { tail -20 $(2)/$(3).log; exit 1; }
 endef

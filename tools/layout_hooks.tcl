@@ -1,0 +1,25 @@
+# Layout tool hooks
+
+# Bound the tree's slew and skew, which the tree builder would otherwise spend on timing.
+proc clock_tree_limits {slew skew} {
+    list -max_slew $slew -max_skew $skew
+}
+
+# Repair slew, load and fanout, also on the static test nets, which case analysis holds constant and repairs
+# would otherwise pass by.
+proc repair_limits {} {
+    repair_design -case_ports
+}
+
+# Check a routed layout by the router's rules and by its metal alone, and return both fault counts.
+proc check_routed_layout {report} {
+    detailed_route -check_only -output_drc $report
+    list [router_violations $report] [check_wiring]
+}
+
+# Repair setup, hold and limits on extracted wires, routing and extracting again in each round, and keep
+# only the rounds that gain.
+proc repair_routed {hold_margin rules} {
+    repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules -exact] \
+        -design_args -case_ports
+}
