@@ -4,6 +4,7 @@ set level $::env(FLOW_LEVEL)
 set build_dir $::env(FLOW_BUILD)
 source flow/asap7.tcl
 source flow/settings/$level.tcl
+source $::env(FLOW_HOOKS)
 
 # The flow closes at the slow corner; views are also written for the others.
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
@@ -260,8 +261,14 @@ proc repair_register_nets {} {
         }
     }
     set_dont_touch [get_nets $held]
-    repair_design
+    repair_limits
     unset_dont_touch [get_nets $held]
+    follow_tree
+}
+
+# Read the constraints again once the wires are estimated or extracted, so that the port budgets count from
+# the registers' mean clock arrival on these wires.
+proc follow_tree {} {
     read_sdc $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
 }

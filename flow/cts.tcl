@@ -5,6 +5,10 @@ load_stage $::env(FLOW_PREVIOUS) {SS FF}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Buffer the inputs, since sign-off wants a cell between each switching port and its logic. Every output
+# comes straight from a flop, and buffers there only lengthened the output paths.
+buffer_ports -inputs
+
 # take the SRAM clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well apart from the
 # registers, so they join the register tree once it stands.
@@ -20,7 +24,7 @@ foreach inst [$block getInsts] {
 
 # build the tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_slew $clock_max_slew -max_skew $clock_max_skew
+    {*}[clock_tree_limits $clock_max_slew $clock_max_skew]
 report_cts -out_file $build_dir/cts.tree.rpt
 
 # hang each SRAM on the register tree
@@ -102,24 +106,24 @@ foreach {pin root clock} $sram_clocks {
 }
 
 # Port budgets follow the tree from here on.
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+follow_tree
 report_clock_latency -scenes SS
 
 # repair slew and load
-repair_design
-
+repair_limits
 repair_register_nets
 
 # repair setup, then hold at both corners
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+repair_limits
 repair_register_nets
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
+follow_tree
 save_stage cts
 report_stage cts
 report_figures cts

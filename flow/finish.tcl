@@ -11,8 +11,8 @@ global_connect
 check_placement
 
 # check the wiring once more with the fill in
-detailed_route -check_only -output_drc $build_dir/finish.drc.rpt
-puts "finish: [router_violations $build_dir/finish.drc.rpt] router violations, [check_wiring] wiring faults"
+lassign [check_routed_layout $build_dir/finish.drc.rpt] violations faults
+puts "finish: $violations router violations, $faults wiring faults"
 
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $build_dir/finish.odb
@@ -20,17 +20,24 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
 # time the extracted layout
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+follow_tree
 report_stage finish
 report_figures finish
 
 # B0 preview
 # The B0 stepping keeps this layout and asks 10 ps of hold uncertainty and 120 ps on every data net.
 set_clock_uncertainty -hold $b0_hold_uncertainty [all_clocks]
-set channel [open $build_dir/finish.b0 w]
+set lines {}
 foreach scene {SS FF} {
-    puts $channel "hold $scene [corner_slack min $scene] ps"
+    lappend lines "hold $scene [corner_slack min $scene] ps"
 }
-puts $channel "nets over $register_net_slew ps by driver: [slew_census $register_net_slew]"
+lappend lines "nets over $register_net_slew ps by driver: [slew_census $register_net_slew]"
+set channel [open $build_dir/finish.b0 w]
+foreach line $lines {
+    puts "finish: B0 $line"
+    puts $channel $line
+}
 close $channel
-puts "finish: B0 preview\n[exec cat $build_dir/finish.b0]"

@@ -10,26 +10,37 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 # The global router stops on any overflow that it can't remove, so no congested layout reaches detailed routing.
 global_route -verbose -congestion_report_file $build_dir/route.congestion.rpt
 estimate_parasitics -global_routing
+follow_tree
 report_figures route_global
 
 # repair on global routes
 global_route -start_incremental
-repair_design
+repair_limits
 repair_register_nets
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+repair_limits
 repair_register_nets
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build_dir/route.congestion.rpt
 estimate_parasitics -global_routing
+follow_tree
 write_db $build_dir/route_global.odb
 report_figures route_repaired
 
 # route in detail
 detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1]
-puts "route: [router_violations $build_dir/route.drc.rpt] router violations"
+
+# repair on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
+follow_tree
+repair_routed $hold_margin $platform_dir/rcx_patterns.rules
+lassign [check_routed_layout $build_dir/route.drc.rpt] violations faults
+puts "route: $violations router violations, $faults wiring faults"
 
 save_stage route
 report_stage route

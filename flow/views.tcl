@@ -6,7 +6,7 @@ source flow/common.tcl
 set ::cxd_timing_view 1
 set ::clock_tree_built 1
 load_stage finish
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_spef $build_dir/final.spef
 
 set views_dir $build_dir/views
 file mkdir $views_dir

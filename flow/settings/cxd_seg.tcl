@@ -2,7 +2,9 @@
 
 # floorplan
 # The width holds the synthesized partition at 20 lanes (16,950 um2 of cells, taps and SRAMs after placement)
-# at 63% of the core.
+# at 63% of the core. Width rather than height took the growth, which leaves the top a 76 um spine. At a
+# 55 um spine, 1,365 nets had to pass the top SRAMs on 1,119 tracks once the port registers stood at the
+# die's edges.
 set die_width 271.89
 set die_height 100.44
 set core_margin 0.54
