@@ -6,7 +6,7 @@ LEVELS := cxd_seg cxd_top
 BUILD := build/flow
 STAGES := floorplan taps grid scan place cts route finish
 RTL := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
-FLOW_COMMON := flow/common.tcl flow/asap7.tcl tools/tools.mk
+FLOW_COMMON := flow/common.tcl flow/asap7.tcl tools/tools.mk tools/layout_hooks.tcl
 SDC_cxd_seg := constraints/cxd_seg.func.sdc constraints/asap7_margins.sdc
 SDC_cxd_top := constraints/cxd_top.func.sdc constraints/asap7_margins.sdc
 CORNERS := SS TT FF
@@ -123,14 +123,50 @@ doc/images/%.png: $(BUILD)/%/final.def flow/image.tcl
 		QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD)/xdg) \
 		$(PIN) openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(BUILD)/$*/image.log 2>&1 || { tail -5 $(BUILD)/$*/image.log; exit 1; }
 
+# Clock slew at every pin of the clock network, in every mode at every corner, against the specification's
+# limit of 100 ps
+MODES := func shift
+CLOCK_SLEW_LIMIT := 100
+.PHONY: check-clock-slew check-clock-slew-bad
+check-clock-slew: $(foreach level,$(LEVELS),check-clock-slew-$(level))
+define clock_slew_rules
+.PHONY: check-clock-slew-$(1)
+check-clock-slew-$(1): $(BUILD)/$(1)/finish.odb
+	@status=0; \
+	for mode in $(MODES); do \
+		for corner in $(CORNERS); do \
+			FLOW_MODE=$$$$mode FLOW_CORNER=$$$$corner FLOW_CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+				$(call layout_check,$(1),scripts/check_clock_slew.tcl,$(BUILD)/$(1)/finish.odb) \
+				> $(BUILD)/$(1)/clock_slew.$$$$mode.$$$$corner.log 2>&1 || status=1; \
+			grep "^check:" $(BUILD)/$(1)/clock_slew.$$$$mode.$$$$corner.log | tail -1; \
+		done; \
+	done; \
+	exit $$$$status
+endef
+$(foreach level,$(LEVELS),$(eval $(call clock_slew_rules,$(level))))
+
+# The check must refuse the partition with its clock root buffer cut to the weakest size.
+check-clock-slew-bad: $(BUILD)/cxd_seg/finish.odb
+	@if FLOW_MODE=func FLOW_CORNER=SS FLOW_CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) FLOW_WEAK_CLOCK_BUFFER=clkbuf_0_core_clk \
+		$(call layout_check,cxd_seg,scripts/check_clock_slew.tcl,$(BUILD)/cxd_seg/finish.odb) \
+		> $(BUILD)/cxd_seg/clock_slew.bad.log 2>&1; then \
+		grep "^check:" $(BUILD)/cxd_seg/clock_slew.bad.log; \
+		echo "check-clock-slew-bad: the check passed a weakened clock tree"; exit 1; \
+	else \
+		grep "^check:" $(BUILD)/cxd_seg/clock_slew.bad.log; \
+		echo "check-clock-slew-bad: the check refused the weakened clock tree, as it must"; \
+	fi
+
 # Whole sign-off of each level, the partition first, since the top checks its run. One runs at a time,
-# as each takes much of the machine's memory, and the top runs even when the partition fails.
+# as each takes much of the machine's memory. The top runs even when the partition fails, and the clock
+# slew check follows both.
 SIGNOFF_JOBS := 4
 signoff: gds
 	@status=0; \
 	for level in $(LEVELS); do \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
 	done; \
+	$(MAKE) --no-print-directory check-clock-slew || status=1; \
 	exit $$status
 
 # Sign-off's early checks on each placed level. Until signoff/NAME.toml exists a draft in the build folder
