@@ -147,7 +147,14 @@ module seg_stf (
     if (step[4] && fetch) begin
       stage_word <= read_word;
     end else if (step[7]) begin
-      stage_word[16*in_sub +: 16] <= in_u;
+      // Write the slot through a constant part-select per subchannel. Synthesis
+      // turns a part-select placed by in_sub into a select of in_u at a negative
+      // offset, which the simulator reads as offset 0.
+      for (int s = 0; s < 4; s++) begin
+        if (in_sub == 2'(s)) begin
+          stage_word[16*s +: 16] <= in_u;
+        end
+      end
     end
   end
 
