@@ -66,6 +66,7 @@ endef
 # The scan stitch stage, where there is one, goes between placement and the clock tree and sets CTS_INPUT.
 CTS_INPUT := place
 -include flow/scan.mk
+-include scripts/checks.mk
 
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,,$(BUILD)/$(level)/netlist.v $(INPUTS_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),taps,floorplan)))
