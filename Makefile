@@ -67,6 +67,7 @@ endef
 CTS_INPUT := place
 -include flow/scan.mk
 -include scripts/checks.mk
+-include tools/equiv.mk
 
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,,$(BUILD)/$(level)/netlist.v $(INPUTS_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),taps,floorplan)))
