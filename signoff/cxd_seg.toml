@@ -59,3 +59,8 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "register requests carry byte addresses of 32-bit registers, so the two low address bits are ignored, as the interface specification states"
