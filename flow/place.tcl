@@ -6,6 +6,56 @@ set_routing_layers -signal $signal_layers
 
 # Place for timing at the slow corner with the scan flops and clock gates in.
 global_placement -timing_driven -density $place_density
+
+# pull the port registers of the west and east edges toward their pins
+# Global placement leaves them by their logic, up to 250 um inside, where a port's whole budget goes on wire.
+# Each moves to its inset from the pin, with the buffers and inverters between, before the scan chains are
+# ordered by place. The event outputs stand further in, which splits the way from the arbiter in the centre
+# between their two paths.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set inset ""
+    foreach {pattern distance} $port_register_insets {
+        if {[string match $pattern [$bterm getName]]} {
+            set inset [expr {round($distance * $dbu)}]
+            break
+        }
+    }
+    set net [$bterm getNet]
+    if {$inset eq "" || $net eq "NULL"} {
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {$x - [$die xMin] < [$die xMax] - $x ? $x + $inset : $x - $inset}]
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set todo [list $net]
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        foreach term [$net getITerms] {
+            if {$input ? ![$term isInputSignal] : ![$term isOutputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] && ![$master isBlock]} {
+                $inst setLocation $x $y
+                incr moved
+            } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+                $inst setLocation $x $y
+                set next [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
+                if {$next ne "NULL"} {
+                    lappend todo $next
+                }
+            }
+        }
+    }
+}
+puts "place: $moved port registers moved toward their pins"
 estimate_parasitics -placement
 
 # The static test nets are under case analysis, so their buffer trees need asking for.

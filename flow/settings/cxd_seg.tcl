@@ -33,6 +33,9 @@ set tap_distance 25
 # placement
 set place_density 0.68
 
+# The partition's port registers stand by their pins already.
+set port_register_insets {}
+
 # clock tree
 # The tree aims below the 100 ps limit, which leaves room for what routing adds.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

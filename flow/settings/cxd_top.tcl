@@ -39,6 +39,12 @@ set tap_distance 25
 # placement
 set place_density 0.60
 
+# port register inset from the pin in um, by port name
+set port_register_insets {
+    smp_data* 3.0 smp_sub* 3.0 smp_valid* 3.0 thru_in_* 3.0 thru_out_* 3.0
+    dfs_data* 3.0 dfs_valid 3.0 evt_data* 100.0 evt_valid 100.0
+}
+
 # clock tree
 # The tree aims below the 100 ps limit, which leaves room for what routing adds.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
