@@ -41,9 +41,10 @@ step "function cxd_top" signoff_step build/ci/function_top signoff/cxd_top.toml 
 # check the reference model
 step "model self-test" /usr/bin/python3 tests/model/test_model.py
 
-# build the layout as far as the flow goes
-step "flow cxd_seg" make place-cxd_seg
-step "flow cxd_top" make place-cxd_top
+# build both levels at full size through detailed routing to GDS
+step "flow cxd_seg" make gds-cxd_seg
+step "flow cxd_top" make gds-cxd_top
+step "clock transition" make check-clock-slew
 
 # hold the placed design to the floorplan and scan targets
 step "floorplan check cxd_seg" make check-floorplan-cxd_seg
