@@ -46,6 +46,10 @@ step "flow cxd_seg" make gds-cxd_seg
 step "flow cxd_top" make gds-cxd_top
 step "clock transition" make check-clock-slew
 
+# prove the last netlist of each level equal to its RTL
+step "equivalence" make equiv
+step "equivalence refuses a changed gate" make equiv-bad
+
 # hold the placed design to the floorplan and scan targets
 step "floorplan check cxd_seg" make check-floorplan-cxd_seg
 step "floorplan check cxd_top" make check-floorplan-cxd_top
