@@ -11,8 +11,6 @@ set cfg_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *cfg_gate*]
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 \
     [get_pins -of_objects $cfg_gate -filter "direction == output"]
 
-# The pass-through flops share no logic with the core and configuration clocks, so nothing crosses between them.
-set_clock_groups -asynchronous -group {core_clk cfg_clk} -group thru_clk
 
 # Scan is off in functional mode.
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -5,8 +5,6 @@
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name thru_clk -period 10000 [get_ports thru_clk]
 
-# No chain mixes pass-through flops with core flops, so the two shift clocks never meet.
-set_clock_groups -asynchronous -group core_clk -group thru_clk
 
 # Scan shifts with every clock gate forced open.
 set_case_analysis 1 [get_ports {scan_en test_mode}]

@@ -60,6 +60,13 @@ reason = "each reset port is synchronized, assertion and release alike, by its d
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "cfg_rst_n", "thru_rst_n"]
+from = ["core_rst_n"]
 modes = ["shift"]
 reason = "test_mode hands each reset port straight to its domain, and the resets are held static while the chains shift"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_seg*.scan_in"]
+modes = ["func"]
+reason = "the chain inputs pass to the partitions with no flop, as the plan asks, and carry no data while scan_en holds every scan input unused"
