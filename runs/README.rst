@@ -42,3 +42,21 @@ One row for each run that decided something. Each has a short record beside this
      - 0 (seg)
      -
      -
+   * - `r04 <r04_partition_signoff.rst>`_
+     - partition
+     - routed, whole sign-off
+     - +11.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 12,256
+   * - `r05 <r05_top_signoff.rst>`_
+     - top
+     - routed, whole sign-off
+     - -8.3
+     - -0.075
+     - -40.0 (shift, SS)
+     - 0
+     - 0
+     - 7,017
