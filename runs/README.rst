@@ -55,7 +55,7 @@ One row for each run that decided something. Each has a short record beside this
      - top
      - routed, whole sign-off
      - -8.3
-     - -0.075
+     - -75
      - -40.0 (shift, SS)
      - 0
      - 0
