@@ -1,6 +1,7 @@
 # GDS merge of a routed level
 
 import argparse
+import os
 import re
 import sys
 
@@ -17,16 +18,29 @@ parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 # read the routed DEF with the kit's layer map
-# The LEF paths are given whole, since the kit's technology file names them relative to the DEF.
+# The LEF paths are made whole, since the reader takes them relative to the DEF's folder. A macro that it
+# finds in no LEF becomes an empty cell that it places without regard to its orientation.
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = args.lef
-options.lefdef_config.macro_resolution_mode = 1
+config = options.lefdef_config
+config.lef_files = [os.path.abspath(path) for path in args.lef]
+config.macro_resolution_mode = 1
+options.lefdef_config = config
 layout = db.Layout()
 layout.read(args.def_file, options)
 top = layout.top_cells()[0]
 print(f"merge: {args.def_file} read, top cell {top.name}")
+
+# refuse a macro that no LEF describes
+missing = sorted(
+    layout.cell(index).name
+    for index in top.called_cells()
+    if layout.cell(index).is_empty() and not layout.cell(index).name.startswith("VIA")
+)
+if missing:
+    print(f"merge: {len(missing)} macros are in no LEF: {' '.join(missing[:10])}", file=sys.stderr)
+    sys.exit(1)
 
 # clear every abstract cell, keeping the vias that the DEF defines
 for cell in layout.each_cell():

@@ -5,10 +5,10 @@ proc clock_tree_limits {slew skew} {
     list -max_slew $slew -max_skew $skew
 }
 
-# Repair slew, load and fanout, also on the static test nets, which case analysis holds constant and repairs
-# would otherwise pass by.
-proc repair_limits {} {
-    repair_design -case_ports
+# Repair slew, load and fanout with a share of each limit in hand (percent), also on the static test nets,
+# which case analysis holds constant and repairs would otherwise pass by.
+proc repair_limits {margin} {
+    repair_design -case_ports -slew_margin $margin
 }
 
 # Check a routed layout by the router's rules and by its metal alone, and return both fault counts.
@@ -19,7 +19,7 @@ proc check_routed_layout {report} {
 
 # Repair setup, hold and limits on extracted wires, routing and extracting again in each round, and keep
 # only the rounds that gain.
-proc repair_routed {hold_margin rules} {
-    repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules -exact] \
-        -design_args -case_ports
+proc repair_routed {setup_margin hold_margin slew_margin rules} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules -exact] -design_args [list -case_ports -slew_margin $slew_margin]
 }
