@@ -252,7 +252,7 @@ proc report_figures {stage} {
 # of these drivers. Every other net is held while the limit is in force, and the constraints are read again
 # after it.
 proc repair_register_nets {} {
-    global register_net_slew
+    global register_net_slew slew_margin
     set_max_transition $register_net_slew [current_design]
     set held {}
     foreach net [[ord::get_db_block] getNets] {
@@ -261,7 +261,7 @@ proc repair_register_nets {} {
         }
     }
     set_dont_touch [get_nets $held]
-    repair_limits
+    repair_limits $slew_margin
     unset_dont_touch [get_nets $held]
     follow_tree
 }
@@ -279,4 +279,14 @@ proc router_violations {report} {
     set count [regexp -all {violation type} [read $channel]]
     close $channel
     return $count
+}
+
+# Repair hold in scan shift too, whose paths from the scan inputs case analysis hides in the functional
+# mode, then return to the functional constraints.
+proc repair_shift_hold {} {
+    global level hold_margin
+    read_sdc constraints/$level.shift.sdc
+    set_propagated_clock [all_clocks]
+    repair_timing -hold -hold_margin $hold_margin
+    follow_tree
 }

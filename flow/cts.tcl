@@ -23,6 +23,8 @@ foreach inst [$block getInsts] {
 }
 
 # build the tree
+# At the top the partitions' clock pins count with the insertion delay of their views, so the tree clocks
+# the top's registers with the partitions' own.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     {*}[clock_tree_limits $clock_max_slew $clock_max_skew]
 report_cts -out_file $build_dir/cts.tree.rpt
@@ -111,13 +113,14 @@ follow_tree
 report_clock_latency -scenes SS
 
 # repair slew and load
-repair_limits
+repair_limits $slew_margin
 repair_register_nets
 
 # repair setup, then hold at both corners
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-repair_limits
+repair_shift_hold
+repair_limits $slew_margin
 repair_register_nets
 detailed_placement
 check_placement

@@ -15,11 +15,12 @@ report_figures route_global
 
 # repair on global routes
 global_route -start_incremental
-repair_limits
+repair_limits $slew_margin
 repair_register_nets
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-repair_limits
+repair_shift_hold
+repair_limits $slew_margin
 repair_register_nets
 detailed_placement
 check_placement
@@ -38,7 +39,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/route.spef
 read_spef $build_dir/route.spef
 follow_tree
-repair_routed $hold_margin $platform_dir/rcx_patterns.rules
+repair_routed $setup_margin $hold_margin $slew_margin $platform_dir/rcx_patterns.rules
 lassign [check_routed_layout $build_dir/route.drc.rpt] violations faults
 puts "route: $violations router violations, $faults wiring faults"
 

@@ -61,9 +61,13 @@ set sram_clock_wire_delay 0.15
 set sram_clock_tolerance 8.0
 
 # repair
-# Hold is repaired 6 ps past its limit, which flat timing across the levels takes back.
+# Setup keeps 10 ps in hand, by which sign-off's extraction read the top's port paths worse than the flow.
+# Hold is repaired 6 ps past its limit, which flat timing across the levels takes back. Slew keeps 15% of
+# its limit in hand, since extraction read the scan enable trees 25% slower than the global routes.
 set register_net_slew 120
+set setup_margin 10
 set hold_margin 6
+set slew_margin 15
 
 # routing
 set clock_layers M4-M7
