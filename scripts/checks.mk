@@ -1,0 +1,88 @@
+# Project checks beside sign-off
+
+CHECK_BUILD := build/checks
+CHECK_LEVELS := cxd_seg cxd_top
+CHECK_MODES := func shift
+CHECK_CORNERS := SS FF
+CHECK_TARGETS := check-flat-timing
+CHECK_BAD_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS))
+
+.PHONY: checks $(CHECK_TARGETS) $(CHECK_BAD_TARGETS)
+
+# The checks read the layouts as they stand and never rebuild them, so that they can run beside the flow and
+# sign-off. They take half the flow's threads for the same reason.
+$(CHECK_TARGETS) $(CHECK_BAD_TARGETS): THREADS := 4
+
+# Run one session of a check, show its figures as they come, keep its log and give its exit status.
+# $(call check_session,LOG,PREFIX,COMMAND)
+define check_session
+{ $(3) 2>&1; echo $$? > $(1).status; } | tee $(1) | grep --line-buffered "^$(2):"; test "$$(cat $(1).status)" = 0
+endef
+
+# Print a check's last line from the verdicts of its sessions, and end with the shell's status.
+# $(call check_result,TARGET,PREFIX,LOGS)
+define check_result
+verdicts=$$(grep -h "^$(2): \(PASS\|FAIL\) " $(3) | sed "s/^$(2): \(PASS\|FAIL\) //" | paste -sd '|' | sed 's/|/; /g'); \
+if [ $$status = 0 ]; then echo "$(1): PASS $$verdicts"; else echo "$(1): FAIL $$verdicts"; fi; \
+exit $$status
+endef
+
+# A check must refuse its bad input with a verdict that names the fault, and not just stop.
+# $(call refuse,TARGET,PREFIX,LOG,COMMAND,FAULT,PATTERN)
+define refuse
+mkdir -p $(CHECK_BUILD); \
+if $(4) > $(3) 2>&1; then \
+	grep "^$(2):" $(3) | tail -3; echo "$(1): FAIL, the check passed $(5)"; exit 1; \
+fi; \
+grep "^$(2):" $(3) | tail -3; \
+if ! grep -q "^$(2): FAIL .*$(6)" $(3); then \
+	echo "$(1): FAIL, the check stopped on $(5) without the verdict that names it"; exit 1; \
+fi; \
+echo "$(1): PASS, the check refused $(5), as it must"
+endef
+
+# every check and its bad input, with a table of results and the rows for the pending list
+checks:
+	@mkdir -p $(CHECK_BUILD)
+	@rm -f $(CHECK_BUILD)/results $(CHECK_BUILD)/pending
+	@status=0; \
+	begin=$$(date +%s); \
+	for target in $(CHECK_TARGETS) $(CHECK_BAD_TARGETS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$target; then result=PASS; else result=FAIL; status=1; fi; \
+		echo "$$target $$result $$(( $$(date +%s) - start ))" >> $(CHECK_BUILD)/results; \
+	done; \
+	echo "checks: results"; \
+	awk '{ printf "checks:   %-24s %-4s %4d s\n", $$1, $$2, $$3 }' $(CHECK_BUILD)/results; \
+	echo "checks: $$(( $$(date +%s) - begin )) s in all"; \
+	cat $(CHECK_BUILD)/*.pending > $(CHECK_BUILD)/pending 2>/dev/null || true; \
+	if [ -s $(CHECK_BUILD)/pending ]; then \
+		echo "checks: rows for signoff/pending, also in $(CHECK_BUILD)/pending"; cat $(CHECK_BUILD)/pending; \
+	fi; \
+	exit $$status
+
+# flat timing of both levels' final netlists, in each mode and corner, with the top's constraints
+FLAT_SESSIONS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode) $(corner)))
+check-flat-timing:
+	@mkdir -p $(CHECK_BUILD)
+	@rm -f $(CHECK_BUILD)/flat_timing.*.figures $(CHECK_BUILD)/flat_timing.pending
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+		for corner in $(CHECK_CORNERS); do \
+			$(call check_session,$(CHECK_BUILD)/flat_timing.$$mode.$$corner.log,flat,FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+				FLOW_PARTITION=$(BUILD)/cxd_seg/final.v CHECK_REPORT=$(CHECK_BUILD)/flat_timing.$$mode.$$corner \
+				$(call layout_check,cxd_top,scripts/check_flat_timing.tcl,$(BUILD)/cxd_top/final.v)) || status=1; \
+		done; \
+	done; \
+	tclsh scripts/check_flat_summary.tcl $(CHECK_BUILD)/flat_timing.pending "$(FLAT_SESSIONS)" \
+		$$(ls $(CHECK_BUILD)/flat_timing.*.figures 2>/dev/null) \
+		> $(CHECK_BUILD)/flat_timing.log || status=1; \
+	cat $(CHECK_BUILD)/flat_timing.log; \
+	$(call check_result,check-flat-timing,flat,$(CHECK_BUILD)/flat_timing.log)
+
+# The check must refuse the layout with u_seg1's clock root held back, which breaks hold into u_seg1.
+check-flat-timing-bad:
+	@$(call refuse,check-flat-timing-bad,flat,$(CHECK_BUILD)/flat_bad.log,FLOW_MODE=func FLOW_CORNER=SS \
+		FLOW_PARTITION=$(BUILD)/cxd_seg/final.v CHECK_REPORT=$(CHECK_BUILD)/flat_bad \
+		CHECK_FAULT=tests/checks/flat_timing_bad.tcl \
+		$(call layout_check,cxd_top,scripts/check_flat_timing.tcl,$(BUILD)/cxd_top/final.v),a late clock root in u_seg1,hold WNS -)
