@@ -4,7 +4,7 @@ CHECK_BUILD := build/checks
 CHECK_LEVELS := cxd_seg cxd_top
 CHECK_MODES := func shift
 CHECK_CORNERS := SS FF
-CHECK_TARGETS := check-flat-timing
+CHECK_TARGETS := check-flat-timing check-vt-share
 CHECK_BAD_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS))
 
 .PHONY: checks $(CHECK_TARGETS) $(CHECK_BAD_TARGETS)
@@ -86,3 +86,25 @@ check-flat-timing-bad:
 		FLOW_PARTITION=$(BUILD)/cxd_seg/final.v CHECK_REPORT=$(CHECK_BUILD)/flat_bad \
 		CHECK_FAULT=tests/checks/flat_timing_bad.tcl \
 		$(call layout_check,cxd_top,scripts/check_flat_timing.tcl,$(BUILD)/cxd_top/final.v),a late clock root in u_seg1,hold WNS -)
+
+# Checks on each level's final layout, the partition first, since the top's session adds its figures once
+# for each copy.
+# $(call level_check_rules,TARGET,PREFIX,SCRIPT)
+define level_check_rules
+$(1):
+	@mkdir -p $(CHECK_BUILD)
+	@rm -f $(CHECK_BUILD)/$(2).*.figures $(CHECK_BUILD)/$(2).pending
+	@status=0; \
+	for level in $(CHECK_LEVELS); do \
+		$$(call check_session,$(CHECK_BUILD)/$(2).$$$$level.log,$(2),CHECK_FIGURES=$(CHECK_BUILD)/$(2).$$$$level.figures \
+			CHECK_PARTITION_FIGURES=$(CHECK_BUILD)/$(2).cxd_seg.figures CHECK_PENDING=$(CHECK_BUILD)/$(2).pending \
+			$$(call layout_check,$$$$level,$(3),$(BUILD)/$$$$level/finish.odb)) || status=1; \
+	done; \
+	$$(call check_result,$(1),$(2),$(foreach level,$(CHECK_LEVELS),$(CHECK_BUILD)/$(2).$(level).log))
+endef
+$(eval $(call level_check_rules,check-vt-share,vt,scripts/check_vt_share.tcl))
+
+# The check must refuse a partition in which half the logic cells are SLVT.
+check-vt-share-bad:
+	@$(call refuse,check-vt-share-bad,vt,$(CHECK_BUILD)/vt.bad.log,\
+		$(call layout_check,cxd_seg,scripts/check_vt_share.tcl,tests/checks/vt_share_bad.def),half the cells in SLVT,over 32%)
