@@ -4,7 +4,7 @@ CHECK_BUILD := build/checks
 CHECK_LEVELS := cxd_seg cxd_top
 CHECK_MODES := func shift
 CHECK_CORNERS := SS FF
-CHECK_TARGETS := check-flat-timing check-vt-share
+CHECK_TARGETS := check-flat-timing check-vt-share check-utilization
 CHECK_BAD_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS))
 
 .PHONY: checks $(CHECK_TARGETS) $(CHECK_BAD_TARGETS)
@@ -108,3 +108,13 @@ $(eval $(call level_check_rules,check-vt-share,vt,scripts/check_vt_share.tcl))
 check-vt-share-bad:
 	@$(call refuse,check-vt-share-bad,vt,$(CHECK_BUILD)/vt.bad.log,\
 		$(call layout_check,cxd_seg,scripts/check_vt_share.tcl,tests/checks/vt_share_bad.def),half the cells in SLVT,over 32%)
+
+$(eval $(call level_check_rules,check-utilization,utilization,scripts/check_utilization.tcl))
+
+# The check must refuse a partition core that is nearly empty, and a top whose partitions stand 48 um apart
+# with a buffer between them.
+check-utilization-bad:
+	@$(call refuse,check-utilization-bad,utilization,$(CHECK_BUILD)/utilization.bad.log,\
+		$(call layout_check,cxd_seg,scripts/check_utilization.tcl,tests/checks/utilization_bad.def),a nearly empty partition,planned 63%)
+	@$(call refuse,check-utilization-bad,utilization,$(CHECK_BUILD)/channel.bad.log,\
+		$(call layout_check,cxd_top,scripts/check_utilization.tcl,tests/checks/channel_bad.def),a wide channel with a buffer in it,at most 12 um)
