@@ -4,7 +4,7 @@ CHECK_BUILD := build/checks
 CHECK_LEVELS := cxd_seg cxd_top
 CHECK_MODES := func shift
 CHECK_CORNERS := SS FF
-CHECK_TARGETS := check-flat-timing check-vt-share check-utilization
+CHECK_TARGETS := check-flat-timing check-vt-share check-utilization check-hold-buffers
 CHECK_BAD_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS))
 
 .PHONY: checks $(CHECK_TARGETS) $(CHECK_BAD_TARGETS)
@@ -118,3 +118,10 @@ check-utilization-bad:
 		$(call layout_check,cxd_seg,scripts/check_utilization.tcl,tests/checks/utilization_bad.def),a nearly empty partition,planned 63%)
 	@$(call refuse,check-utilization-bad,utilization,$(CHECK_BUILD)/channel.bad.log,\
 		$(call layout_check,cxd_top,scripts/check_utilization.tcl,tests/checks/channel_bad.def),a wide channel with a buffer in it,at most 12 um)
+
+$(eval $(call level_check_rules,check-hold-buffers,hold,scripts/check_hold_buffers.tcl))
+
+# The check must refuse a partition in which hold buffers take a quarter of the cell area.
+check-hold-buffers-bad:
+	@$(call refuse,check-hold-buffers-bad,hold,$(CHECK_BUILD)/hold.bad.log,\
+		$(call layout_check,cxd_seg,scripts/check_hold_buffers.tcl,tests/checks/hold_buffers_bad.def),a quarter of the area in hold buffers,not under 7%)
