@@ -4,7 +4,7 @@ CHECK_BUILD := build/checks
 CHECK_LEVELS := cxd_seg cxd_top
 CHECK_MODES := func shift
 CHECK_CORNERS := SS FF
-CHECK_TARGETS := check-flat-timing check-vt-share check-utilization check-hold-buffers
+CHECK_TARGETS := check-flat-timing check-vt-share check-utilization check-hold-buffers check-clock-tree
 CHECK_BAD_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS))
 
 .PHONY: checks $(CHECK_TARGETS) $(CHECK_BAD_TARGETS)
@@ -125,3 +125,23 @@ $(eval $(call level_check_rules,check-hold-buffers,hold,scripts/check_hold_buffe
 check-hold-buffers-bad:
 	@$(call refuse,check-hold-buffers-bad,hold,$(CHECK_BUILD)/hold.bad.log,\
 		$(call layout_check,cxd_seg,scripts/check_hold_buffers.tcl,tests/checks/hold_buffers_bad.def),a quarter of the area in hold buffers,not under 7%)
+
+# clock skew and insertion delay of each level and mode at the slow and fast corners
+check-clock-tree:
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; \
+	for level in $(CHECK_LEVELS); do \
+		for mode in $(CHECK_MODES); do \
+			for corner in $(CHECK_CORNERS); do \
+				$(call check_session,$(CHECK_BUILD)/clock_tree.$$level.$$mode.$$corner.log,clock,FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+					$(call layout_check,$$level,scripts/check_clock_tree.tcl,$(BUILD)/$$level/final.v)) || status=1; \
+			done; \
+		done; \
+	done; \
+	$(call check_result,check-clock-tree,clock,$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECK_BUILD)/clock_tree.$(level).$(mode).$(corner).log))))
+
+# The check must refuse a partition whose clock is declared on a port that reaches no clock pin.
+check-clock-tree-bad:
+	@$(call refuse,check-clock-tree-bad,clock,$(CHECK_BUILD)/clock_tree.bad.log,FLOW_MODE=func FLOW_CORNER=SS \
+		CHECK_SDC=tests/checks/clock_tree_bad.sdc \
+		$(call layout_check,cxd_seg,scripts/check_clock_tree.tcl,$(BUILD)/cxd_seg/final.v),a clock on rst_n,no skew or insertion delay)
