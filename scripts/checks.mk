@@ -4,7 +4,7 @@ CHECK_BUILD := build/checks
 CHECK_LEVELS := cxd_seg cxd_top
 CHECK_MODES := func shift
 CHECK_CORNERS := SS FF
-CHECK_TARGETS := check-flat-timing check-vt-share check-utilization check-hold-buffers check-clock-tree
+CHECK_TARGETS := check-flat-timing check-vt-share check-utilization check-hold-buffers check-clock-tree check-ir-sum
 CHECK_BAD_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS))
 
 .PHONY: checks $(CHECK_TARGETS) $(CHECK_BAD_TARGETS)
@@ -145,3 +145,20 @@ check-clock-tree-bad:
 	@$(call refuse,check-clock-tree-bad,clock,$(CHECK_BUILD)/clock_tree.bad.log,FLOW_MODE=func FLOW_CORNER=SS \
 		CHECK_SDC=tests/checks/clock_tree_bad.sdc \
 		$(call layout_check,cxd_seg,scripts/check_clock_tree.tcl,$(BUILD)/cxd_seg/final.v),a clock on rst_n,no skew or insertion delay)
+
+# static drop of partition and top together, on each rail, from both levels' whole sign-off runs
+check-ir-sum:
+	@mkdir -p $(CHECK_BUILD)
+	@rm -f $(CHECK_BUILD)/ir_sum.pending
+	@status=0; \
+	$(call check_session,$(CHECK_BUILD)/ir_sum.log,ir,python3 scripts/check_ir_sum.py --signoff build/signoff --layouts $(BUILD) \
+		--pending $(CHECK_BUILD)/ir_sum.pending) || status=1; \
+	$(call check_result,check-ir-sum,ir,$(CHECK_BUILD)/ir_sum.log)
+
+# The check must refuse sign-off reports in which the two levels' VDD drops add up to 3.3%, and a top run
+# that stopped before its ir step.
+check-ir-sum-bad:
+	@$(call refuse,check-ir-sum-bad,ir,$(CHECK_BUILD)/ir_sum.bad.log,\
+		python3 scripts/check_ir_sum.py --signoff tests/checks/ir_sum_bad,drops that add up to 3.3%,over 3% on VDD)
+	@$(call refuse,check-ir-sum-bad,ir,$(CHECK_BUILD)/ir_sum.partial.log,\
+		python3 scripts/check_ir_sum.py --signoff tests/checks/ir_sum_partial,a top run without its ir step,no whole sign-off run of cxd_top)
