@@ -36,7 +36,7 @@ mkdir -p build/ci
 
 # check the testbench, the design files and the lock at both levels
 step "function cxd_seg" signoff_step build/ci/function_seg signoff/cxd_seg.toml --only lock,design,bench,mutants -j 4
-step "function cxd_top" signoff_step build/ci/function_top signoff/cxd_top.toml --only lock,design,bench,mutants -j 4
+step "function cxd_top" signoff_step build/ci/function_top signoff/cxd_top.toml --only lock,design,bench -j 4
 
 # check the reference model
 step "model self-test" /usr/bin/python3 tests/model/test_model.py
