@@ -290,3 +290,12 @@ proc repair_shift_hold {} {
     repair_timing -hold -hold_margin $hold_margin
     follow_tree
 }
+
+# Repair the static test nets with their case analysis lifted, since the timer reads no slew on a constant
+# net, and sign-off checks their slews all the same.
+proc repair_static_nets {} {
+    global slew_margin static_ports
+    unset_case_analysis [get_ports $static_ports]
+    repair_limits $slew_margin
+    follow_tree
+}

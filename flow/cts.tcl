@@ -120,7 +120,7 @@ repair_register_nets
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold
-repair_limits $slew_margin
+repair_static_nets
 repair_register_nets
 detailed_placement
 check_placement

@@ -59,6 +59,7 @@ set register_net_slew 120
 set setup_margin 10
 set hold_margin 6
 set slew_margin 15
+set static_ports {scan_en test_mode}
 
 # routing
 set clock_layers M4-M6
