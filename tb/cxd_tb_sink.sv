@@ -64,6 +64,11 @@ module cxd_tb_sink (
   int unexpected [LISTS];
   int duplicated [LISTS];
 
+  // Every timestamp of one subchannel passes the same intake stamp, so without sample gaps its distance from
+  // the model is the same in every word. The first matched word of a subchannel sets it.
+  localparam int UNKNOWN = 99;
+  int ts_offset [4][4];
+
   // previous cycle, for the hold rule
   logic evt_valid_q = 0;
   logic evt_ready_q = 0;
@@ -129,6 +134,8 @@ module cxd_tb_sink (
       unexpected[list] = 0;
       duplicated[list] = 0;
     end
+    for (int seg = 0; seg < 4; seg++)
+      for (int sub = 0; sub < 4; sub++) ts_offset[seg][sub] = UNKNOWN;
     for (int part = 0; part < 2; part++) begin
       string path;
       path = {folder, part == 0 ? "/expect_evt.hex" : "/expect_dfs.hex"};
@@ -176,6 +183,20 @@ module cxd_tb_sink (
     return total;
   endfunction
 
+  // Check that a matched partition word keeps the timestamp offset of its subchannel.
+  task automatic check_offset(input logic [63:0] seen, input logic [63:0] wanted);
+    int seg;
+    int sub;
+    int offset;
+    seg = int'(seen[59:58]);
+    sub = int'(seen[57:56]);
+    offset = int'(signed'(seen[55:24] - 32'(ts_base) - wanted[55:24]));
+    if (ts_offset[seg][sub] == UNKNOWN) ts_offset[seg][sub] = offset;
+    else if (offset != ts_offset[seg][sub])
+      error($sformatf("segment %0d subchannel %0d: timestamp of %016h is %0d from the model, earlier words %0d",
+                      seg, sub, seen, offset, ts_offset[seg][sub]));
+  endtask
+
   // Match one taken word against the next entries of its list.
   task automatic score(input logic [63:0] word, input bit alert);
     int list;
@@ -193,6 +214,7 @@ module cxd_tb_sink (
       if (found > list_next[list] && loss_is_error)
         error($sformatf("list %0d: %0d expected words skipped before %016h, first skipped %016h",
                         list, found - list_next[list], word, list_word[list][list_next[list]]));
+      if (list < MERGED_LIST && width_slack == 0) check_offset(word, list_word[list][found]);
       lost[list] += found - list_next[list];
       list_next[list] = found + 1;
       list_matched[list]++;
