@@ -1469,6 +1469,14 @@ module cxd_tb;
     end
   endtask
 
+  // Read back a word that check_reference_word wrote.
+  task automatic expect_reference_word(input int seg, input int word, input string when);
+    for (int lane = 0; lane < 4; lane++)
+      reg_expect(seg_address(seg, 'h1000 + 16 * word + 4 * lane),
+                 lane == 2 ? ~ram_pattern(seg, word, 2) : ram_pattern(seg, word, lane),
+                 $sformatf("%s: partition %0d reference word %0d lane %0d", when, seg, word, lane));
+  endtask
+
   // Sweep a pulse history read over the cycle in which hardware writes the entry.
   task automatic sweep_pulse_history();
     logic [31:0] old_word;
@@ -1579,6 +1587,185 @@ module cxd_tb;
     end
     if (previous != 0 || step == 99 || step == -10)
       error($sformatf("%s sweep did not cross the tag error", flag ? "STATUS" : "CNT_TAG_ERR"));
+  endtask
+
+  // Offer one sample period in every segment, in the tag order that each expects, with samples {I, Q} given
+  // by subchannel.
+  task automatic offer_period(input logic [23:0] values [4]);
+    int sub;
+    int first [4];
+    for (int seg = 0; seg < 4; seg++) first[seg] = u_samples.tag_follow[seg];
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int seg = 0; seg < 4; seg++) begin
+        sub = (first[seg] + slot) % 4;
+        u_samples.push(seg, {2'(sub), values[sub]}, core_cycle + 2);
+      end
+      wait_core(12);
+    end
+  endtask
+
+  task automatic threshold_period(input logic [11:0] i_value, input logic [11:0] q_value);
+    logic [23:0] values [4];
+    values = '{24'd0, {i_value, q_value}, 24'd0, 24'd0};
+    offer_period(values);
+  endtask
+
+  // With ENV_SHIFT = 0 the envelope equals each sample's power, so a pulse must start on an envelope equal to
+  // PULSE_HI (500^2 + 1^2) but not one below it (300^2 + 400^2), and must go on through an envelope equal to
+  // PULSE_LO. The runs of three samples give descriptors only at their full width.
+  task automatic check_envelope_thresholds();
+    logic [31:0] counted_before;
+    logic [31:0] counted_after;
+    int descriptors_before;
+    int events_before;
+
+    for (int seg = 0; seg < 4; seg++) begin
+      reg_write(seg_address(seg, 'h008), 32'h0600);
+      reg_write(seg_address(seg, 'h018), 32'd250001);
+      reg_write(seg_address(seg, 'h01C), 32'd250000);
+      reg_write(seg_address(seg, 'h020), 32'd3);
+    end
+    reg_read(16'h0030, counted_before);
+    descriptors_before = descriptors_total();
+    events_before = u_sink.evt_by_type[3];
+
+    // just below PULSE_HI for three samples, after a zero envelope
+    wait_core(24);
+    threshold_period(12'd0, 12'd0);
+    repeat (3) threshold_period(12'd300, 12'd400);
+    threshold_period(12'd0, 12'd0);
+
+    // PULSE_HI, then PULSE_LO twice, after a zero envelope
+    threshold_period(12'd500, 12'd1);
+    repeat (2) threshold_period(12'd300, 12'd400);
+    threshold_period(12'd0, 12'd0);
+    threshold_period(12'd0, 12'd0);
+    wait_core(200);
+
+    reg_read(16'h0030, counted_after);
+    $display("thresholds: %0d descriptors expected, %0d counted", descriptors_total() - descriptors_before,
+             counted_after - counted_before);
+    if (descriptors_total() - descriptors_before != 4)
+      error($sformatf("tracker found %0d pulses at the thresholds, expected 4", descriptors_total() - descriptors_before));
+    if (int'(counted_after - counted_before) != descriptors_total() - descriptors_before)
+      error($sformatf("CNT_DESC counted %0d pulses at the thresholds, expected %0d", counted_after - counted_before,
+                      descriptors_total() - descriptors_before));
+    if (u_sink.evt_by_type[3] - events_before != descriptors_total() - descriptors_before)
+      error($sformatf("%0d PULSE events for %0d pulses at the thresholds", u_sink.evt_by_type[3] - events_before,
+                      descriptors_total() - descriptors_before));
+    if (u_samples.last_width != 3)
+      error($sformatf("pulse from PULSE_HI through PULSE_LO is %0d wide, expected 3", u_samples.last_width));
+
+    for (int seg = 0; seg < 4; seg++) begin
+      reg_write(seg_address(seg, 'h008), 32'h0603);
+      reg_write(seg_address(seg, 'h018), 32'h10000);
+      reg_write(seg_address(seg, 'h01C), 32'h8000);
+      reg_write(seg_address(seg, 'h020), 32'd1);
+    end
+  endtask
+
+  // Fill the whole pulse history of every partition with one-sample pulses of known peaks, then read entry 0
+  // and the entries 2^b, each of which differs from entry 0 in one address bit.
+  task automatic check_pulse_history_fill();
+    logic [31:0] first [4];
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [61:0] expected;
+    logic [23:0] values [4];
+    int logged_before [4];
+    int loud;
+    int total;
+    int entry;
+    int last;
+
+    for (int seg = 0; seg < 4; seg++) begin
+      reg_write(seg_address(seg, 'h008), 32'h0600);
+      reg_read(seg_address(seg, 'h044), first[seg]);
+      logged_before[seg] = u_samples.desc_logged[seg];
+    end
+    wait_core(24);
+
+    // strong samples in subchannels 0 and 2, then in 1 and 3, each ended by the quiet sample after it
+    loud = 0;
+    for (int period = 0; period < 130; period++) begin
+      for (int sub = 0; sub < 4; sub++) begin
+        if (period < 129 && sub % 2 == period % 2) begin
+          values[sub] = {12'(256 + 64 * (loud % 16)), 12'd0};
+          loud++;
+        end else begin
+          values[sub] = 24'd0;
+        end
+      end
+      offer_period(values);
+    end
+    wait_core(100);
+
+    for (int seg = 0; seg < 4; seg++) begin
+      total = u_samples.desc_logged[seg] - logged_before[seg];
+      if (total < 256) begin
+        error($sformatf("partition %0d: %0d pulses to fill the pulse history", seg, total));
+        continue;
+      end
+      for (int bit_index = -1; bit_index < 8; bit_index++) begin
+        entry = bit_index < 0 ? 0 : 1 << bit_index;
+        last = total - 1 - ((int'(first[seg][7:0]) + total - 1 - entry) % 256);
+        expected = u_samples.desc_log[seg][(logged_before[seg] + last) % 256];
+        reg_read(seg_address(seg, 'h800 + 8 * entry), low);
+        reg_read(seg_address(seg, 'h804 + 8 * entry), high);
+        if (low !== {expected[29:14], expected[13:2], 2'b00, expected[1:0]}
+            || int'(high) > int'(expected[61:30]) + 1 || int'(high) + 1 < int'(expected[61:30]))
+          error($sformatf("partition %0d pulse history entry %0d reads 0x%08h_%08h, expected start %0d and 0x%08h",
+                          seg, entry, high, low, expected[61:30],
+                          {expected[29:14], expected[13:2], 2'b00, expected[1:0]}));
+      end
+      reg_write(seg_address(seg, 'h008), 32'h0603);
+    end
+    $display("pulse history fill: %0d pulses in partition 0", u_samples.desc_logged[0] - logged_before[0]);
+  endtask
+
+  // Offer every segment a sample in every cycle. Once the queues behind the port are full, the port must
+  // take the stream at one sample in 12 cycles, give or take the three in flight at the boundary.
+  task automatic check_burst_pacing();
+    int taken [4];
+    int sub [4];
+    int seen [4][64];
+    int count [4];
+    int slack;
+    int worst;
+
+    u_samples.burst = 1;
+    for (int seg = 0; seg < 4; seg++) begin
+      taken[seg] = u_samples.accepted[seg];
+      count[seg] = 0;
+      sub[seg] = u_samples.tag_follow[seg];
+    end
+    for (int cycle = 0; cycle < 40 * 12; cycle++) begin
+      core_drive_point();
+      for (int seg = 0; seg < 4; seg++) begin
+        if (u_samples.accepted[seg] != taken[seg] && count[seg] < 64) seen[seg][count[seg]++] = u_samples.last_accept[seg];
+        taken[seg] = u_samples.accepted[seg];
+        if (cycle < 30 * 12 && u_samples.queue_count[seg] < 4) begin
+          u_samples.push(seg, {2'(sub[seg]), 24'd0}, core_cycle);
+          sub[seg] = (sub[seg] + 1) % 4;
+        end
+      end
+    end
+    u_samples.burst = 0;
+    wait_core(48);
+
+    // skip the first 16, which fill the queues
+    for (int seg = 0; seg < 4; seg++) begin
+      worst = 1000;
+      for (int i = 16; i < count[seg]; i++)
+        for (int j = i + 1; j < count[seg]; j++) begin
+          slack = seen[seg][j] - seen[seg][i] - (12 * (j - i) - 36);
+          if (slack < worst) worst = slack;
+        end
+      $display("burst: partition %0d took %0d samples, the last %0d at %0d cycles or more above one in 12", seg,
+               count[seg], count[seg] - 16, worst);
+      if (count[seg] < 32 || worst < 0)
+        error($sformatf("partition %0d took a burst of %0d samples faster than one in 12 cycles", seg, count[seg]));
+    end
   endtask
 
   task automatic run_axi();
@@ -1757,6 +1944,12 @@ module cxd_tb;
       reg_read(seg_address(seg, 'h028), data);
       if (data < 1 || data > 2) error($sformatf("partition %0d CNT_TAG_ERR %0d after one wrong tag", seg, data));
       reg_expect(seg_address(seg, 'h024), 32'h1, $sformatf("partition %0d STATUS after a wrong tag", seg));
+
+      // writes of ones to other registers leave the flags alone
+      reg_write(seg_address(seg, 'h000), 32'hFFFF_FFFF);
+      reg_write(seg_address(seg, 'h004), 32'h7F);
+      reg_write(seg_address(seg, 'h04C), 32'hFFFF_FFFF);
+      reg_expect(seg_address(seg, 'h024), 32'h1, "STATUS after writes of ones to other registers");
       reg_write(seg_address(seg, 'h024), 32'h0);
       reg_expect(seg_address(seg, 'h024), 32'h1, "STATUS after writing 0");
       reg_write(seg_address(seg, 'h024), 32'hE);
@@ -1772,6 +1965,10 @@ module cxd_tb;
     reg_expect(16'h002C, 32'd5, "CNT_MERGED after five separate pulses");
     reg_read(16'h001C, data);
     if (data[2] !== 1'b1) error($sformatf("STATUS 0x%08h: five open merged pulses closed none early", data));
+    reg_write(16'h0000, 32'hFFFF_FFFF);
+    reg_write(16'h0004, 32'h7);
+    reg_write(16'h0038, 32'hFFFF_FFFF);
+    reg_expect(16'h001C, data, "top STATUS after writes of ones to other registers");
     reg_write(16'h001C, 32'h0);
     reg_expect(16'h001C, data, "top STATUS after writing 0");
     reg_write(16'h001C, data);
@@ -1792,6 +1989,15 @@ module cxd_tb;
     if (counter_step - flag_step > 1 || flag_step - counter_step > 1)
       error("the counter and its flag disagree on which clear meets the tag error");
 
+    // envelopes that land exactly on the pulse thresholds
+    $display("axi: envelopes at the pulse thresholds at cycle %0d", core_cycle);
+    check_envelope_thresholds();
+
+    $display("axi: pulse history fill at cycle %0d", core_cycle);
+    check_pulse_history_fill();
+    $display("axi: sample bursts at cycle %0d", core_cycle);
+    check_burst_pacing();
+
     // RAM windows while the correlator and the interval search are busy
     $display("axi: RAM access under load at cycle %0d", core_cycle);
     for (int seg = 0; seg < 4; seg++) reg_write(seg_address(seg, 'h014), 32'hFFFF_FFFF);
@@ -1806,6 +2012,12 @@ module cxd_tb;
     stop_samples();
     reg_read(seg_address(0, 'h038), value);
     if (value == 0) error("the correlator ran no job during the RAM checks");
+
+    // register writes since must have left the reference words alone
+    for (int seg = 0; seg < 4; seg++) begin
+      expect_reference_word(seg, 0, "end of run");
+      expect_reference_word(seg, 255, "end of run");
+    end
   endtask
 
   // ---------------------------------------------------------------- review cases

@@ -79,6 +79,13 @@ module cxd_tb_samples (
   int end_log [LOG];
   int end_count = 0;
 
+  // descriptors of each segment in order: {start, width, peak [23:12], subchannel}
+  logic [61:0] desc_log [4][256];
+  int desc_logged [4];
+
+  // offer queued samples as soon as they fall due, without the 12-cycle spacing
+  bit burst = 0;
+
   function automatic logic [31:0] random32();
     rng ^= rng << 13;
     rng ^= rng >> 17;
@@ -120,6 +127,7 @@ module cxd_tb_samples (
       accepted[seg] = 0;
       stalls[seg] = 0;
       descriptors[seg] = 0;
+      desc_logged[seg] = 0;
       borderline[seg] = 0;
       first_accept[seg] = -1;
       for (int sub = 0; sub < 4; sub++) sub_count[seg][sub] = 0;
@@ -255,7 +263,11 @@ module cxd_tb_samples (
       last_start = pulse_start[seg][sub];
       last_width = width;
       last_peak = pulse_peak[seg][sub];
-      if (width >= min_width[seg] + (gaps ? 1 : 0)) descriptors[seg]++;
+      if (width >= min_width[seg] + (gaps ? 1 : 0)) begin
+        descriptors[seg]++;
+        desc_log[seg][desc_logged[seg] % 256] = {32'(last_start), 16'(width), 12'(last_peak >> 12), 2'(sub)};
+        desc_logged[seg]++;
+      end
       else if (gaps && width >= min_width[seg] - 1) borderline[seg]++;
       if (width >= min_width[seg] - (gaps ? 1 : 0)) begin
         end_log[end_count % LOG] = edge_index - 1;
@@ -348,7 +360,7 @@ module cxd_tb_samples (
       produce();
       for (int seg = 0; seg < 4; seg++) begin
         if (!offer_active[seg] && queue_count[seg] > 0 && core_cycle >= queue_offer[seg][queue_head[seg]]
-            && core_cycle + 1 >= last_accept[seg] + 12) begin
+            && (burst || core_cycle + 1 >= last_accept[seg] + 12)) begin
           offer_active[seg] = 1;
         end
         smp_valid[seg] = offer_active[seg];
