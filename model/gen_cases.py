@@ -42,6 +42,9 @@ def count_lines(counters, with_histogram):
     for prefix in COUNT_PREFIXES:
         lines += [(prefix + name, counters[prefix + name]) for name in SEGMENT_COUNTS]
     lines += [(name, counters[name]) for name in TOP_COUNTS]
+    records = sorted({int(name[4:].split("_")[0]) for name in counters if name.startswith("MREC")})
+    lines += [(f"MREC{record}_{field}", counters[f"MREC{record}_{field}"])
+              for record in records for field in ("START", "END", "MASK", "PEAK")]
     if with_histogram:
         bins = sorted((int(name[4:]), value) for name, value in counters.items() if name.startswith("HIST"))
         lines += [(f"HIST{index}", value) for index, value in bins]
@@ -53,8 +56,13 @@ def differences(reference, other, compare_counts=True):
     problems += compare_alerts(reference.alert_words(), other.alert_words())
     if compare_counts:
         for name, value in reference.counters.items():
-            if other.counters.get(name) != value:
-                problems.append(f"{name}: {value} against {other.counters.get(name)}")
+            seen = other.counters.get(name)
+            # merged history timestamps carry the same tolerance as the events
+            if name.startswith("MREC") and name.endswith(("_START", "_END")) and seen is not None:
+                if (seen - value) % (1 << 32) in (0, 1, (1 << 32) - 1):
+                    continue
+            if seen != value:
+                problems.append(f"{name}: {value} against {seen}")
     problems += other.hazards
     return problems
 

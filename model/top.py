@@ -14,6 +14,7 @@ BINS = 256
 CANDIDATES = 4
 COUNT_LIMIT = 4095
 MAX_DEPTH = 16
+HISTORY_RECORDS = 256
 
 
 def earlier(first, second):
@@ -310,6 +311,10 @@ class Top:
             values[f"PAT_STATE{index}"] = self.count[index]
         for index, entry in enumerate(self.candidates):
             values[f"CAND{index}"] = entry["valid"] << 31 | (entry["count"] & 0xFFF) << 16 | entry["interval"]
+        for record, (start, end, mask, peak) in enumerate(self.history[-HISTORY_RECORDS:]):
+            record += max(0, len(self.history) - HISTORY_RECORDS)
+            for name, value in (("START", start), ("END", end), ("MASK", mask), ("PEAK", peak)):
+                values[f"MREC{record % HISTORY_RECORDS}_{name}"] = value & MASK32
         for index, (count, tag) in enumerate(self.bins):
             if tag:
                 values[f"HIST{index}"] = (tag & 0xFFFFF) << 12 | (count if tag == self.epoch(self.end_time) else 0)

@@ -726,6 +726,22 @@ module cxd_tb;
         seg = name.substr(3, 3).atoi();
         name = name.substr(5, name.len() - 1);
       end
+      // merged history record r, word START, END, MASK or PEAK; the timestamps within 1 of the model's
+      if (seg < 0 && name.len() > 6 && name.substr(0, 3) == "MREC") begin
+        int split;
+        int word;
+        string field;
+        split = 4;
+        while (split < name.len() && name[split] != "_") split++;
+        field = name.substr(split + 1, name.len() - 1);
+        word = field == "START" ? 0 : field == "END" ? 1 : field == "MASK" ? 2 : 3;
+        reg_read(16'h1000 + 16'(16 * name.substr(4, split - 1).atoi() + 4 * word), seen);
+        checked++;
+        if (word < 2 ? !u_sink.near(longint'(seen) - longint'(ts_base), longint'(expected), 1, 32) : seen !== expected)
+          error($sformatf("merged history %s: read %0d, expected %0d%s", name, seen, expected,
+                          word < 2 ? $sformatf(" + %0d", ts_base) : ""));
+        continue;
+      end
       if (seg < 0 && name.len() > 4 && name.substr(0, 3) == "HIST") begin
         reg_read(16'h0800 + 16'(4 * name.substr(4, name.len() - 1).atoi()), seen);
       end else if (seg < 0 && top_offset(name) >= 0) begin
