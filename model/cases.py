@@ -1,12 +1,13 @@
 """Test case definitions"""
 
 from dataclasses import dataclass
-from math import gcd
+from itertools import product
 
 import numpy as np
 
 from . import regs as r
 from .options import LANES, SUBCHANNELS
+from .regs import TAPS
 from .stimulus import Stream, lte_pss, nr_pss, quantize_taps, random_taps, stf_waveform
 
 LTE_ROOTS = (25, 29, 34)
@@ -237,31 +238,84 @@ def wide16(lanes=LANES):
     return Case("wide16", summary, drop_reset_writes(writes), stream.slots())
 
 
-# correlator rotation with ten references in partition 0
+# correlator rotation, window power and timestamps over four partitions
 
-def rotation(lanes=LANES, references=10):
-    # run until the pointer is back at 0
+# Partitions 2 and 3 hold one strong tap per reference, reference r at tap 127 - r, so that a single
+# strong decimated sample makes each job report a known lane.
+SPIKE_REFS = ((0, 2, 4, 6, 8, 10, 12), (1, 3, 5, 7, 9, 11, 13))
+SPIKE_TAPS = ((7, -7), (-8, 6), (6, -8), (-7, 7))
+SPIKE_DELAYS = sorted(ref for group in SPIKE_REFS for ref in group)
+POWER_REFS = (14, 15, 26, 27, 28, 29, 30, 31)
+POWER_THRESHOLD = 100
+
+
+def spike_reference(ref, rng):
+    """Taps of -1 to 1, half of them 0, with one strong tap, so that the strong tap decides the peak lane."""
+    weak = rng.integers(-1, 2, size=(TAPS, 2)) * (rng.random((TAPS, 1)) < 0.5)
+    taps = [tuple(pair) for pair in weak.tolist()]
+    taps[TAPS - 1 - ref] = SPIKE_TAPS[ref % len(SPIKE_TAPS)]
+    return taps
+
+
+def stamp_depth(lanes):
+    """Decimated samples of a subchannel whose timestamps the partition keeps: two batches and four more."""
+    return 2 * lanes + 4
+
+
+def spike_offsets(lanes, batches, delays):
+    """Choose the strong sample's place in each batch so that the reported samples of the first four batches
+    cover every sample index modulo the timestamp depth, or as many as they can."""
+    depth = stamp_depth(lanes)
+    choices = range(max(1, lanes - max(delays)))
+    scored = min(4, batches)
+    best = None
+    for combination in product(choices, repeat=scored):
+        covered = {(batch * lanes + offset + delay) % depth
+                   for batch, offset in enumerate(combination) for delay in delays}
+        key = (-len(covered), combination)
+        if best is None or key < best[0]:
+            best = (key, combination)
+    return list(best[1]) + [0] * (batches - scored)
+
+
+def rotation(lanes=LANES, references=10, batches=8):
     budget = 3 * lanes // 2
-    pairs = SUBCHANNELS * references
-    batches = pairs // gcd(pairs, budget)
-    runs = batches * budget // pairs
     samples = 4 * lanes * batches
     stream = Stream(samples, seed=41)
-    stream.add_noise(48, segments=(1, 2, 3))
     stream.add_noise(320, segments=(0,))
+    stream.add_noise(1000, segments=(1,))
 
-    # Partition 0 sees strong noise so that the SYNC magnitudes are not 0, with the pulse detector off.
+    # Partition 0 sees strong noise with every job reporting, its pulse detector off.
     refs = reference_set(seed=11)
     enabled = list(range(16, 16 + references))
     writes = partition_writes(0, ctrl=0x25, stf_hold=32, corr_thr=0)[:-1]
-    for k in range(1, 4):
-        writes += partition_writes(k, ctrl=0x6F, stf_hold=32)
     for ref in enabled:
         writes += r.reference_writes(0, ref, refs[ref])
     writes.append((r.partition_address(0, r.SEG_CORR_REF_EN), sum(1 << ref for ref in enabled)))
+
+    # Partition 1 sees noise strong enough to saturate, with a threshold at which the window power decides.
+    writes += partition_writes(1, ctrl=0x25, stf_hold=32, corr_thr=POWER_THRESHOLD)[:-1]
+    for ref in POWER_REFS:
+        writes += r.reference_writes(1, ref, refs[ref])
+    writes.append((r.partition_address(1, r.SEG_CORR_REF_EN), sum(1 << ref for ref in POWER_REFS)))
+
+    # Partitions 2 and 3 see one strong decimated sample per subchannel and batch, and zeros between.
+    offsets = spike_offsets(lanes, batches, SPIKE_DELAYS)
+    spikes = np.random.default_rng(43)
+    for k, group in zip((2, 3), SPIKE_REFS):
+        writes += partition_writes(k, ctrl=0x25, stf_hold=32, corr_thr=0)[:-1]
+        for ref in group:
+            writes += r.reference_writes(k, ref, spike_reference(ref, spikes))
+        writes.append((r.partition_address(k, r.SEG_CORR_REF_EN), sum(1 << ref for ref in group)))
+        for sub in range(SUBCHANNELS):
+            for batch, offset in enumerate(offsets):
+                value = 440 * np.exp(2j * np.pi * spikes.uniform())
+                sample = batch * lanes + offset
+                stream.add(SUBCHANNELS * k + sub, 4 * sample, np.full(4, value))
     writes += top_writes([])
     summary = (f"{references} references in partition 0 with CORR_THR at 0, so every job gives one SYNC event, over "
-               f"{batches} batches: the job list rotates and each pair runs in {runs} of {batches} batches")
+               f"{batches} batches of {budget} jobs while the job list rotates; window power deciding the peaks of "
+               f"partition 1; a known lane for every job of partitions 2 and 3")
     return Case("rotation", summary, drop_reset_writes(writes), stream.slots())
 
 
@@ -282,3 +336,27 @@ def histogram(lanes=LANES, pulses=16):
     summary = (f"A train of {pulses} pulses in channel 6 every {period} sample periods fills histogram bins 2, 4, "
                "6 and 8, enters four candidates and raises alerts")
     return Case("histogram", summary, drop_reset_writes(writes), stream.slots())
+
+
+def rotation_report(result, lanes=LANES):
+    """Check that every job of partitions 2 and 3 reports the lane of its strong tap, and count the timestamps
+    that the first four batches read; returns (report lines, problems)."""
+    offsets = spike_offsets(lanes, len(result.segments[2].ready_times), SPIKE_DELAYS)
+    depth = stamp_depth(lanes)
+    problems = []
+    read = set()
+    for k in (2, 3):
+        for batch, ref, sub, _, found in result.segments[k].job_log:
+            lane = offsets[batch] + ref
+            if found is None or found[0] != lane:
+                problems.append(f"partition {k} batch {batch} reference {ref} subchannel {sub}: lane "
+                                f"{None if found is None else found[0]}, designed {lane}")
+            elif batch < 4:
+                read.add((sub, (batch * lanes + lane) % depth))
+    power = result.segments[1]
+    reported = sum(1 for job in power.job_log if job[4] is not None)
+    lines = [f"  strong sample at lanes {offsets}, {len(read)} of {SUBCHANNELS * depth} timestamps read in "
+             f"batches 0 to 3",
+             f"  partition 1: {reported} of {len(power.job_log)} jobs report a peak"]
+    return lines, problems
+

@@ -17,6 +17,9 @@ from model.options import DEFAULT_READINGS, DEFAULT_TIMING, LANES  # noqa: E402
 
 CASES = ("workload", "chirp", "wide16", "rotation", "histogram")
 
+# checks of a case's own design, run on the model's result
+REPORTS = {"rotation": cases.rotation_report}
+
 TIMING_VARIANTS = (
     [("latency", value) for value in (0, 12, 24, 36, 47, 53)]
     + [("desc_delay", value) for value in (2, 30)]
@@ -126,6 +129,12 @@ def main(argv=None):
         if result.hazards:
             failed = True
             report += [f"  hazard: {text}" for text in result.hazards]
+        if name in REPORTS:
+            lines, problems = REPORTS[name](result, args.lanes)
+            report += lines
+            if problems:
+                failed = True
+                report += [f"  design: {text}" for text in problems]
 
         if not args.no_sweep:
             print(f"{name}: sweeping timing and readings")

@@ -775,9 +775,12 @@ module cxd_tb;
     $display("counts: %0d checked", checked);
   endtask
 
-  // Stream a loaded case from a sample period boundary and drain it.
+  // Stream a loaded case from a sample period boundary and drain it. A run can start the slots a few cycles
+  // into the sample period, and hold evt_ready in long stalls once the last slot is in.
   int stream_start = 0;
   int ts_base = 0;
+  int stream_delay = 0;
+  bit stall_drain = 0;
 
   task automatic stream_case(input bit with_gaps);
     int drain;
@@ -786,7 +789,7 @@ module cxd_tb;
     // Start on a sample period boundary, counted from the edge that first takes core_rst_n high.
     origin = core_high_edge;
     ts_base = (core_cycle - origin) / 48 + 2;
-    stream_start = origin + 48 * ts_base;
+    stream_start = origin + 48 * ts_base + stream_delay;
     $display("case: streaming %0d slots from cycle %0d, timestamp %0d", u_samples.slot_count, stream_start, ts_base);
 
     u_sink.ts_base = ts_base;
@@ -803,6 +806,7 @@ module cxd_tb;
     while (!u_samples.finished()) wait_core(48);
     u_samples.strict = 0;
     $display("case: last slot taken at cycle %0d", core_cycle);
+    if (stall_drain) u_sink.evt_policy = 2;
 
     // let open jobs, merged pulses and the interval search finish
     drain = budget * 128 + 200 + (int'(merge_gap) + 4) * 48;
@@ -2276,13 +2280,18 @@ module cxd_tb;
     logic [31:0] jobs_case [4];
     logic [31:0] jobs_more [4];
 
-    // Long stalls on evt_ready let the SYNC events of each batch pile up in the queues.
+    // Long stalls on evt_ready while the last batch reports let its SYNC events pile up in the queues. The
+    // slots start one cycle into the sample period, so that the batches are ready on the other cycle parity
+    // from the other cases.
     watchdog_cycles = 500000;
     power_up(64, 16, 16);
-    u_sink.evt_policy = 2;
+    stall_drain = 1;
+    stream_delay = 1;
     u_sink.loss_is_error = 0;
     skip_drops = 1;
     run_case("rotation", 0);
+    stall_drain = 0;
+    stream_delay = 0;
     for (int seg = 0; seg < 4; seg++) begin
       batches_zero[seg] = 0;
       jobs_zero[seg] = 0;

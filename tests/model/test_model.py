@@ -10,7 +10,7 @@ ROOT = Path(__file__).resolve().parents[2]
 if str(ROOT) not in sys.path:
     sys.path.insert(0, str(ROOT))
 
-from model import chip, regs, vectors  # noqa: E402
+from model import cases, chip, regs, vectors  # noqa: E402
 from model.cases import partition_writes, top_writes  # noqa: E402
 from model.options import DEFAULT_TIMING, LANES, SAMPLE_PERIOD, SLOT_CYCLES, timestamp  # noqa: E402
 from model.regs import ChipRegs  # noqa: E402
@@ -200,6 +200,18 @@ def test_correlator_peak_on_matching_reference():
     # the decimated burst is four times the taps
     assert peak[0] & 0x3FFF == min((16 * energy * energy) >> 26, 16383)
     assert segment.counters["CNT_JOBS"] == len(segment.batches) * 4
+
+
+def test_strong_tap_decides_the_lane():
+    ref = 6
+    taps = cases.spike_reference(ref, np.random.default_rng(5))
+    settings = partition_writes(0, ctrl=0x25, corr_thr=0, ref_enable=1 << ref)
+    settings += regs.reference_writes(0, ref, taps)
+    values = np.zeros(4 * LANES, dtype=complex)
+    values[4 * 3:4 * 4] = 440 + 0j
+    segment = single_segment(settings, subchannel_stream(values))
+    lanes = [word >> 14 & 31 for _, word in segment.events if word >> 60 == 2]
+    assert lanes == [3 + ref]
 
 
 def test_rotation_share():
