@@ -172,11 +172,11 @@ def workload(lanes=LANES, batches=8):
     return Case("workload", summary, drop_reset_writes(writes), stream.slots())
 
 
-def quiet_partitions(env_shift=2, **settings):
-    """Partition settings of the short cases: no references and no STF events."""
+def quiet_partitions(env_shift=2, ctrl=0x6F, **settings):
+    """Partition settings of the short cases: no references and, unless ctrl says otherwise, no STF events."""
     writes = []
     for k in range(4):
-        writes += partition_writes(k, ctrl=0x6F, env_shift=env_shift, stf_hold=32, ref_enable=0, **settings)
+        writes += partition_writes(k, ctrl=ctrl, env_shift=env_shift, stf_hold=32, ref_enable=0, **settings)
     return writes
 
 
@@ -201,14 +201,19 @@ def chirp(lanes=LANES):
         stream.add(channel, 20, frame * 800 * np.exp(2j * np.pi * stream.rng.uniform()))
     stream.add_pulse(12, 62, 3, 1000)
 
-    writes = quiet_partitions()
+    # weak short training fields, one in every segment, too weak to start a pulse
+    for channel, first in ((0, 10), (6, 24), (9, 54), (14, 30)):
+        stream.add(channel, first, stf_waveform(samples - first) * 150 * np.exp(2j * np.pi * stream.rng.uniform()))
+
+    writes = quiet_partitions(ctrl=0x7F)
     patterns = [
         ((44, 64), (0, 0), 1),
         ((2, 12), (0, 0), 1),
     ]
     writes += top_writes(patterns, merge_gap=36)
-    summary = ("A chirp that moves from channel 3 to channel 4 gives one merged pulse of its full length, and a "
-               "short pulse in channel 12 after a frame over channels 8 to 11 stays separate")
+    summary = ("A chirp that moves from channel 3 to channel 4 gives one merged pulse of its full length, a "
+               "short pulse in channel 12 after a frame over channels 8 to 11 stays separate, and a short training "
+               "field in every segment gives STF events")
     return Case("chirp", summary, drop_reset_writes(writes), stream.slots())
 
 
