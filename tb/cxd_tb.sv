@@ -2279,6 +2279,8 @@ module cxd_tb;
     logic [31:0] jobs_zero [4];
     logic [31:0] jobs_case [4];
     logic [31:0] jobs_more [4];
+    logic [31:0] references [4];
+    int syncs_before [4];
 
     // Long stalls on evt_ready while the last batch reports let its SYNC events pile up in the queues. The
     // slots start one cycle into the sample period, so that the batches are ready on the other cycle parity
@@ -2298,8 +2300,17 @@ module cxd_tb;
     end
     check_rotation("rotation case", batches_zero, jobs_zero, batches_case, jobs_case);
 
-    // a new reference set restarts the pointer, and one more batch moves it by one budget
-    for (int seg = 0; seg < 4; seg++) reg_write(seg_address(seg, 'h014), 32'hFFFF_0000);
+    // A new reference set restarts the pointer, and one more batch moves it by one budget. The other partitions
+    // take a single reference that the case wrote, partition 1 its highest with CORR_THR = 0.
+    references[0] = 32'hFFFF_0000;
+    references[1] = 32'h8000_0000;
+    references[2] = 32'h0000_1000;
+    references[3] = 32'h0000_2000;
+    reg_write(seg_address(1, 'h010), 32'h0);
+    for (int seg = 0; seg < 4; seg++) begin
+      reg_write(seg_address(seg, 'h014), references[seg]);
+      syncs_before[seg] = u_sink.sync_count[seg];
+    end
     u_samples.flush_request = 1;
     wait_core(4);
     start_random(0);
@@ -2307,6 +2318,30 @@ module cxd_tb;
     stop_samples();
     wait_core(budget * 128 + 400);
     check_rotation("after a new reference set", batches_case, jobs_case, batches_more, jobs_more);
+
+    // With CORR_THR = 0 every job on written taps reports, so the SYNC events follow the job list from its start.
+    for (int seg = 0; seg < 4; seg++) check_job_order(seg, references[seg], syncs_before[seg]);
+  endtask
+
+  // Compare the references and subchannels of a partition's SYNC events with its job list from pointer 0.
+  task automatic check_job_order(input int seg, input logic [31:0] references, input int first);
+    int pairs [128];
+    int count;
+    int jobs;
+    logic [63:0] word;
+    count = 0;
+    for (int ref_index = 0; ref_index < 32; ref_index++)
+      if (references[ref_index])
+        for (int sub = 0; sub < 4; sub++) pairs[count++] = 4 * ref_index + sub;
+    jobs = count < budget ? count : budget;
+    if (u_sink.sync_count[seg] - first != jobs)
+      error($sformatf("partition %0d: %0d SYNC events for %0d jobs", seg, u_sink.sync_count[seg] - first, jobs));
+    for (int job = 0; job < jobs && first + job < u_sink.sync_count[seg]; job++) begin
+      word = u_sink.sync_log[seg][(first + job) % 256];
+      if (4 * int'(word[23:19]) + int'(word[57:56]) != pairs[job])
+        error($sformatf("partition %0d job %0d: SYNC event %016h, expected reference %0d subchannel %0d", seg, job,
+                        word, pairs[job] / 4, pairs[job] % 4));
+    end
   endtask
 
   // ---------------------------------------------------------------- histogram

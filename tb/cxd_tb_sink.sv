@@ -42,6 +42,8 @@ module cxd_tb_sink (
   int evt_by_segment [4];
   logic [63:0] merged_log [0:1023];
   int merged_count = 0;
+  logic [63:0] sync_log [4][0:255];
+  int sync_count [4];
   logic [63:0] dfs_words [0:MAX_WORDS-1];
   int dfs_first [0:MAX_WORDS-1];
   int dfs_low_at [0:MAX_WORDS-1];
@@ -303,7 +305,10 @@ module cxd_tb_sink (
     evt_ready = 1'b1;
     dfs_ready = 1'b1;
     for (int i = 0; i < 16; i++) evt_by_type[i] = 0;
-    for (int i = 0; i < 4; i++) evt_by_segment[i] = 0;
+    for (int i = 0; i < 4; i++) begin
+      evt_by_segment[i] = 0;
+      sync_count[i] = 0;
+    end
     // Judge the cycle that ended at the edge just passed, from the values taken just before it, then
     // set the readies for the next cycle.
     forever begin
@@ -325,6 +330,7 @@ module cxd_tb_sink (
         evt_taken++;
         evt_by_type[evt_data[63:60]]++;
         if (evt_data[63:60] != 4'd4) evt_by_segment[evt_data[59:58]]++;
+        if (evt_data[63:60] == 4'd2) sync_log[evt_data[59:58]][sync_count[evt_data[59:58]]++ % 256] = evt_data;
         else merged_log[merged_count++ % 1024] = evt_data;
         check_format(evt_data, 0);
         if (score_on) score(evt_data, 0);
