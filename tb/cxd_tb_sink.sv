@@ -330,8 +330,8 @@ module cxd_tb_sink (
         evt_taken++;
         evt_by_type[evt_data[63:60]]++;
         if (evt_data[63:60] != 4'd4) evt_by_segment[evt_data[59:58]]++;
-        if (evt_data[63:60] == 4'd2) sync_log[evt_data[59:58]][sync_count[evt_data[59:58]]++ % 256] = evt_data;
         else merged_log[merged_count++ % 1024] = evt_data;
+        if (evt_data[63:60] == 4'd2) sync_log[evt_data[59:58]][sync_count[evt_data[59:58]]++ % 256] = evt_data;
         check_format(evt_data, 0);
         if (score_on) score(evt_data, 0);
       end
