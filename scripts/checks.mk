@@ -162,3 +162,45 @@ check-ir-sum-bad:
 		python3 scripts/check_ir_sum.py --signoff tests/checks/ir_sum_bad,drops that add up to 3.3%,over 3% on VDD)
 	@$(call refuse,check-ir-sum-bad,ir,$(CHECK_BUILD)/ir_sum.partial.log,\
 		python3 scripts/check_ir_sum.py --signoff tests/checks/ir_sum_partial,a top run without its ir step,no whole sign-off run of cxd_top)
+
+# Flow gate on each level's final layout: macros, supplies, wires, the router's markers, constraints that
+# match nothing, unconstrained endpoints in both modes, and slack at SS and FF on the extracted wires
+FLOW_GATE_LEVELS := cxd_seg cxd_top
+.PHONY: check-flow check-flow-bad $(addprefix check-flow-,$(FLOW_GATE_LEVELS))
+check-flow: $(addprefix check-flow-,$(FLOW_GATE_LEVELS))
+check-flow-bad $(addprefix check-flow-,$(FLOW_GATE_LEVELS)): THREADS := 4
+
+define flow_gate_rules
+check-flow-$(1):
+	@mkdir -p $(CHECK_BUILD)
+	@$$(call check_session,$(CHECK_BUILD)/flow.$(1).log,flow,FLOW_BUILD=$(BUILD)/$(1) \
+		$$(call layout_check,$(1),scripts/check_flow.tcl,$(BUILD)/$(1)/finish.odb)) \
+		&& grep -q "^flow: PASS " $(CHECK_BUILD)/flow.$(1).log
+endef
+$(foreach level,$(FLOW_GATE_LEVELS),$(eval $(call flow_gate_rules,$(level))))
+
+# The gate must refuse a small partition that holds one fault of each kind, and must show the setup miss at
+# FF as open, since its own list of open items names it.
+FLOW_BAD := tests/checks/flow_bad
+FLOW_BAD_RUN := FLOW_BUILD=$(FLOW_BAD) CHECK_SDC_DIR=$(FLOW_BAD) CHECK_OPEN_LIST=$(FLOW_BAD)/pending \
+	$(call layout_check,cxd_seg,scripts/check_flow.tcl,$(FLOW_BAD)/finish.def)
+check-flow-bad:
+	@$(call refuse,check-flow-bad,flow,$(CHECK_BUILD)/flow.bad.log,$(FLOW_BAD_RUN),an unplaced SRAM,macros placed)
+	@$(call refuse,check-flow-bad,flow,$(CHECK_BUILD)/flow.bad.log,$(FLOW_BAD_RUN),an SRAM that may move,macros fixed)
+	@$(call refuse,check-flow-bad,flow,$(CHECK_BUILD)/flow.bad.log,$(FLOW_BAD_RUN),an SRAM off the core,macros inside)
+	@$(call refuse,check-flow-bad,flow,$(CHECK_BUILD)/flow.bad.log,$(FLOW_BAD_RUN),two overlapping SRAMs,macros apart)
+	@$(call refuse,check-flow-bad,flow,$(CHECK_BUILD)/flow.bad.log,$(FLOW_BAD_RUN),an SRAM in MX,macro orientation)
+	@$(call refuse,check-flow-bad,flow,$(CHECK_BUILD)/flow.bad.log,$(FLOW_BAD_RUN),a flop off VDD,supply pins)
+	@$(call refuse,check-flow-bad,flow,$(CHECK_BUILD)/flow.bad.log,$(FLOW_BAD_RUN),supplies without a grid,grid VDD)
+	@$(call refuse,check-flow-bad,flow,$(CHECK_BUILD)/flow.bad.log,$(FLOW_BAD_RUN),an unrouted net,routed nets)
+	@$(call refuse,check-flow-bad,flow,$(CHECK_BUILD)/flow.bad.log,$(FLOW_BAD_RUN),a short,router DRC)
+	@$(call refuse,check-flow-bad,flow,$(CHECK_BUILD)/flow.bad.log,$(FLOW_BAD_RUN),a missing port in the constraints,constraints func .*not found)
+	@$(call refuse,check-flow-bad,flow,$(CHECK_BUILD)/flow.bad.log,$(FLOW_BAD_RUN),an output without a budget,endpoints func .*unconstrained endpoints)
+	@$(call refuse,check-flow-bad,flow,$(CHECK_BUILD)/flow.bad.log,$(FLOW_BAD_RUN),a 20 ps clock,setup/func/SS .*endpoints miss)
+	@if grep -q "^flow: open setup/func/FF" $(CHECK_BUILD)/flow.bad.log; then \
+		echo "check-flow-bad: PASS, the gate showed the listed setup miss at FF as open"; \
+	else \
+		echo "check-flow-bad: FAIL, the gate did not show the listed setup miss at FF as open"; exit 1; \
+	fi
+	@$(call refuse,check-flow-bad,flow,$(CHECK_BUILD)/flow.missing.log,FLOW_BUILD=$(FLOW_BAD) \
+		$(call layout_check,cxd_seg,scripts/check_flow.tcl,$(FLOW_BAD)/missing.odb),a missing layout,no layout at)
