@@ -1,11 +1,11 @@
 # Segment partition settings
 
 # floorplan
-# The width holds the synthesized partition at 20 lanes (16,950 um2 of cells, taps and SRAMs after placement)
-# at 63% of the core. Width rather than height took the growth, which leaves the top a 76 um spine. At a
-# 55 um spine, 1,365 nets had to pass the top SRAMs on 1,119 tracks once the port registers stood at the
-# die's edges.
-set die_width 271.89
+# The width holds the routed partition at 63% of the core: 17,624 um2 of cells, taps and SRAMs after repair
+# and the clock tree, which filled 65.5% of a core 9.72 um narrower. Width rather than height took the growth,
+# which leaves the top its spine. With the channel, two partitions then stand 291.6 um apart, a whole number of
+# the top's strap pitches, so that the straps meet both columns of partitions alike.
+set die_width 281.61
 set die_height 100.44
 set core_margin 0.54
 set macro_halo 2.0
