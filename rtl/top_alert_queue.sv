@@ -33,6 +33,8 @@ module top_alert_queue (
   logic                 stage_valid;
   logic [57:0]          stage_word;
   logic                 taken;
+  logic [3:0]           count_kept;
+  logic [3:0]           count_less;
 
   // bring the alert register to the east edge
   always_ff @(posedge clk) begin
@@ -88,7 +90,10 @@ module top_alert_queue (
     end
   end
 
-  assign taken = dfs_valid & dfs_ready;
+  // The port ready only selects between two sums, since it arrives late in the cycle.
+  assign taken      = dfs_valid & dfs_ready;
+  assign count_kept = count + {1'b0, accepted};
+  assign count_less = count_kept - 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -100,7 +105,7 @@ module top_alert_queue (
       write_ptr  <= write_ptr + to_ring;
       read_ptr   <= read_ptr + {2'b0, pop};
       ring_count <= ring_count + {1'b0, to_ring} - {3'b0, pop};
-      count      <= count + {1'b0, accepted} - {3'b0, taken};
+      count      <= taken ? count_less : count_kept;
     end
   end
 
