@@ -3,7 +3,7 @@
 set check_name utilization
 source scripts/check_layout.tcl
 set planned 63.0
-set tolerance 3.0
+set tolerance 0.5
 set channel_limit 12.0
 
 set block [load_layout]
