@@ -32,7 +32,7 @@ if {$level eq "cxd_seg"} {
     puts [format "utilization: %s core %.1f x %.1f um, %.1f um2" $level [um [$core dx]] [um [$core dy]] $core_area]
     puts [format "utilization: cells %.1f um2, taps %.1f um2, SRAMs %.1f um2, together %.1f um2" \
         [dict get $area cell] [dict get $area tap] [dict get $area sram] $used]
-    set figure [format "partition utilization %.1f%%, planned %.0f%% within %.0f points" $utilization $planned $tolerance]
+    set figure [format "partition utilization %.1f%%, planned %.0f%% within %.1f points" $utilization $planned $tolerance]
     if {abs($utilization - $planned) > $tolerance} {
         verdict FAIL $figure [list utilization_cxd_seg_pct [format "%.1f%% of the final partition's core, planned %.0f%%" $utilization $planned]]
     }
