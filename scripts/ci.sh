@@ -23,20 +23,60 @@ step() {
   fi
 }
 
+# The flow's tools and the sign-off runs in the foreground share the flow's cores. The runs in the background
+# keep to the cores below them, four for the top's mutants and the three left for the partition, so that
+# neither slows the flow.
+flow_cores=${FLOW_CPUS:-7-14}
+
 # judge a sign-off run by its verdict line
 signoff_step() {
   local out=$1
   shift
-  signoff run "$@" --out "$out" 2>&1 | tee "$out.log"
+  taskset -c "$flow_cores" signoff run "$@" --out "$out" 2>&1 | tee "$out.log"
   local status=${PIPESTATUS[0]}
   grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out.log" && [ "$status" -eq 0 ]
 }
 
+# Start a sign-off run in the background on the given cores, in a process group of its own so that it can
+# be stopped whole.
+declare -A background_pids background_starts
+start_background() {
+  local out=$1 cores=$2
+  shift 2
+  echo "ci: started $out in the background on cores $cores"
+  setsid taskset -c "$cores" signoff run "$@" --out "$out" > "$out.log" 2>&1 &
+  background_pids[$out]=$!
+  background_starts[$out]=$SECONDS
+}
+
+# wait for a run in the background and judge it by its verdict line
+judge_background() {
+  local out=$1
+  local status=0
+  wait "${background_pids[$out]}" || status=$?
+  unset "background_pids[$out]"
+  cat "$out.log"
+  echo "ci: $out ran for $((SECONDS - background_starts[$out])) s"
+  grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out.log" && [ "$status" -eq 0 ]
+}
+
+# stop what is still running in the background when the script ends early
+stop_background() {
+  local pid
+  for pid in "${background_pids[@]}"; do
+    kill -- "-$pid" 2>/dev/null || true
+  done
+}
+trap stop_background EXIT
+
 mkdir -p build/ci
 
-# check the testbench, the design files and the lock at both levels
-step "function cxd_seg" signoff_step build/ci/function_seg signoff/cxd_seg.toml --only lock,design,bench,mutants -j 4
-step "function cxd_top" signoff_step build/ci/function_top signoff/cxd_top.toml --only lock,design,bench -j 4
+# start the top's mutants and the partition's function checks, which take longest
+start_background build/ci/mutants_top 0-3 signoff/cxd_top.toml --only mutants -j 4
+start_background build/ci/function_seg 4-6 signoff/cxd_seg.toml --only lock,design,bench,coverage,mutants -j 4
+
+# check the testbench, its coverage, the design files and the lock at the top
+step "function cxd_top" signoff_step build/ci/function_top signoff/cxd_top.toml --only lock,design,bench,coverage -j 4
 
 # check the reference model
 step "model self-test" /usr/bin/python3 tests/model/test_model.py
@@ -45,6 +85,11 @@ step "model self-test" /usr/bin/python3 tests/model/test_model.py
 step "flow cxd_seg" make gds-cxd_seg
 step "flow cxd_top" make gds-cxd_top
 step "clock transition" make check-clock-slew
+
+# gate the routed levels on their macros, supplies, wires, constraints and slack
+step "flow gate cxd_seg" make check-flow-cxd_seg
+step "flow gate cxd_top" make check-flow-cxd_top
+step "flow gate refuses a broken layout" make check-flow-bad
 
 # prove the last netlist of each level equal to its RTL
 step "equivalence" make equiv
@@ -66,6 +111,10 @@ step "four-state reset refuses a missing reset" make check-xreset-bad
 # judge constraints and taps on the placed layouts
 step "early cxd_seg" signoff_step build/ci/early_seg signoff/cxd_seg.toml --early build/flow/cxd_seg/place.def
 step "early cxd_top" signoff_step build/ci/early_top signoff/cxd_top.toml --early build/flow/cxd_top/place.def
+
+# judge the runs in the background
+step "function cxd_seg" judge_background build/ci/function_seg
+step "mutants cxd_top" judge_background build/ci/mutants_top
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
