@@ -160,15 +160,28 @@ check-clock-slew-bad: $(BUILD)/cxd_seg/finish.odb
 	fi
 
 # Whole sign-off of each level, the partition first, since the top checks its run. One runs at a time,
-# as each takes much of the machine's memory. The top runs even when the partition fails, and the clock
-# slew check follows both.
+# as each takes much of the machine's memory. The top runs even when the partition fails. The project's own
+# checks follow, each with its bad input, and each runs even where an earlier one failed.
 SIGNOFF_JOBS := 4
 signoff: gds
+	@mkdir -p build/signoff
+	@rm -f build/signoff/summary
 	@status=0; \
 	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+		start=$$(date +%s); \
+		if signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level; then result=PASS; else result=FAIL; status=1; fi; \
+		echo "signoff-$$level $$result $$(( $$(date +%s) - start ))" >> build/signoff/summary; \
 	done; \
-	$(MAKE) --no-print-directory check-clock-slew || status=1; \
+	for target in check-clock-slew check-clock-slew-bad checks check-scan check-scan-bad check-xreset check-xreset-bad \
+			check-floorplan-cxd_seg check-floorplan-cxd_top check-floorplan-bad \
+			check-flow-cxd_seg check-flow-cxd_top check-flow-bad equiv equiv-bad; do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$target; then result=PASS; else result=FAIL; status=1; fi; \
+		echo "$$target $$result $$(( $$(date +%s) - start ))" >> build/signoff/summary; \
+	done; \
+	echo "signoff: summary, also in build/signoff/summary"; \
+	awk '{ printf "signoff:   %-26s %-4s %5d s\n", $$1, $$2, $$3 }' build/signoff/summary; \
+	echo "signoff: $$(grep -c ' PASS ' build/signoff/summary) passed, $$(grep -c ' FAIL ' build/signoff/summary) failed"; \
 	exit $$status
 
 # Sign-off's early checks on each placed level. Until signoff/NAME.toml exists a draft in the build folder
