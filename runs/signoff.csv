@@ -1,0 +1,16 @@
+name,figure,value
+cxd_seg,bench_corr_lanes,20
+cxd_seg,bench_corr_refs_milli,7500
+cxd_seg,bench_cycles,146138
+cxd_seg,cell_area_um2,12315.4
+cxd_seg,core_area_um2,27873.5
+cxd_seg,die_area_um2,28284.9
+cxd_seg,excepted_endpoints,0
+cxd_seg,exceptions,2
+cxd_seg,hold_slack_ns,0.009508
+cxd_seg,period_ns,0.6944
+cxd_seg,power_mw,39.6189
+cxd_seg,setup_slack_ns,0.025588
+cxd_seg,synth_cells,56918
+cxd_seg,timed_endpoints,79364
+cxd_seg,wire_length_um,371079
