@@ -23,3 +23,8 @@ proc repair_routed {setup_margin hold_margin slew_margin rules} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules -exact] -design_args [list -case_ports -slew_margin $slew_margin]
 }
+
+# Let setup repair spend more area for time (percent of area for 1% of the period) and run more rounds.
+proc repair_effort {area_per_period} {
+    set_opt_config -effort high -area_per_period $area_per_period
+}

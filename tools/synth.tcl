@@ -30,9 +30,17 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # gate the clock of every enabled register group
-set_clock_gating -cells $clock_gate_cell
+# The east-edge output stages load on the port ready. A gate of a few registers there is clocked over 100 ps
+# ahead of them, which the ready can't make, so their enables stay as multiplexers.
+set_clock_gating -cells $clock_gate_cell -except {u_events.u_output.* u_alert.u_output.*}
 
 read_sdc -read_dir /opt/signoff $sdc
+
+# The ready inputs of the east edge lose about 100 ps more in the layout than ideal clocks show (the clock
+# derate against the top's deep tree, and the wire from the pin), so synthesis plans them that late.
+if {$top eq "cxd_top"} {
+    set_input_delay -clock core_clk -max 480 [get_ports {evt_ready dfs_ready}]
+}
 synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/netlist.v
