@@ -46,8 +46,9 @@ module top_output_stage #(
     end
   end
 
+  // The skid takes every word while it is empty, so the port ready reaches only the output register's enable.
   always_ff @(posedge clk) begin
-    if (~load & in_valid) begin
+    if (~skid_valid) begin
       skid_data <= in_data;
     end
   end
