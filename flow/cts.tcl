@@ -2,6 +2,9 @@
 
 source flow/common.tcl
 load_stage $::env(FLOW_PREVIOUS) {SS FF}
+if {[info exists repair_area_per_period]} {
+    repair_effort $repair_area_per_period
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -76,5 +76,8 @@ if empty:
 result = db.Layout()
 result.dbu = layout.dbu
 result.create_cell(top.name).copy_tree(top)
-result.write(args.out)
+# Leave out the time stamps, so that the same layout always gives the same file.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(args.out, options)
 print(f"merge: wrote {args.out} with {result.cells()} cells")

@@ -2,6 +2,9 @@
 
 source flow/common.tcl
 load_stage scan
+if {[info exists repair_area_per_period]} {
+    repair_effort $repair_area_per_period
+}
 set_routing_layers -signal $signal_layers
 
 # Place for timing at the slow corner with the scan flops and clock gates in.
@@ -45,6 +48,16 @@ foreach bterm [$block getBTerms] {
             if {[$master isSequential] && ![$master isBlock]} {
                 $inst setLocation $x $y
                 incr moved
+
+                # An output register takes along the gate that feeds it alone, often the multiplexer of
+                # its enable, so that a late select does not cross the die twice.
+                set data [expr {$input ? "NULL" : [$inst findITerm D]}]
+                if {$data ne "NULL" && [$data getNet] ne "NULL" && [llength [[$data getNet] getITerms]] == 2} {
+                    set feeder [[$data getNet] getFirstOutput]
+                    if {$feeder ne "NULL" && ![[[$feeder getInst] getMaster] isSequential]} {
+                        [$feeder getInst] setLocation $x $y
+                    }
+                }
             } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
                 $inst setLocation $x $y
                 set next [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]

@@ -3,6 +3,9 @@
 source flow/common.tcl
 set ::clock_tree_built 1
 load_stage cts {SS FF}
+if {[info exists repair_area_per_period]} {
+    repair_effort $repair_area_per_period
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 

@@ -3,9 +3,10 @@
 # floorplan
 # The die follows from the partition's abstract: two partitions and the channel wide, half as high.
 set partition_views [file join [file dirname $build_dir] cxd_seg views]
-# The channel is 10.026 um rather than 10, so that the pins of the mirrored partitions on the right fall
-# on the top's M3 tracks (pitch 36 nm, offset 9 nm), which they must reach.
-set channel_width 10.026
+# The channel is 9.99 um rather than 10, so that the pins of the mirrored partitions on the right fall on the
+# top's M3 tracks (pitch 36 nm, offset 9 nm), which they must reach: twice the partition width plus the
+# channel must be 18 nm above a multiple of the pitch.
+set channel_width 9.99
 set core_margin 0.54
 set macro_halo 2.0
 set channel_layers {M3 M5}
@@ -31,7 +32,10 @@ set upper_strap_pitch 10.8
 set upper_strap_width 0.544
 set upper_strap_spacing 0.096
 set upper_strap_offset 1.0
-set mesh_pitch 21.6
+# Each partition's current is taken at the middle of each of its supply pins, so it must spread sideways in
+# the top's grid. M8 and M9 carry nothing else, and at a 5.4 um pitch they hold the drop there to about a
+# third of that at 21.6 um.
+set mesh_pitch 5.4
 
 # taps
 set tap_distance 25
@@ -42,7 +46,7 @@ set place_density 0.60
 # port register inset from the pin in um, by port name
 set port_register_insets {
     smp_data* 3.0 smp_sub* 3.0 smp_valid* 3.0 thru_in_* 3.0 thru_out_* 3.0
-    dfs_data* 3.0 dfs_valid 3.0 evt_data* 100.0 evt_valid 100.0
+    dfs_data* 3.0 dfs_valid 3.0 evt_data* 60.0 evt_valid 60.0
 }
 
 # clock tree
@@ -66,6 +70,9 @@ set sram_clock_tolerance 8.0
 # its limit in hand, since extraction read the scan enable trees 25% slower than the global routes.
 set register_net_slew 120
 set setup_margin 10
+# Every core path of the top pays about 40 ps of clock derate against the partitions' insertion delay, so
+# setup repair may spend up to 10% of area for 1% of the period, where the default is 1.2%.
+set repair_area_per_period 10
 set hold_margin 6
 set slew_margin 15
 set static_ports {scan_en test_mode}
