@@ -231,6 +231,10 @@ def wide16(lanes=LANES):
         amplitude = 800 + 40 * ((channel * 5) % 16)
         stream.add(channel, start, stream.tone(last - start, amplitude))
 
+    # A short pulse in segment 1 leaves the top's round robin on segment 2, so segment 0's descriptors of the
+    # wide pulse wait behind those of segments 2 and 3.
+    stream.add_pulse(4, 10, 3, 1000)
+
     writes = quiet_partitions(env_shift=0)
     patterns = [
         ((15, 24), (20, 40), 1),
@@ -238,8 +242,8 @@ def wide16(lanes=LANES):
         ((8, 24), (4, 40), 3),
     ]
     writes += top_writes(patterns)
-    summary = ("One pulse over all 16 channels that ends in all of them at once gives one merged pulse and one "
-               "count for each pattern")
+    summary = ("A short pulse in channel 4, then one pulse over all 16 channels that ends in all of them at once, "
+               "gives one merged pulse of all 16 channels and one count for each pattern")
     return Case("wide16", summary, drop_reset_writes(writes), stream.slots())
 
 
