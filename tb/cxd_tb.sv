@@ -681,11 +681,18 @@ module cxd_tb;
     ok = 1;
   endtask
 
+  // a case that enables a reference runs correlator jobs after its last slot
+  bit case_jobs = 0;
+
   task automatic apply_case_registers();
     int failures;
     u_axi.write_list(case_regs, case_reg_count, failures);
     if (failures != 0) error($sformatf("%0d of the case's register writes failed", failures));
-    for (int i = 0; i < case_reg_count; i++) note_write(case_regs[i][47:32], case_regs[i][31:0]);
+    case_jobs = 0;
+    for (int i = 0; i < case_reg_count; i++) begin
+      note_write(case_regs[i][47:32], case_regs[i][31:0]);
+      if (case_regs[i][47:32] >= 16'h2000 && case_regs[i][44:32] == 13'h014 && case_regs[i][31:0] != 0) case_jobs = 1;
+    end
   endtask
 
   // Check the counters named in expect_counts.txt; drop counters are left to the scoreboard under back-pressure.
@@ -809,8 +816,8 @@ module cxd_tb;
     if (stall_drain) u_sink.evt_policy = 2;
 
     // let open jobs, merged pulses and the interval search finish
-    drain = budget * 128 + 200 + (int'(merge_gap) + 4) * 48;
-    if (drain < 4000) drain = 4000;
+    drain = (int'(merge_gap) + 4) * 48 + (case_jobs ? budget * 128 + 200 : 500);
+    if (case_jobs && drain < 4000) drain = 4000;
     wait_core(drain);
     u_samples.mode = u_samples.IDLE;
   endtask
@@ -1611,17 +1618,23 @@ module cxd_tb;
 
   // Offer one sample period in every segment, in the tag order that each expects, with samples {I, Q} given
   // by subchannel.
-  task automatic offer_period(input logic [23:0] values [4]);
+  task automatic offer_period_each(input logic [23:0] values [4][4]);
     int sub;
     int first [4];
     for (int seg = 0; seg < 4; seg++) first[seg] = u_samples.tag_follow[seg];
     for (int slot = 0; slot < 4; slot++) begin
       for (int seg = 0; seg < 4; seg++) begin
         sub = (first[seg] + slot) % 4;
-        u_samples.push(seg, {2'(sub), values[sub]}, core_cycle + 2);
+        u_samples.push(seg, {2'(sub), values[seg][sub]}, core_cycle + 2);
       end
       wait_core(12);
     end
+  endtask
+
+  task automatic offer_period(input logic [23:0] values [4]);
+    logic [23:0] every [4][4];
+    for (int seg = 0; seg < 4; seg++) every[seg] = values;
+    offer_period_each(every);
   endtask
 
   task automatic threshold_period(input logic [11:0] i_value, input logic [11:0] q_value);
@@ -1685,7 +1698,11 @@ module cxd_tb;
   endtask
 
   // Fill the whole pulse history of every partition with one-sample pulses of known peaks, then read entry 0
-  // and the entries 2^b, each of which differs from entry 0 in one address bit.
+  // and the entries 2^b, each of which differs from entry 0 in one address bit. In each of four phases the sink
+  // first holds evt_ready low until the event queues are full, then takes one event in 8 cycles, less than the
+  // 8 pulses of every 48 cycles, so the queues stay full and drop while their read pointers move on. With the
+  // current RTL they move 4 words at a time, so the phases start from delivered counts one apart modulo 4, and
+  // every entry of every queue is at the head of a full queue at some time.
   task automatic check_pulse_history_fill();
     logic [31:0] first [4];
     logic [31:0] low;
@@ -1697,30 +1714,47 @@ module cxd_tb;
     int total;
     int entry;
     int last;
+    logic [31:0] drops [4];
+    int events_before [4];
+    int stf_events;
 
     for (int seg = 0; seg < 4; seg++) begin
       reg_write(seg_address(seg, 'h008), 32'h0600);
+      reg_write(seg_address(seg, 'h004), 32'h6F);
       reg_read(seg_address(seg, 'h044), first[seg]);
+      reg_read(seg_address(seg, 'h030), drops[seg]);
       logged_before[seg] = u_samples.desc_logged[seg];
+      events_before[seg] = u_sink.pulse_count[seg];
     end
+    stf_events = u_sink.evt_by_type[1];
     wait_core(24);
 
     // strong samples in subchannels 0 and 2, then in 1 and 3, each ended by the quiet sample after it
     loud = 0;
-    for (int period = 0; period < 130; period++) begin
-      for (int sub = 0; sub < 4; sub++) begin
-        if (period < 129 && sub % 2 == period % 2) begin
-          values[sub] = {12'(256 + 64 * (loud % 16)), 12'd0};
-          loud++;
-        end else begin
-          values[sub] = 24'd0;
+    for (int phase = 0; phase < 4; phase++) begin
+      u_sink.evt_policy = 4;
+      for (int period = 0; period < 32; period++) begin
+        if (period == 13) u_sink.evt_policy = 3;
+        for (int sub = 0; sub < 4; sub++) begin
+          if (sub % 2 == period % 2) begin
+            values[sub] = {12'(256 + 64 * (loud % 16)), 12'd0};
+            loud++;
+          end else begin
+            values[sub] = 24'd0;
+          end
         end
+        offer_period(values);
       end
+      for (int sub = 0; sub < 4; sub++) values[sub] = 24'd0;
       offer_period(values);
+      u_sink.evt_policy = 0;
+      wait_core(200);
+      if (phase < 3) shift_event_count(events_before, phase + 1, loud);
     end
-    wait_core(100);
 
     for (int seg = 0; seg < 4; seg++) begin
+      check_pulse_events(seg, logged_before[seg], events_before[seg], drops[seg]);
+      reg_write(seg_address(seg, 'h004), 32'h7F);
       total = u_samples.desc_logged[seg] - logged_before[seg];
       if (total < 256) begin
         error($sformatf("partition %0d: %0d pulses to fill the pulse history", seg, total));
@@ -1729,7 +1763,7 @@ module cxd_tb;
       for (int bit_index = -1; bit_index < 8; bit_index++) begin
         entry = bit_index < 0 ? 0 : 1 << bit_index;
         last = total - 1 - ((int'(first[seg][7:0]) + total - 1 - entry) % 256);
-        expected = u_samples.desc_log[seg][(logged_before[seg] + last) % 256];
+        expected = u_samples.desc_log[seg][(logged_before[seg] + last) % u_samples.DESC_LOG];
         reg_read(seg_address(seg, 'h800 + 8 * entry), low);
         reg_read(seg_address(seg, 'h804 + 8 * entry), high);
         if (low !== {expected[29:14], expected[13:2], 2'b00, expected[1:0]}
@@ -1741,6 +1775,105 @@ module cxd_tb;
       reg_write(seg_address(seg, 'h008), 32'h0603);
     end
     $display("pulse history fill: %0d pulses in partition 0", u_samples.desc_logged[0] - logged_before[0]);
+    if (u_sink.evt_by_type[1] != stf_events)
+      error($sformatf("%0d STF events with STF events disabled", u_sink.evt_by_type[1] - stf_events));
+  endtask
+
+  // Top up the events that each partition has delivered since the fill began to step more than a multiple of 4,
+  // with up to three single pulses in one sample period.
+  task automatic shift_event_count(input int events_before [4], input int step, inout int loud);
+    logic [23:0] values [4][4];
+    int extra;
+    for (int seg = 0; seg < 4; seg++) begin
+      extra = (step - (u_sink.pulse_count[seg] - events_before[seg])) % 4;
+      if (extra < 0) extra += 4;
+      for (int sub = 0; sub < 4; sub++) begin
+        values[seg][sub] = 24'd0;
+        if (sub < extra) begin
+          values[seg][sub] = {12'(256 + 64 * (loud % 16)), 12'd0};
+          loud++;
+        end
+      end
+    end
+    offer_period_each(values);
+    for (int seg = 0; seg < 4; seg++)
+      for (int sub = 0; sub < 4; sub++) values[seg][sub] = 24'd0;
+    offer_period_each(values);
+    wait_core(100);
+  endtask
+
+  // The PULSE events that a partition delivers under back-pressure must be its pulses in order, each missing one
+  // counted in CNT_EVT_DROP, and STATUS [2] must be set.
+  task automatic check_pulse_events(input int seg, input int logged_before, input int events_before,
+                                    input logic [31:0] drops_before);
+    logic [63:0] word;
+    logic [61:0] pulse;
+    logic [31:0] drops;
+    logic [31:0] status;
+    int next;
+    int lost;
+    next = logged_before;
+    lost = 0;
+    for (int i = events_before; i < u_sink.pulse_count[seg]; i++) begin
+      word = u_sink.pulse_log[seg][i % 1024];
+      while (next < u_samples.desc_logged[seg]) begin
+        pulse = u_samples.desc_log[seg][next % u_samples.DESC_LOG];
+        if (word[57:56] == pulse[1:0] && word[23:8] == pulse[29:14] && word[7:0] == pulse[13:6]
+            && u_sink.near(longint'(word[55:24]), longint'(pulse[61:30]), 1, 32))
+          break;
+        next++;
+        lost++;
+      end
+      if (next == u_samples.desc_logged[seg]) begin
+        error($sformatf("partition %0d: PULSE event %016h is no later pulse of the partition", seg, word));
+        return;
+      end
+      next++;
+    end
+    lost += u_samples.desc_logged[seg] - next;
+    reg_read(seg_address(seg, 'h030), drops);
+    reg_read(seg_address(seg, 'h024), status);
+    $display("back-pressure: partition %0d delivered %0d of %0d PULSE events, %0d counted as dropped", seg,
+             u_sink.pulse_count[seg] - events_before, u_samples.desc_logged[seg] - logged_before, drops - drops_before);
+    if (int'(drops - drops_before) != lost || lost == 0 || status[2] !== 1'b1)
+      error($sformatf("partition %0d: %0d PULSE events lost, CNT_EVT_DROP went up by %0d, STATUS 0x%08h", seg, lost,
+                      drops - drops_before, status));
+    reg_write(seg_address(seg, 'h024), 32'h4);
+  endtask
+
+  // Clearing CTRL[1] restarts the short-training detector, and its history then counts as 0 although the bank
+  // still holds the samples of the pulse history fill. With STF_THR = 0 every sample passes, so the event at the
+  // eighth sample of each subchannel must carry the metric 0.
+  task automatic check_stf_restart();
+    logic [23:0] values [4];
+    logic [63:0] word;
+    int stf_before [4];
+    int subs;
+
+    for (int seg = 0; seg < 4; seg++) begin
+      reg_write(seg_address(seg, 'h00C), 32'h0800);
+      reg_write(seg_address(seg, 'h004), 32'h7D);
+      reg_write(seg_address(seg, 'h004), 32'h7F);
+      stf_before[seg] = u_sink.stf_count[seg];
+    end
+    for (int sub = 0; sub < 4; sub++) values[sub] = {12'd160, 12'd80};
+    repeat (8) offer_period(values);
+    wait_core(100);
+
+    for (int seg = 0; seg < 4; seg++) begin
+      subs = 0;
+      for (int i = stf_before[seg]; i < u_sink.stf_count[seg]; i++) begin
+        word = u_sink.stf_log[seg][i % 256];
+        subs |= 1 << word[57:56];
+        if (word[23:0] != 24'd0)
+          error($sformatf("partition %0d: STF event %016h after a restart carries a metric from the old history", seg,
+                          word));
+      end
+      if (u_sink.stf_count[seg] - stf_before[seg] != 4 || subs != 'hF)
+        error($sformatf("partition %0d: %0d STF events after a restart, expected one in each subchannel", seg,
+                        u_sink.stf_count[seg] - stf_before[seg]));
+      reg_write(seg_address(seg, 'h00C), 32'h1008);
+    end
   endtask
 
   // Offer every segment a sample in every cycle. Once the queues behind the port are full, the port must
@@ -2015,6 +2148,8 @@ module cxd_tb;
 
     $display("axi: pulse history fill at cycle %0d", core_cycle);
     check_pulse_history_fill();
+    $display("axi: short-training restart at cycle %0d", core_cycle);
+    check_stf_restart();
     $display("axi: sample bursts at cycle %0d", core_cycle);
     check_burst_pacing();
 
@@ -2344,6 +2479,54 @@ module cxd_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- window power
+  // The history is zero after a core reset. With reference 0 holding only tap 127, one batch of constant
+  // samples of power p gives |y|^2 = 128 p in every lane and P[m] = (m + 1) p, so with CORR_THR = 96 only lane 0
+  // is a peak. Its window samples pass every other lane on the way, so a window power bit stuck at 1 in any lane
+  // adds 32 for each zero sample and hides the peak.
+  int power_syncs [4];
+
+  task automatic start_lane_power();
+    for (int seg = 0; seg < 4; seg++) begin
+      for (int part = 0; part < 4; part++) reg_write(seg_address(seg, 'h1070 + 4 * part), part == 3 ? 32'h8800_0000 : 32'h0);
+      reg_write(seg_address(seg, 'h106C), 32'h0);
+      reg_write(seg_address(seg, 'h004), 32'h25);
+      reg_write(seg_address(seg, 'h010), 32'd96);
+      reg_write(seg_address(seg, 'h014), 32'h1);
+      power_syncs[seg] = u_sink.sync_count[seg];
+    end
+
+    // 20 decimated samples of 20 + j0 in every subchannel
+    for (int slot = 0; slot < 16 * lanes; slot++)
+      for (int seg = 0; seg < 4; seg++) u_samples.slots[slot][27 * seg +: 27] = {1'b1, 2'(slot % 4), 12'd320, 12'd0};
+    u_samples.slot_count = 16 * lanes;
+    u_samples.next_slot = 0;
+    u_samples.flush_request = 1;
+    wait_core(4);
+    u_samples.start_cycle = core_cycle + 1;
+    u_samples.mode = u_samples.VECTORS;
+  endtask
+
+  task automatic check_lane_power();
+    logic [63:0] word;
+    int subs;
+    while (!u_samples.finished()) wait_core(48);
+    u_samples.mode = u_samples.IDLE;
+    wait_core(4 * 128 + 400);
+    for (int seg = 0; seg < 4; seg++) begin
+      subs = 0;
+      for (int i = power_syncs[seg]; i < u_sink.sync_count[seg]; i++) begin
+        word = u_sink.sync_log[seg][i % 256];
+        subs |= 1 << word[57:56];
+        if (word[23:0] != 24'd0)
+          error($sformatf("partition %0d: SYNC event %016h, expected reference 0, lane 0 and magnitude 0", seg, word));
+      end
+      if (u_sink.sync_count[seg] - power_syncs[seg] != 4 || subs != 'hF)
+        error($sformatf("partition %0d: %0d SYNC events for one batch of constant samples, expected one a subchannel",
+                        seg, u_sink.sync_count[seg] - power_syncs[seg]));
+    end
+  endtask
+
   // ---------------------------------------------------------------- histogram
   // Freeze the epoch and check that bins with an old tag read a count of 0.
   task automatic check_bin_tags(input string when);
@@ -2370,14 +2553,17 @@ module cxd_tb;
 
     watchdog_cycles = 600000;
     power_up(64, 16, 16);
+    read_ids();
 
-    // the epoch advances every PRI_EPOCH sample periods
+    // the epoch advances every PRI_EPOCH sample periods, while the correlator takes a batch
+    start_lane_power();
     reg_write(16'h0014, 32'd4);
     reg_read(16'h0034, first);
     wait_core(48 * 40);
     reg_read(16'h0034, second);
     if (int'(second - first) < 9 || int'(second - first) > 11)
       error($sformatf("EPOCH went from %0d to %0d in 40 sample periods of 4", first, second));
+    check_lane_power();
     power_up(64, 16, 16);
 
     latency_on = 1;

@@ -18,6 +18,7 @@ module cxd_tb_samples (
   localparam int QUEUE = 8;
   localparam int MAX_GAP = 7;
   localparam int LOG = 256;
+  localparam int DESC_LOG = 1024;
 
   int errors = 0;
   logic [31:0] rng = 32'h9E37_79B9;
@@ -80,7 +81,7 @@ module cxd_tb_samples (
   int end_count = 0;
 
   // descriptors of each segment in order: {start, width, peak [23:12], subchannel}
-  logic [61:0] desc_log [4][256];
+  logic [61:0] desc_log [4][DESC_LOG];
   int desc_logged [4];
 
   // offer queued samples as soon as they fall due, without the 12-cycle spacing
@@ -265,7 +266,7 @@ module cxd_tb_samples (
       last_peak = pulse_peak[seg][sub];
       if (width >= min_width[seg] + (gaps ? 1 : 0)) begin
         descriptors[seg]++;
-        desc_log[seg][desc_logged[seg] % 256] = {32'(last_start), 16'(width), 12'(last_peak >> 12), 2'(sub)};
+        desc_log[seg][desc_logged[seg] % DESC_LOG] = {32'(last_start), 16'(width), 12'(last_peak >> 12), 2'(sub)};
         desc_logged[seg]++;
       end
       else if (gaps && width >= min_width[seg] - 1) borderline[seg]++;

@@ -22,7 +22,7 @@ module cxd_tb_sink (
   int errors = 0;
   logic [31:0] rng = 32'h5BD1_E995;
 
-  // ready policies: 0 always ready, 1 random, 2 long random stalls (evt) or held low (dfs)
+  // ready policies: 0 always ready, 1 random, 2 long random stalls (evt) or held low (dfs), 3 one cycle in 8 (evt)
   int evt_policy = 0;
   int dfs_policy = 0;
   int dfs_low_run = 0;
@@ -44,6 +44,10 @@ module cxd_tb_sink (
   int merged_count = 0;
   logic [63:0] sync_log [4][0:255];
   int sync_count [4];
+  logic [63:0] stf_log [4][0:255];
+  int stf_count [4];
+  logic [63:0] pulse_log [4][0:1023];
+  int pulse_count [4];
   logic [63:0] dfs_words [0:MAX_WORDS-1];
   int dfs_first [0:MAX_WORDS-1];
   int dfs_low_at [0:MAX_WORDS-1];
@@ -278,6 +282,7 @@ module cxd_tb_sink (
           evt_ready = 1'b1;
         end
       end
+      3: evt_ready = random32() % 8 == 0;
       default: evt_ready = 1'b0;
     endcase
     case (dfs_policy)
@@ -308,6 +313,8 @@ module cxd_tb_sink (
     for (int i = 0; i < 4; i++) begin
       evt_by_segment[i] = 0;
       sync_count[i] = 0;
+      stf_count[i] = 0;
+      pulse_count[i] = 0;
     end
     // Judge the cycle that ended at the edge just passed, from the values taken just before it, then
     // set the readies for the next cycle.
@@ -332,6 +339,8 @@ module cxd_tb_sink (
         if (evt_data[63:60] != 4'd4) evt_by_segment[evt_data[59:58]]++;
         else merged_log[merged_count++ % 1024] = evt_data;
         if (evt_data[63:60] == 4'd2) sync_log[evt_data[59:58]][sync_count[evt_data[59:58]]++ % 256] = evt_data;
+        if (evt_data[63:60] == 4'd1) stf_log[evt_data[59:58]][stf_count[evt_data[59:58]]++ % 256] = evt_data;
+        if (evt_data[63:60] == 4'd3) pulse_log[evt_data[59:58]][pulse_count[evt_data[59:58]]++ % 1024] = evt_data;
         check_format(evt_data, 0);
         if (score_on) score(evt_data, 0);
       end
