@@ -299,3 +299,41 @@ proc repair_static_nets {} {
     repair_limits $slew_margin
     follow_tree
 }
+
+# Put buffers between each chain input port and the register that it reaches, and keep them from repair.
+# Functional timing, which most repairs follow, holds the chain inputs false, and shift-mode repair with two
+# corners loaded takes their budget from another register than sign-off does.
+proc pad_scan_inputs {count} {
+    set padded 0
+    foreach port [get_ports -quiet scan_in*] {
+        set todo [list [[ord::get_db_block] findNet [get_full_name $port]]]
+        while {[llength $todo]} {
+            set todo [lassign $todo net]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach term [$net getITerms] {
+                set inst [$term getInst]
+                set master [$inst getMaster]
+                if {![$term isInputSignal] || [$master isBlock]} {
+                    continue
+                }
+                if {[regexp {^BUF} [$master getName]]} {
+                    lappend todo [[$inst findITerm Y] getNet]
+                    continue
+                }
+                if {![$master isSequential]} {
+                    continue
+                }
+                set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
+                for {set index 0} {$index < $count} {incr index} {
+                    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+                        -buffer_name scan_in_pad -net_name scan_in_pad]
+                    set_dont_touch $buffer
+                }
+                incr padded
+            }
+        }
+    }
+    puts "route: $padded chain inputs padded with $count buffers each"
+}

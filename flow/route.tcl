@@ -25,6 +25,7 @@ repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold
 repair_static_nets
 repair_register_nets
+pad_scan_inputs $scan_in_pad_buffers
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build_dir/route.congestion.rpt
@@ -43,6 +44,18 @@ write_spef $build_dir/route.spef
 read_spef $build_dir/route.spef
 follow_tree
 repair_routed $setup_margin $hold_margin $slew_margin $platform_dir/rcx_patterns.rules
+
+# repair shift-mode hold on the extracted wires
+# The functional repair leaves the chain inputs untimed.
+if {$routed_shift_repair} {
+    read_sdc constraints/$level.shift.sdc
+    set_propagated_clock [all_clocks]
+    follow_tree
+    repair_routed $setup_margin $hold_margin $slew_margin $platform_dir/rcx_patterns.rules
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    follow_tree
+}
 lassign [check_routed_layout $build_dir/route.drc.rpt] violations faults
 puts "route: $violations router violations, $faults wiring faults"
 

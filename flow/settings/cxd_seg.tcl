@@ -62,6 +62,8 @@ set slew_margin 15
 set static_ports {scan_en test_mode}
 
 # routing
+set routed_shift_repair 0
+set scan_in_pad_buffers 0
 set clock_layers M4-M6
 set route_adjustment 0.1
 

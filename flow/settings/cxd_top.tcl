@@ -78,6 +78,11 @@ set slew_margin 15
 set static_ports {scan_en test_mode}
 
 # routing
+# Shift-mode hold is repaired again on the extracted wires. Each chain input also gets three buffers before
+# its first register: sign-off read its hold 17 ps short at SS where the repairs, with two corners loaded,
+# saw it met.
+set routed_shift_repair 1
+set scan_in_pad_buffers 3
 set clock_layers M4-M7
 set route_adjustment 0.1
 
