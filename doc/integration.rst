@@ -234,4 +234,4 @@ The outline is a 2:1 rectangle with the partitions in the four corners and a hor
 
 The LEF abstract of each revision gives every pin's exact layer and position.
 
-**Placeholder.** The outline and the pin positions are set from the first full-size synthesis and floorplan and recorded in runs/.
+The die is 573.21 x 286.74 um. The west and east pins lie on the spine between 101.44 and 185.30 um from the south edge, on M4 and M6. The north pins lie in one row from 264.40 to 308.75 um from the west edge on every third M7 track, centred on the channel between the upper partitions, with ``core_clk`` nearest the centre. Each partition is 281.61 x 100.44 um, with its pins on the edge that faces the spine.

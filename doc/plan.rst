@@ -327,7 +327,7 @@ The top's ports are grouped by edge below. Widths, protocols and words are speci
 
 The partition has 292 pins: ``core_clk``, ``rst_n``, one sample lane (``smp_``), ``ts_count``, the register request bus (``cfg_``), descriptors (``desc_``), events (``evt_``) and 8 scan chains. Every partition port except ``core_clk``, ``scan_en`` and ``test_mode`` has a flop right behind it on both sides of the boundary. Ready and valid therefore each arrive two cycles late, and a valid/ready interface that crosses the boundary uses the receiving queue rule of the interface, section Handshakes across the boundary, so no word is lost or repeated.
 
-**Placeholder.** The partition's own port budgets come from flat timing of the first full pass and stand in its sign-off configuration.
+The partition's own port budgets are half the period on each side of the boundary (347 ps for inputs and outputs alike), since a flop stands right behind every port on both sides. They stand in ``signoff/cxd_seg.toml``. Flat timing of both levels together (``make check-flat-timing``) times the paths across the boundary on both layouts' parasitics, and its figures are kept in the run records.
 
 Floorplan
 ---------
@@ -396,14 +396,38 @@ so the spine height is fixed by the other three, *S* = *Wp* + *c* / 2 - 2 *Hp*. 
 
 *S* is sensitive to *Hp*. At the same area, *Hp* = 98 um gives *S* = 64 um and *Hp* = 102 um gives 46 um, so *Hp* can grow by about 2 um before the spine falls below its bound.
 
-**Placeholder.** The final outline (*Wp*, *Hp*, *S* and the die size) is set from the first full-size synthesis and recorded in runs/.
+The final outline follows from the routed partition at 20 lanes (runs r06 and r07).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Final
+     - Derivation
+   * - *Hp*
+     - 100.44 um
+     - as planned, 372 rows
+   * - *Wp*
+     - 281.61 um
+     - 17,624 um\ :sup:`2` of routed cells, taps and SRAMs at 63% of the core, with a 0.54 um core margin
+   * - *c*
+     - 9.99 um
+     - mirrored partitions' pins on the top's M3 tracks, partition pitch 291.6 um (27 M7 strap pitches)
+   * - *S*
+     - 85.86 um
+     - die height less 2 *Hp*
+   * - Die
+     - 573.21 x 286.74 um, 0.1644 mm\ :sup:`2`
+     - *W* = 2 *Wp* + *c*, *H* = *W* / 2 on the row grid
+
+The partition was first drawn 271.89 um wide, which met 63% at placement. Repair, the clock tree and the hold buffers then filled 65.5% of its core, so it was widened by 9.72 um (run r06).
 
 Partition
 ~~~~~~~~~
 
 Utilization counts cells and macros against the partition's core area and is planned at 63%. The partition's four macros cover 5,219 um\ :sup:`2` (two 64x256 banks of 1,556 um\ :sup:`2`, the reference RAM of 1,404 um\ :sup:`2` and the pulse history of 702 um\ :sup:`2`). At 16 lanes about 65,000 cells are planned. With a mean cell area of about 0.16 um\ :sup:`2`, which still has to be taken from synthesis, the cells cover about 10,400 um\ :sup:`2`, and the partition needs (10,400 + 5,219) / 0.63, or about 25,000 um\ :sup:`2`.
 
-**Placeholder.** The partition's cell count and cell area are set from the first full-size synthesis and recorded in runs/.
+At 20 lanes synthesis gives 56,807 logic cells per partition, 18,938 of them registers (run r06). The routed partition holds 12,315 um\ :sup:`2` of cells, 90 um\ :sup:`2` of taps and 5,219 um\ :sup:`2` of SRAMs, and fills 63.2% of its 280.53 x 99.36 um core.
 
 Every SRAM stands upright (R0, R180, MX or MY). A turn by 90 degrees is impossible because the gates of a FinFET bit cell run in one direction only, and a turned macro would also put its M4 supply pins parallel to the M5 straps that must cross them. The macro row and the room for the pins therefore come from the upright sizes.
 
@@ -520,7 +544,7 @@ The static drop limit of 3% per rail is shared between the levels because their 
 
 The top's analysis must see the current of the whole block. Each partition is therefore given its measured workload power, its SRAMs included, drawn at its M6 supply pins. Without that, the top mesh would carry only the 6 mW of top SRAMs while 260,000 partition cells and 44 mW of partition SRAMs draw through it.
 
-**Placeholder.** The workload power of each level is measured by the workload run on the first routed database and recorded in runs/.
+The workload run gives each routed partition 39.6 mW at TT, of which 27.0 mW are its SRAMs and 7.7 mW its clock (run r06). The top's analysis takes this figure for each of the four partitions. The top's own figure is in run r07.
 
 Timing plan
 -----------
@@ -584,7 +608,12 @@ Sizing
 
 The lanes scale with ``LANES``. At 6 lanes they shrink to about 17,000 cells per partition, which removes about 40% of the block. Each partition and the top are signed off as levels of their own, and both are well within the 110,000 cells that one sign-off level can take on ASAP7. Lower ``LANES`` only if timing or routing of the full-size partition fails, and keep it even.
 
-**Placeholder.** The chosen ``LANES`` and the synthesized cell counts of both levels are set from the first full-size synthesis and recorded in runs/.
+``LANES`` is 20, the top of its range. Synthesis gave about 229,000 cells in all at 16 lanes, and at 20 lanes it gives 56,807 per partition and 27,619 at the top, 254,847 in all, the nearest to 285,000 (run r01). Placement, scan, the clock trees and repair bring the block to about 69,000 cells per partition and 49,000 at the top, fill left out.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 0e9f58f, which the whole sign-off runs r06 and r07 were made from. The partition outline is 281.61 x 100.44 um and the die 573.21 x 286.74 um (0.1644 mm\ :sup:`2`), which 63% utilization per partition gives. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, which its commit and its run record name, and coverage is part of every CI run.
 
 Verification
 ------------
