@@ -10,8 +10,9 @@ FLOW_COMMON := flow/common.tcl flow/asap7.tcl tools/tools.mk tools/layout_hooks.
 SDC_cxd_seg := constraints/cxd_seg.func.sdc constraints/asap7_margins.sdc
 SDC_cxd_top := constraints/cxd_top.func.sdc constraints/asap7_margins.sdc
 CORNERS := SS TT FF
-PARTITION_VIEWS := $(BUILD)/cxd_seg/views/cxd_seg.lef $(foreach corner,$(CORNERS),$(BUILD)/cxd_seg/views/cxd_seg_$(corner).lib)
-INPUTS_cxd_top := $(PARTITION_VIEWS)
+VIEWS_cxd_seg := $(BUILD)/cxd_seg/views/cxd_seg.lef $(foreach corner,$(CORNERS),$(BUILD)/cxd_seg/views/cxd_seg_$(corner).lib)
+VIEWS_cxd_top := $(BUILD)/cxd_top/views/cxd_top.lef $(foreach corner,$(CORNERS),$(BUILD)/cxd_top/views/cxd_top_$(corner).lib)
+INPUTS_cxd_top := $(VIEWS_cxd_seg)
 
 .PHONY: flow synth floorplan place cts route finish gds images views early check signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -24,7 +25,7 @@ place: $(foreach level,$(LEVELS),place-$(level))
 cts: $(foreach level,$(LEVELS),cts-$(level))
 route: $(foreach level,$(LEVELS),route-$(level))
 finish: $(foreach level,$(LEVELS),finish-$(level))
-views: views-cxd_seg
+views: $(foreach level,$(LEVELS),views-$(level))
 early: $(foreach level,$(LEVELS),early-$(level))
 check: $(foreach level,$(LEVELS),check-floorplan-$(level)) check-floorplan-bad
 
@@ -81,18 +82,36 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),finish,route)))
 # The finish stage also leaves the DEF and netlist that sign-off reads.
 $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def): $(BUILD)/%/final.def: $(BUILD)/%/finish.odb ;
 
-# Partition views for the top: the routed partition's abstract LEF and its timing, one session a corner,
-# since a session with several corners gives every view the slow clock-to-output.
-.PHONY: views-cxd_seg
-views-cxd_seg: $(PARTITION_VIEWS)
-$(BUILD)/cxd_seg/views.stamp: FORCE $(BUILD)/cxd_seg/finish.odb
-	$(call stamp,$@,$(BUILD)/cxd_seg/finish.odb flow/views.tcl flow/settings/cxd_seg.tcl $(FLOW_COMMON) $(SDC_cxd_seg))
-$(PARTITION_VIEWS) &: $(BUILD)/cxd_seg/views.stamp
+# Views of each level: the routed layout's abstract LEF and its timing, one session a corner, since a session
+# with several corners gives every view the slow clock-to-output. The top uses the partition's, and both
+# are handed off.
+
+define views_rules
+.PHONY: views-$(1)
+views-$(1): $(VIEWS_$(1))
+$(BUILD)/$(1)/views.stamp: FORCE $(BUILD)/$(1)/finish.odb
+	$$(call stamp,$$@,$(BUILD)/$(1)/finish.odb flow/views.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $(SDC_$(1)))
+$(VIEWS_$(1)) &: $(BUILD)/$(1)/views.stamp
 	@for corner in $(CORNERS); do \
-		echo "layout: cxd_seg views $$corner"; \
-		export FLOW_CORNER=$$corner; \
-		$(call layout,cxd_seg,$(BUILD)/cxd_seg,views,$(BUILD)/cxd_seg/netlist.v,constraints/cxd_seg.func.sdc); \
-		cat $(BUILD)/cxd_seg/views.time; \
+		echo "layout: $(1) views $$$$corner"; \
+		export FLOW_CORNER=$$$$corner; \
+		$$(call layout,$(1),$(BUILD)/$(1),views,$(BUILD)/$(1)/netlist.v,constraints/$(1).func.sdc); \
+		cat $(BUILD)/$(1)/views.time; \
+	done
+endef
+$(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
+
+# Hand-off of each level: GDS, LEF, Liberty by corner, netlist, parasitics, constraints and pin order
+HANDOFF := build/handoff/A0
+.PHONY: handoff
+handoff: gds $(VIEWS_cxd_seg) $(VIEWS_cxd_top)
+	@for level in $(LEVELS); do \
+		out=$(HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out; \
+		cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.spef $$out/; \
+		cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $$out/; \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/asap7_margins.sdc $$out/; \
+		/usr/bin/python3 scripts/pin_order.py $(BUILD)/$$level/views/$$level.lef > $$out/$$level.pins.csv || exit 1; \
+		echo "handoff: $$level in $$out, $$(ls $$out | wc -l) files, $$(($$(wc -l < $$out/$$level.pins.csv) - 1)) pins"; \
 	done
 
 # GDS of each level, merged by KLayout from the routed DEF and the cells' layouts, with the partition's GDS
