@@ -60,3 +60,21 @@ One row for each run that decided something. Each has a short record beside this
      - 0
      - 0
      - 7,017
+   * - `r06 <r06_partition_width.rst>`_
+     - partition
+     - routed, whole sign-off, SIGNOFF PASS
+     - +25.6
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 12,315
+   * - `r07 <r07_top_closure.rst>`_
+     - top
+     - routed, whole sign-off, SIGNOFF OPEN (mutants)
+     - +10.3
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 7,083

@@ -62,3 +62,55 @@ Shift-mode hold
 A one-corner timing of that layout in shift mode read hold -16.8 ps at SS from ``scan_in[34]`` to the first register of its chain, a path that the functional repair leaves untimed and that the shift-mode repair, with two corners loaded, took as met. Each chain input of the top now gets three buffers before its first register, kept from later repair, and shift-mode hold is repaired once more on the extracted wires (commit 5a94e96). The same path then read +24.7 ps.
 
 The whole sign-off run of this layout follows below.
+
+Whole sign-off
+--------------
+
+The top was then given a whole sign-off run with ``--record`` (``signoff run signoff/cxd_top.toml -j 4 --record``, 99 minutes, on commit 3a0c009), after the partition's own whole run on the same GDS (run r06, repeated on commit 984d6b7 with the same figures).
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    OPEN  mutants      1 of 2 items passed
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    SIGNOFF OPEN cxd_top (not signed off): 28 passed; open: mutants
+    figures: setup_slack_ns=0.010314 hold_slack_ns=0.011241 hold_slack_shift_SS_ns=0.02422
+             ir_drop_pct=1.212 power_mw=190.27 lines_percent=99.17 branches_percent=98.08
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r05
+     - r07
+   * - Setup slack at SS
+     - -8.3 ps
+     - +10.3 ps
+   * - Hold slack, functional (FF)
+     - +11.1 ps
+     - +11.2 ps
+   * - Hold slack, shift (SS)
+     - -40.0 ps
+     - +24.2 ps
+   * - Pins over 160 ps
+     - 140
+     - 0
+   * - Static drop at the top
+     - 2.71%
+     - 1.21%
+   * - Drop of partition and top together
+     - 3.10%
+     - 1.78% (``make check-ir-sum``)
+   * - DRC and LVS
+     - fail (GDS merge)
+     - pass
+   * - Mutants caught
+     - 53%
+     - 80%
+
+The flat timing of both levels together (``make check-flat-timing``) passes at SS and FF in both modes, worst setup +2.0 ps at SS from ``dfs_ready`` and worst hold +1.7 ps at FF at the ``dfs_data`` outputs. The DRC deck ran on 337 of the die's 1,682 windows, the command's own sample, and found no marker beyond the 313,426 in rules that stock blocks break too. The mutant score stays open in ``signoff/pending``.

@@ -14,3 +14,19 @@ cxd_seg,setup_slack_ns,0.025588
 cxd_seg,synth_cells,56918
 cxd_seg,timed_endpoints,79364
 cxd_seg,wire_length_um,371079
+cxd_top,bench_corr_lanes,20
+cxd_top,bench_corr_refs_milli,7500
+cxd_top,bench_cycles,146138
+cxd_top,cell_area_um2,7083.39
+cxd_top,core_area_um2,49123.1
+cxd_top,corr_throughput,1
+cxd_top,die_area_um2,164362
+cxd_top,excepted_endpoints,80
+cxd_top,exceptions,4
+cxd_top,hold_slack_ns,0.011241
+cxd_top,period_ns,0.6944
+cxd_top,power_mw,190.267
+cxd_top,setup_slack_ns,0.010314
+cxd_top,synth_cells,27766
+cxd_top,timed_endpoints,41328
+cxd_top,wire_length_um,527036
