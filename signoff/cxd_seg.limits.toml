@@ -34,3 +34,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.005, 0.021]
+
+# partition outline at RTL freeze: 281.61 x 100.44 um, which 63% utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 28300.0

@@ -123,3 +123,8 @@ load_ff = 5
 figure = "corr_throughput"
 value = "bench_corr_refs_milli / (375.0 * bench_corr_lanes)"
 min = 1.0
+
+# die outline at RTL freeze: 573.21 x 286.74 um, two partitions and a channel wide, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 164400.0
