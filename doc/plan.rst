@@ -5,7 +5,7 @@ Beryl-CXD is the coexistence and radar detector of a Wi-Fi 7 access point in the
 
 The block is built in ASAP7 at 1.44 GHz as two levels, with about 285,000 cells and 19 SRAMs. What you see at its ports and registers is specified in `Beryl-CXD interface <interface.rst>`__. The chip team's view is in `Beryl-CXD integration notes <integration.rst>`__.
 
-No figure in this plan has been measured yet. The sizes below are planning figures, and each run that confirms or replaces one is recorded in runs/.
+The sizes below began as planning figures. Each run that confirms or replaces one is recorded in runs/, and every measured figure names its run.
 
 Levels and names
 ----------------
@@ -70,6 +70,71 @@ Two rules keep the 2:1 crossing exact:
 * An event from ``core_clk`` logic to ``cfg_clk`` logic is held in a flag until the ``cfg_clk`` side has taken it, so an event in the cycle between two ``cfg_clk`` edges is not lost.
 
 ``thru_clk`` shares no logic with the other two clocks.
+
+Clock trees
+~~~~~~~~~~~
+
+Each level's clock tree is built once, in A0, and B0 keeps it unchanged. The figures below come from ``make check-clock-tree`` on the layouts of runs r06 and r07 (logs ``build/checks/clock_tree.LEVEL.MODE.CORNER.log``), in mode ``func``. Insertion delay runs from the clock port to the clock pins of the registers, earliest to latest. At the top it includes the partitions' own trees, read from the partition's timing view, so the top's ``core_clk`` figures reach every register of the block. The skew columns are the timer's clock skew (``report_clock_skew``) for setup and for hold checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Corner
+     - Insertion delay
+     - Setup skew
+     - Hold skew
+   * - ``cxd_seg``
+     - ``core_clk``
+     - SS
+     - 249.4 to 323.6 ps
+     - 157.6 ps
+     - 90.9 ps
+   * - ``cxd_seg``
+     - ``core_clk``
+     - FF
+     - 155.3 to 199.4 ps
+     - 101.6 ps
+     - 52.7 ps
+   * - ``cxd_top``
+     - ``core_clk``
+     - SS
+     - 372.5 to 482.7 ps
+     - 177.3 ps
+     - 121.6 ps
+   * - ``cxd_top``
+     - ``core_clk``
+     - FF
+     - 225.3 to 296.4 ps
+     - 114.2 ps
+     - 70.8 ps
+   * - ``cxd_top``
+     - ``cfg_clk``
+     - SS
+     - 380.1 to 459.6 ps
+     - 60.7 ps
+     - -27.3 ps
+   * - ``cxd_top``
+     - ``cfg_clk``
+     - FF
+     - 228.5 to 271.7 ps
+     - 44.2 ps
+     - -15.9 ps
+   * - ``cxd_top``
+     - ``thru_clk``
+     - SS
+     - 290.7 to 347.5 ps
+     - 56.9 ps
+     - -39.8 ps
+   * - ``cxd_top``
+     - ``thru_clk``
+     - FF
+     - 184.9 to 217.5 ps
+     - 42.4 ps
+     - -25.2 ps
+
+Mode ``shift`` gives the same insertion delays, and only the top's ``core_clk`` skew at FF differs, by less than 1 ps (113.4 and 70.7 ps). The port budgets count from the mean arrival at the registers, which the integration notes give for each clock (section Port budgets).
 
 Resets
 ~~~~~~
@@ -327,7 +392,71 @@ The top's ports are grouped by edge below. Widths, protocols and words are speci
 
 The partition has 292 pins: ``core_clk``, ``rst_n``, one sample lane (``smp_``), ``ts_count``, the register request bus (``cfg_``), descriptors (``desc_``), events (``evt_``) and 8 scan chains. Every partition port except ``core_clk``, ``scan_en`` and ``test_mode`` has a flop right behind it on both sides of the boundary. Ready and valid therefore each arrive two cycles late, and a valid/ready interface that crosses the boundary uses the receiving queue rule of the interface, section Handshakes across the boundary, so no word is lost or repeated.
 
-The partition's own port budgets are half the period on each side of the boundary (347 ps for inputs and outputs alike), since a flop stands right behind every port on both sides. They stand in ``signoff/cxd_seg.toml``. Flat timing of both levels together (``make check-flat-timing``) times the paths across the boundary on both layouts' parasitics, and its figures are kept in the run records.
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+A flop stands right behind every partition port on both sides of the boundary, so a path across the boundary runs from a flop of one level to a flop of the other, and the period is split between the two. The partition's constraints (``constraints/cxd_seg.func.sdc`` and ``cxd_seg.shift.sdc``, repeated in ``signoff/cxd_seg.toml``) give each side half of it, counted from the partition's mean register clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Inputs, max
+     - Inputs, min
+     - Outputs, max
+     - Outputs, min
+   * - ``func``
+     - 347 ps
+     - 0
+     - 347 ps
+     - 0
+   * - ``shift``
+     - 2.5 ns
+     - 0
+     - 2.5 ns
+     - 0
+
+Neither level's sign-off times a path across the boundary whole. The partition's run times its own side against these budgets, and the top's run sees the partition only through its timing view. Flat timing (``make check-flat-timing``) links both levels' final netlists, reads both levels' parasitics and times each path whole, so it measures how the period is really split. The margin that the partition keeps is its own slack at the port in its whole run r06. The margin that the top keeps is the flat slack through the partition pin less the partition's slack at the same port. The flat figures come from the check's sessions on the layouts of runs r06 and r07 (``build/checks/flat_timing.MODE.CORNER.log`` and ``.paths``), which list the five worst paths across the boundary in each mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Partition keeps (r06)
+     - Top keeps
+     - Worst flat path across the boundary
+   * - Inputs, max, ``func`` at SS
+     - 74.4 ps (``ts_count``), 66.1 ps at the chain inputs
+     - 65.1 ps (``evt_ready`` of ``u_seg2``)
+     - +154.9 ps into ``u_seg2/evt_ready_in``
+   * - Outputs, max, ``func`` at SS
+     - 128.1 ps (``evt_data``)
+     - 48.9 ps (``cfg_rdata[19]`` of ``u_seg2``)
+     - +178.0 ps from ``u_seg2/cfg_rdata[19]``
+   * - Inputs, min, at FF
+     - 14.6 ps (``smp_data``)
+     - 21.5 ps (``smp_data[11]`` of ``u_seg3``)
+     - +47.3 ps into ``u_seg2`` (``smp_sub[0]``)
+   * - Outputs, min, at FF
+     - 42.8 ps (``desc_data``)
+     - -25.8 ps (``cfg_rdata[13]`` of ``u_seg3``)
+     - +39.1 ps from ``u_seg3/cfg_rdata[13]``
+   * - Outputs, min, at SS
+     - 86.2 ps (``desc_data``)
+     - -72.6 ps (``cfg_rdata[13]`` of ``u_seg3``)
+     - +58.5 ps from ``u_seg3/cfg_rdata[13]``
+   * - Inputs, max, ``shift`` at SS
+     - 7.22 ns (``scan_in``)
+     - -0.31 ns (``scan_in[0]`` of ``u_seg2``)
+     - +6.91 ns into ``u_seg2`` from ``scan_in[16]``
+
+The five worst paths that the check lists at FF are all partition outputs, so the input row at FF comes from a flat session of the same layouts and constraints that read the slack through every partition pin of the top. That session also confirms the other rows, with no pin on which the top keeps more than 2.1 ps less than the table shows.
+
+The maximum budgets stand. At SS each side keeps at least 48 ps of its 347 ps, and the flat paths across the boundary meet setup by 154.9 ps or more. The worst flat figures of the check, setup +2.0 ps at SS from ``dfs_ready`` and hold +1.7 ps at FF at ``dfs_data``, are the top's own east-edge port paths and do not cross the boundary.
+
+The minimum output budget of 0 is not kept on the top's side. The top registers that take partition outputs (``u_regs.seg_rdata`` and the receive queues of ``u_merge`` and ``u_events``) stand close to the pins, and their clock arrives later than the clock that the partition's own run assumes at its outputs. They therefore need the partition's outputs to stay stable about 26 ps (FF) and 73 ps (SS) longer than the budget asks. Hold across the boundary is met only because the partition's outputs are slower than their budget requires, by 42.8 ps or more at FF, and only flat timing shows it. Run flat timing after any hold or transition repair that shortens a partition's output paths, as the B0 ECO may.
+
+In ``shift`` the partition's chain ports run straight to the block's own scan ports, with no flop in the top. The top's side of those paths is the chip's 2.5 ns plus about 0.3 ns of the top's wires, which overruns the partition's 2.5 ns, but the 10 ns shift period absorbs it. The minimum budgets and their margins are the same as in ``func``.
 
 Floorplan
 ---------
