@@ -28,3 +28,11 @@ proc repair_routed {setup_margin hold_margin slew_margin rules} {
 proc repair_effort {area_per_period} {
     set_opt_config -effort high -area_per_period $area_per_period
 }
+
+# Repair hold, limits and setup of a routed layout on extracted wires for an ECO, with the same options for
+# every timing repair.
+proc repair_eco {setup_margin hold_margin slew_margin rules options} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_layers \
+        -extract_args [list -ext_model_file $rules -exact] -design_args [list -case_ports -slew_margin $slew_margin] \
+        -repair_args $options -hold_args $options
+}

@@ -24,6 +24,14 @@ FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_NETLIST=$(4) FLOW_SDC=$(5) FLOW_HOOKS=tools
 	|| { tail -20 $(2)/$(3).log; exit 1; }
 endef
 
+# A layout script outside the flow's stages, such as an ECO, on a level's database.
+# $(call layout_script,LEVEL,BUILD_DIR,SCRIPT,LOG_BASE,NETLIST,SDC)
+define layout_script
+FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_NETLIST=$(5) FLOW_SDC=$(6) FLOW_HOOKS=tools/layout_hooks.tcl \
+	$(call timed,$(2)/$(4)) $(PIN) laypnr -threads $(THREADS) -no_splash -exit $(3) > $(2)/$(4).log 2>&1 \
+	|| { tail -20 $(2)/$(4).log; exit 1; }
+endef
+
 # A check script of scripts/ on a level's layout.
 # $(call layout_check,LEVEL,SCRIPT,LAYOUT)
 define layout_check
