@@ -136,6 +136,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 gds: $(foreach level,$(LEVELS),gds-$(level))
 
+include eco/b0.mk
+
 # layout pictures for the documents, drawn by OpenROAD
 images: $(foreach level,$(LEVELS),doc/images/$(level).png)
 doc/images/%.png: $(BUILD)/%/final.def flow/image.tcl

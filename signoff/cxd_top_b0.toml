@@ -83,3 +83,13 @@ reason = "the chain inputs pass to the partitions with no flop, as the plan asks
 start = "$a0/final.def"
 keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "B0 is an ECO on the frozen A0 layout: RTL, floorplan, macros, flops, pins and clock tree stay"
+
+# ECO size: at most 3% of the A0 level's instances added and 5% resized, counted against the 44402 cells that
+# the A0 sign-off run places (placed_cells)
+[[goal]]
+figure = "cells_added"
+max = 1332
+
+[[goal]]
+figure = "cells_resized"
+max = 2220

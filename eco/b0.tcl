@@ -1,0 +1,93 @@
+# B0 hold and transition ECO
+
+source flow/common.tcl
+set ::clock_tree_built 1
+set start_dir $::env(FLOW_START)
+if {$level eq "cxd_top"} {
+    set partition_views [file join [file dirname $build_dir] cxd_seg_b0 views]
+}
+
+# repair targets
+# Hold is repaired 6 ps past the B0 limit, as in A0, since flat timing across the levels takes up to that
+# much back. Slew keeps 10% of the 120 ps limit in hand for the difference between the flow's extraction and
+# sign-off's.
+set b0_hold_margin 6
+set b0_slew_margin 10
+
+# load the routed A0 layout with the B0 constraints
+read_timing_views {SS FF}
+read_db $start_dir/finish.odb
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# freeze the clock network, the registers and the macros
+# Only data cells may be added or resized. Every net of the clock network, every cell that drives one, and
+# every register and macro is held, so that no repair buffers, sizes or moves them.
+set held_nets {}
+set held_cells {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend held_nets [$net getName]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                lappend held_cells [[$term getInst] getName]
+            }
+        }
+    }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [$master getName] in $sram_masters} {
+        lappend held_cells [$inst getName]
+    }
+}
+set held_cells [lsort -unique $held_cells]
+set_dont_touch [get_nets $held_nets]
+set_dont_touch [get_cells $held_cells]
+puts "eco: [llength $held_nets] clock nets and [llength $held_cells] clock cells, registers and macros held"
+
+# count the misses on the A0 wires
+remove_fillers
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_start.spef
+read_spef $build_dir/eco_start.spef
+follow_tree
+report_figures eco_start
+
+# repair hold and transition, functional mode first
+# The repairs route and extract again in each round, and keep only the rounds that gain.
+set repair_options {-skip_cell_moves -skip_last_gasp -skip_placing_again}
+repair_eco $setup_margin $b0_hold_margin $b0_slew_margin $platform_dir/rcx_patterns.rules $repair_options
+
+# repair shift-mode hold on the same wires
+read_sdc constraints/$level.shift.b0.sdc
+set_propagated_clock [all_clocks]
+follow_tree
+repair_eco $setup_margin $b0_hold_margin $b0_slew_margin $platform_dir/rcx_patterns.rules $repair_options
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+follow_tree
+
+# fill the rows again and check the wiring
+filler_placement $fill_cells
+global_connect
+check_placement
+lassign [check_routed_layout $build_dir/finish.drc.rpt] violations faults
+puts "eco: $violations router violations, $faults wiring faults"
+
+# write the B0 layout
+write_db $build_dir/finish.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+# time the extracted layout
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+follow_tree
+report_stage finish
+report_figures finish
