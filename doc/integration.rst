@@ -87,7 +87,7 @@ While a domain is in reset, and for 8 cycles after its synchronizer releases, it
 Port budgets
 ------------
 
-Each budget is the part of the clock period that the chip takes outside the block: the delay from the launching edge to an input pin, or from an output pin to the capturing edge. The block uses the rest, less 21 ps of setup uncertainty. Budgets count from the mean clock arrival at the block's own registers, so the block's clock insertion delay is not charged to them. The Liberty views include that delay in their arcs, so you see it when you time the chip. The registers on port paths lie within 5% of the period or 30 ps of the mean arrival.
+Each budget is the part of the clock period that the chip takes outside the block: the delay from the launching edge to an input pin, or from an output pin to the capturing edge. The block uses the rest, less 21 ps of setup uncertainty. Budgets count from the mean clock arrival at the block's own registers, so the block's clock insertion delay is not charged to them. The registers on port paths lie within 5% of the period or 30 ps of the mean arrival.
 
 .. list-table::
    :header-rows: 1
@@ -142,9 +142,58 @@ Each budget is the part of the clock period that the chip takes outside the bloc
      - 2.5 ns
      -
 
-``cfg_phase`` and ``core_rst_n`` count on ``core_clk``, ``cfg_rst_n`` on ``cfg_clk`` and ``thru_rst_n`` on ``thru_clk``. The resets are synchronized, so their budget only bounds the first synchronizer stage and has no effect on function. Hold is checked with zero outside delay on every port.
+``cfg_phase`` and ``core_rst_n`` count on ``core_clk``, ``cfg_rst_n`` on ``cfg_clk`` and ``thru_rst_n`` on ``thru_clk``. The resets are synchronized, so their budget only bounds the first synchronizer stage and has no effect on function. Hold is checked with zero outside delay on every port. In ``func`` the chain ports are false paths, and ``scan_en`` and ``test_mode`` are held at 0. B0 keeps every budget, and checks hold with 10 ps of uncertainty instead of 5 ps.
 
 The two pass-through stages are the neighbour's pipeline stages placed in this block. Stage A stands at the west edge and stage B at the east edge, and the bus leaves the block two ``thru_clk`` cycles after it enters.
+
+The mean arrivals after the clock port, measured in the top's whole run r07, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 436.3 ps
+     - 324.2 ps
+     - 261.3 ps
+   * - ``cfg_clk``
+     - 424.9 ps
+     - 316.6 ps
+     - 255.3 ps
+   * - ``thru_clk``
+     - 318.2 ps
+     - 243.8 ps
+     - 201.1 ps
+
+The Liberty views count their arcs from the clock pins, so you see this delay when you time the chip. Each view also gives its corner's insertion delay as the minimum and maximum clock tree path of ``core_clk`` and ``thru_clk``, which your clock tree can balance against. The trees' full insertion delay and skew are in the plan, section Clock trees.
+
+Some port paths keep little margin inside the block, so take the budgets as limits, not as estimates. In run r07 the tightest port paths are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slack
+     - Port
+   * - Setup at SS, inputs
+     - +10.3 ps
+     - ``cfg_phase``
+   * - Setup at SS, outputs
+     - +97.6 ps
+     - ``evt_data``
+   * - Hold at FF, inputs
+     - +23.9 ps
+     - ``dfs_ready``
+   * - Hold at FF, outputs
+     - +49.9 ps
+     - ``dfs_data``
+
+Flat timing of the top with its partitions (``make check-flat-timing``), which counts from the mean over every register of the block, leaves +2.0 ps of setup at SS from ``dfs_ready`` and +1.7 ps of hold at FF at ``dfs_data``.
+
+The SDC files find the register at the mean arrival with ``at_mean_arrival``, a procedure of the sign-off environment that they source, so they can be read only where that environment is installed. Elsewhere, give the same budgets against a clock whose edge falls at the mean arrival in the table above.
 
 Scan
 ----
@@ -172,7 +221,32 @@ A chain never mixes ``thru_clk`` and ``core_clk`` flops. Where a chain passes fr
 Power
 -----
 
-The supply enters at bump points on M9 in a regular array, which are the power sources of the block's drop analysis. The static drop is at most 3% per rail from those points to the cells (1% inside a partition and 2% at the top), so the package and the bumps come on top. At the top the grid is an M8 and M9 mesh, with M7 straps down to the partitions' M6 supply pins.
+The block has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal. In the top's LEF abstract each net's pin holds its 106 M9 straps (1.6 um wide at a 5.4 um pitch, the full height of the die) and the M7 and M8 shapes of the mesh below them. At the top the grid is an M8 and M9 mesh, with M7 straps down to the partitions' M6 supply pins (19 straps a net in each partition).
+
+Connect every M9 strap to the chip's grid. The block's drop analysis takes each M9 strap as an ideal source along its whole length, so its figures hold only where your grid holds every strap at the supply.
+
+The requirements allow a static drop of 3% per rail from the chip's supply to the cells. The levels' own limits are 1% inside a partition and 2% at the top, and the A0 whole sign-off runs measured less. The chip's grid, bumps and package may take the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Partition (r06)
+     - Top (r07)
+     - Block (``make check-ir-sum``)
+     - Left to the chip
+   * - ``VDD``
+     - 0.57%
+     - 1.21%
+     - 1.78%
+     - 1.22% (8.5 mV)
+   * - ``VSS``
+     - 0.57%
+     - 0.86%
+     - 1.43%
+     - 1.57% (11.0 mV)
+
+These shares are A0's. B0 adds hold buffers, and its own whole runs will measure the block's drop again. Note that the levels' limits alone would take the whole 3%, so the chip's share rests on the measured drop, not on a limit. The drop is static, with the workload run's power at TT, and its SRAM part is an estimate (section Estimates).
 
 Hand-off views
 --------------
