@@ -251,35 +251,64 @@ These shares are A0's. B0 adds hold buffers, and its own whole runs will measure
 Hand-off views
 --------------
 
-Both revisions are delivered. A0 is closed to the base targets, and B0 is the ECO of A0 to the foundry's updated hold and transition guidance, with the same floorplan, macros, flops and clock tree. The Makefile builds every view from a clean checkout.
+``make handoff`` gathers each level's views of A0 into ``build/handoff/A0/LEVEL``, from the routed layouts in ``build/flow/LEVEL``. The views of B0 will be gathered the same way into ``build/handoff/B0/LEVEL``, from the ECO layouts in ``build/flow/LEVEL_b0``. Each folder holds:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 58
+   :widths: 30 70
 
-   * - View
-     - Levels
-     - Use
-   * - GDS
-     - ``cxd_top``, ``cxd_seg``
-     - layout, with the 19 SRAMs merged in
-   * - LEF abstract
-     - ``cxd_top``, ``cxd_seg``
-     - outline, pins and blockages for the chip's floorplan and router
-   * - Liberty, one file per corner (SS, TT, FF)
-     - ``cxd_top``, ``cxd_seg``
-     - timing for setup at SS (0.63 V, 100 C) and for hold at SS and FF
-   * - Netlist
-     - ``cxd_top``, ``cxd_seg``
-     - gate-level simulation and LVS
-   * - SPEF
-     - ``cxd_top``, ``cxd_seg``
-     - parasitics for flat timing
-   * - SDC, modes ``func`` and ``shift``
-     - ``cxd_top``, ``cxd_seg``
-     - the block's clocks, port budgets and margins
+   * - File
+     - Contents and use
+   * - ``final.gds``
+     - Layout. The top's contains the partition's. The kit has no SRAM layout, so the 19 SRAMs are empty cells, and their layout must be merged in before the chip's DRC and LVS.
+   * - ``LEVEL.lef``
+     - Abstract with outline, signal and supply pins and blockages, for the chip's floorplan and router.
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Timing model, one corner a file: setup at SS (0.63 V, 100 C), hold at SS and FF. Each was written in a session of its own corner and without the outside driver, so your driver's delay adds to the arcs.
+   * - ``final.v``
+     - Netlist, for gate-level simulation, LVS and flat timing. The top's instantiates the partition as ``cxd_seg``, whose netlist is the partition's ``final.v``.
+   * - ``final.spef``
+     - This level's parasitics only. For flat timing, read the partition's once for each of ``u_seg0`` to ``u_seg3``, as ``make check-flat-timing`` does.
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``asap7_margins.sdc``
+     - The level's clocks, port budgets and margins in each mode. B0 adds ``LEVEL.func.b0.sdc``, ``LEVEL.shift.b0.sdc`` and ``asap7_b0.sdc``, which read the A0 files of the same folder.
+   * - ``LEVEL.pins.csv``
+     - Pin order (section Pin order).
 
-Each view exists for A0 and for B0. The SRAMs have typical-only Liberty views, so timing and power that rest on them are estimates in these views too. Timing derates the SRAMs by 10%.
+For the chip you need the top's views. The partition's are needed to time the block flat or to check the top's layout with the partitions in place.
+
+Revisions A0 and B0
+-------------------
+
+A0 is the routed design, closed to the base targets. B0 is a hold and transition ECO on the frozen A0 layout. It has the same RTL, floorplan, macros, flops, pins, pin order and clock tree, and differs only in data cells that the ECO adds (at most 3% of instances) or resizes (at most 5%). Its sign-off configurations, ``signoff/cxd_seg_b0.toml`` and ``signoff/cxd_top_b0.toml``, start from the A0 layout and check that logic, clock tree, ports, pins, pin order and outline are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - A0
+     - B0
+   * - Setup at SS, 21 ps uncertainty
+     - at least 0
+     - at least 0
+   * - Hold at SS and FF in every mode
+     - at least 0 with 5 ps uncertainty
+     - at least 0 with 10 ps uncertainty
+   * - Data transition
+     - 160 ps
+     - 120 ps
+   * - Clock transition at every tree pin
+     - 100 ps
+     - 100 ps
+   * - Hold buffers
+     -
+     - under 7% of cell area
+   * - Constraints
+     - ``constraints/LEVEL.MODE.sdc``
+     - ``constraints/LEVEL.MODE.b0.sdc``, the A0 file with ``constraints/asap7_b0.sdc``
+
+The LEF abstract, the pin order, the outline and the clock tree are the same in both revisions, so a chip floorplan made with A0's abstract stays valid for B0. The netlist, GDS, parasitics and Liberty views differ, because the added and resized cells change the wires and the port arcs. Take these four with the B0 constraints, all from ``build/handoff/B0/LEVEL``, and never time one revision's GDS with the other's Liberty.
+
+No B0 figure has been measured yet, and every measured figure in these notes is A0's. B0's whole sign-off runs will be recorded in ``runs/`` beside those of A0, and their figures will go into the README's table of results, which already previews the B0 targets on the A0 layouts. Note that A0's top is SIGNOFF OPEN on its mutant score (run r07), so the design is not yet signed off.
 
 Pin order
 ---------
@@ -308,4 +337,48 @@ The outline is a 2:1 rectangle with the partitions in the four corners and a hor
 
 The LEF abstract of each revision gives every pin's exact layer and position.
 
-The die is 573.21 x 286.74 um. The west and east pins lie on the spine between 101.44 and 185.30 um from the south edge, on M4 and M6. The north pins lie in one row from 264.40 to 308.75 um from the west edge on every third M7 track, centred on the channel between the upper partitions, with ``core_clk`` nearest the centre. Each partition is 281.61 x 100.44 um, with its pins on the edge that faces the spine.
+The die is 573.21 x 286.74 um. The west and east pins lie on the spine between 101.44 and 185.30 um from the south edge, on M4 and M6. The north pins lie in one row from 264.40 to 308.75 um from the west edge on every third M7 track, centred on the channel between the upper partitions, with ``core_clk`` nearest the centre. Each partition is 281.61 x 100.44 um, with its pins on the edge that faces the spine. In the partition's own frame (R0) its 292 pins lie on the south edge on M3, from 169.0 to 275.9 um from its west edge.
+
+``make handoff`` writes each level's pin order from its LEF abstract as ``LEVEL.pins.csv``. It has one line a signal pin with the columns ``pin``, ``direction``, ``edge``, ``layer``, ``x_um`` and ``y_um`` (the pin's centre from the level's lower-left corner), edge by edge (west, north, east, south) in the order of position. The top has 990 signal pins and the partition 292. The file is the same for A0 and B0.
+
+Estimates
+---------
+
+The SRAMs are the kit's fakeram macros, whose Liberty views are typical only. Timing uses the typical view at every corner, with a 10% derate on the SRAM cells instead of the 5% of the logic. These figures rest on the fakeram views and are estimates:
+
+* the slack of every path that starts or ends at an SRAM, at both levels and in both revisions
+* the block's power, 39.6 mW per partition (27.0 mW of it in SRAMs, run r06) and 190.3 mW in all (run r07), whose SRAM part is what the Liberty views and the fixed SRAM powers of the sign-off limits give
+* the static drop and the chip's share of it (section Power)
+* the outline and the SRAM pin channels, which follow the fakeram abstracts, and the SRAM layout, which the GDS holds as empty cells
+
+What the views leave out
+------------------------
+
+The views, and the sign-off runs behind them, do not cover the items below. Check them at the chip, or accept them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - What is left out
+   * - Timing inside the block
+     - The top's Liberty views model the block at its ports. Timing inside, the partitions' included, is folded into their arcs and cannot be re-timed from them. The top's sign-off timed the partitions through the partition's Liberty view, not flat.
+   * - Paths across the partition boundary
+     - Only flat timing (``make check-flat-timing``) times them whole. On A0 they meet setup by +154.9 ps at SS and hold by +39.1 ps at FF, and hold rests on the partition's own output margin (plan, section Partition port budgets). B0 has no flat timing yet.
+   * - Crosstalk and noise
+     - No crosstalk delay or noise analysis was run at either level. One set of extraction rules serves every corner.
+   * - Antenna
+     - The kit has no antenna rules, so no antenna check was run. Check the merged chip.
+   * - DRC
+     - The deck ran on a sample of windows (64 of 319 in the partition, 337 of 1,682 at the top), markers in the rules that stock blocks break too were not judged, and the SRAMs were black boxes.
+   * - LVS
+     - The kit has no LVS deck. The metal and vias of the GDS were traced to the cells' pins, no device was extracted, and the top's check stopped at the partition's pins.
+   * - Drop and electromigration
+     - The drop analysis is static with ideal sources on the M9 straps. No dynamic drop was analysed, and no electromigration limit was judged.
+   * - Power
+     - Switching activity comes from a simulation without cell delays, so glitch power is left out.
+   * - Equivalence
+     - The netlists are proved equal to the RTL with ``scan_en`` and ``test_mode`` at 0 and without ``scan_out``. Scan shifting is shown by simulation (``make check-scan``), not by proof.
+   * - Clock domain crossings
+     - Mode ``shift`` was not searched. The reset and chain input crossings are listed with a reason and not verified, and Gray coding, pulse widths and data stability are left to the testbench.
