@@ -5,15 +5,17 @@ set files [lrange $argv 2 end]
 
 # read the figures of each session
 set rows {}
+set coverage {}
 foreach file $files {
     set channel [open $file]
     set line [string trim [read $channel]]
     close $channel
-    if {[llength $line] != 8 || ![string is double -strict [lindex $line 2]]} {
+    if {[llength $line] != 10 || ![string is double -strict [lindex $line 2]] || ![string is integer -strict [lindex $line 9]]} {
         puts "flat: FAIL unparsed figures in $file: '$line'"
         exit 1
     }
-    dict set rows "[lindex $line 0] [lindex $line 1]" [lrange $line 2 end]
+    dict set rows "[lindex $line 0] [lindex $line 1]" [lrange $line 2 7]
+    dict set coverage "[lindex $line 0] [lindex $line 1]" [lrange $line 8 9]
 }
 set missing {}
 foreach {mode corner} $sessions {
@@ -39,10 +41,26 @@ if {[llength $missing]} {
     exit 1
 }
 
+# every session must have timed all four copies, each on its own parasitics
+set short {}
+dict for {session figures} $coverage {
+    lassign $figures copies files
+    puts "flat: $session timed $copies partition copies with parasitics, $files parasitics files read"
+    if {$copies != 4 || $files != 5} {
+        lappend short $session
+    }
+}
+if {[llength $short]} {
+    puts "flat: FAIL sessions without all four copies on their own parasitics: [join $short {, }]"
+    exit 1
+}
+set sessions_run [dict keys $rows]
+puts "flat: [llength $sessions_run] sessions ([join $sessions_run {, }]), each with 4 partition copies and 5 parasitics files"
+
 lassign [dict get $worst setup] setup setup_at setup_tns
 lassign [dict get $worst hold] hold hold_at hold_tns
-set figure [format "worst setup %.2f ps (%s, TNS %.2f ps), worst hold %.2f ps (%s, TNS %.2f ps), across the boundary setup %.2f ps, hold %.2f ps" \
-    $setup $setup_at $setup_tns $hold $hold_at $hold_tns [lindex [dict get $worst setup_across] 0] [lindex [dict get $worst hold_across] 0]]
+set figure [format "worst setup %.2f ps (%s, TNS %.2f ps), worst hold %.2f ps (%s, TNS %.2f ps), across the boundary setup %.2f ps, hold %.2f ps, %d sessions with 4 partition copies each" \
+    $setup $setup_at $setup_tns $hold $hold_at $hold_tns [lindex [dict get $worst setup_across] 0] [lindex [dict get $worst hold_across] 0] [llength $sessions_run]]
 set rows {}
 if {$setup < 0} {
     lappend rows flat_setup_slack_ps [format "%.2f ps at %s, TNS %.2f ps, flat timing of both levels" $setup $setup_at $setup_tns]

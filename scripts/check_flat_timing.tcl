@@ -5,7 +5,7 @@ set partition_netlist $::env(FLOW_PARTITION)
 set mode $::env(FLOW_MODE)
 set corner $::env(FLOW_CORNER)
 set report $::env(CHECK_REPORT)
-set sdc constraints/cxd_top.$mode.sdc
+set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/cxd_top.$mode.sdc"}]
 set top_parasitics [file join [file dirname $top_netlist] final.spef]
 set partition_parasitics [file join [file dirname $partition_netlist] final.spef]
 source flow/asap7.tcl
@@ -24,7 +24,7 @@ proc picoseconds {text label} {
 }
 
 # link both levels' final netlists flat
-puts "flat: mode $mode, corner $corner"
+puts "flat: mode $mode, corner $corner, $sdc, top $top_netlist, partition $partition_netlist"
 foreach file [list $top_netlist $partition_netlist $top_parasitics $partition_parasitics $sdc] {
     if {![file exists $file]} {
         verdict FAIL "missing $file"
@@ -51,11 +51,10 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# read each level's extracted parasitics, the partition's once for each copy
-# The kit has one set of extraction rules, so one extraction serves every corner.
-read_spef $top_parasitics
+# give each partition copy its own reading of the partition's parasitics
+set copy_parasitics {}
 foreach name $names {
-    read_spef -path $name $partition_parasitics
+    dict set copy_parasitics $name $partition_parasitics
 }
 
 # apply a fault for the check's own test
@@ -64,7 +63,30 @@ if {[info exists ::env(CHECK_FAULT)]} {
     source $::env(CHECK_FAULT)
 }
 
-# every driver with a load must have parasitics
+# read each level's extracted parasitics
+# The kit has one set of extraction rules, so one extraction serves every corner.
+read_spef $top_parasitics
+puts "flat: top parasitics from $top_parasitics"
+set files_read 1
+set bare {}
+foreach name $names {
+    if {![dict exists $copy_parasitics $name]} {
+        puts "flat: $name has no parasitics file"
+        lappend bare $name
+        continue
+    }
+    set file [dict get $copy_parasitics $name]
+    if {![file exists $file]} {
+        verdict FAIL "missing $file, the parasitics of $name"
+    }
+    read_spef -path $name $file
+    puts "flat: $name parasitics from $file"
+    incr files_read
+}
+set copies [expr {[llength $names] - [llength $bare]}]
+puts "flat: [llength $names] partition copies, $copies with parasitics, $files_read parasitics files read"
+
+# every driver with a load must have parasitics, counted for the top and each copy
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 set unannotated {}
 foreach line [lrange [split $text \n] 1 end] {
@@ -77,7 +99,24 @@ foreach line [lrange [split $text \n] 1 end] {
         lappend unannotated $name
     }
 }
-puts "flat: [llength $unannotated] loaded drivers without parasitics"
+set owners [concat $names top]
+set counts {}
+foreach owner $owners {
+    dict set counts $owner 0
+}
+foreach name $unannotated {
+    set owner [lindex [split $name /] 0]
+    dict incr counts [expr {$owner in $names ? $owner : "top"}]
+}
+puts "flat: loaded drivers without parasitics: [join [lmap owner $owners { string cat "$owner [dict get $counts $owner]" }] {, }]"
+foreach name $names {
+    if {[dict get $counts $name] && $name ni $bare} {
+        lappend bare $name
+    }
+}
+if {[llength $bare]} {
+    verdict FAIL "copies without parasitics: [join [lsort $bare] {, }] ([llength $unannotated] loaded drivers without parasitics)"
+}
 if {[llength $unannotated]} {
     verdict FAIL "[llength $unannotated] loaded drivers without parasitics, such as [lrange $unannotated 0 2]"
 }
@@ -136,8 +175,8 @@ foreach side {max min} {
 
 # figures for the summary of all modes and corners
 set channel [open $report.figures w]
-puts $channel [format "%s %s %.2f %.2f %.2f %.2f %.2f %.2f" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns \
-    [dict get $crossing setup] [dict get $crossing hold]]
+puts $channel [format "%s %s %.2f %.2f %.2f %.2f %.2f %.2f %d %d" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns \
+    [dict get $crossing setup] [dict get $crossing hold] $copies $files_read]
 close $channel
 
 set figure [format "setup WNS %.2f ps TNS %.2f ps, hold WNS %.2f ps TNS %.2f ps, across the boundary setup %.2f ps hold %.2f ps" \
