@@ -395,7 +395,7 @@ The partition has 292 pins: ``core_clk``, ``rst_n``, one sample lane (``smp_``),
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A flop stands right behind every partition port on both sides of the boundary, so a path across the boundary runs from a flop of one level to a flop of the other, and the period is split between the two. The partition's constraints (``constraints/cxd_seg.func.sdc`` and ``cxd_seg.shift.sdc``, repeated in ``signoff/cxd_seg.toml``) give each side half of it, counted from the partition's mean register clock arrival:
+A flop stands right behind every functional partition port on both sides of the boundary, so a path across the boundary runs from a flop of one level to a flop of the other, and the period is split between the two. The partition's constraints (``constraints/cxd_seg.func.sdc`` and ``cxd_seg.shift.sdc``, repeated in ``signoff/cxd_seg.toml``) give each side half of it, counted from the partition's mean register clock arrival:
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +456,7 @@ The maximum budgets stand. At SS each side keeps at least 48 ps of its 347 ps, a
 
 The minimum output budget of 0 is not kept on the top's side. The top registers that take partition outputs (``u_regs.seg_rdata`` and the receive queues of ``u_merge`` and ``u_events``) stand close to the pins, and their clock arrives later than the clock that the partition's own run assumes at its outputs. They therefore need the partition's outputs to stay stable about 26 ps (FF) and 73 ps (SS) longer than the budget asks. Hold across the boundary is met only because the partition's outputs are slower than their budget requires, by 42.8 ps or more at FF, and only flat timing shows it. Run flat timing after any hold or transition repair that shortens a partition's output paths, as the B0 ECO may.
 
-In ``shift`` the partition's chain ports run straight to the block's own scan ports, with no flop in the top. The top's side of those paths is the chip's 2.5 ns plus about 0.3 ns of the top's wires, which overruns the partition's 2.5 ns, but the 10 ns shift period absorbs it. The minimum budgets and their margins are the same as in ``func``.
+In ``shift`` the partition's chain ports run straight to the block's own scan ports, with no flop in the top. The top's side of those paths is the chip's 2.5 ns plus about 0.3 ns of the top's wires, which overruns the partition's 2.5 ns, but the 10 ns shift period absorbs it. The minimum budgets are those of ``func``, and the chain inputs add hold paths across the boundary, which meet by +41.3 ps at FF, with 19.8 ps kept by the top (the flat session above).
 
 Floorplan
 ---------
