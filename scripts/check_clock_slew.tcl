@@ -6,20 +6,31 @@ set build_dir [file dirname $layout]
 set limit $::env(FLOW_CLOCK_SLEW_LIMIT)
 set mode $::env(FLOW_MODE)
 set corner $::env(FLOW_CORNER)
+set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/$level.$mode.sdc"}]
 source flow/asap7.tcl
 source flow/settings/$level.tcl
+if {[info exists ::env(CHECK_PARTITION_VIEWS)]} {
+    set partition_views $::env(CHECK_PARTITION_VIEWS)
+}
 
 # load the layout with its parasitics at one corner
-puts "check: $level, mode $mode, corner $corner, $layout"
+puts "check: $level, mode $mode, corner $corner, $layout with $sdc"
+foreach file [list $layout $build_dir/final.spef $sdc] {
+    if {![file exists $file]} {
+        puts "check: FAIL missing $file"
+        exit 1
+    }
+}
 foreach lib [corner_libs $corner] {
     read_liberty $lib
 }
 if {$level eq "cxd_top"} {
     read_liberty $partition_views/cxd_seg_$corner.lib
+    puts "check: partition timing from $partition_views/cxd_seg_$corner.lib"
 }
 read_db $layout
 set ::clock_tree_built 1
-read_sdc constraints/$level.$mode.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final.spef
 set block [ord::get_db_block]
@@ -54,7 +65,7 @@ foreach net [$block getNets] {
 }
 puts "check: [llength $pins] clock network pins"
 if {![llength $pins]} {
-    puts "check: FAIL  no clock network found"
+    puts "check: FAIL no clock network found"
     exit 1
 }
 
@@ -72,7 +83,7 @@ foreach name $pins {
         lappend over $name
     }
 }
-set verdict [expr {[llength $over] ? "FAIL" : "pass"}]
+set verdict [expr {[llength $over] ? "FAIL" : "PASS"}]
 puts [format "check: %-4s worst clock slew %.1f ps at %s, %d pins over %s ps %s" \
     $verdict $worst $where [llength $over] $limit [lrange $over 0 4]]
 if {[llength $over]} {

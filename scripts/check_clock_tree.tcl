@@ -24,7 +24,10 @@ foreach lib [corner_libs $corner] {
     read_liberty $lib
 }
 if {$level eq "cxd_top"} {
-    read_liberty [file join [file dirname [file dirname $netlist]] cxd_seg views cxd_seg_$corner.lib]
+    set views [expr {[info exists ::env(CHECK_PARTITION_VIEWS)] ? $::env(CHECK_PARTITION_VIEWS) \
+        : [file join [file dirname [file dirname $netlist]] cxd_seg views]}]
+    puts "clock: partition timing from $views/cxd_seg_$corner.lib"
+    read_liberty $views/cxd_seg_$corner.lib
 }
 read_verilog $netlist
 link_design $level

@@ -5,6 +5,8 @@ source scripts/check_layout.tcl
 
 # The limit is B0's, after the ECO, so on an A0 layout the figure is a preview of what the ECO starts from.
 set limit 7.0
+set preview [expr {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) eq "B0" ? "" : " (B0 preview)"}]
+set after [expr {$preview eq "" ? "" : " after the ECO"}]
 
 # Hold repair names each buffer that it inserts hold1, hold2 and so on, and later repairs keep the name when
 # they resize one.
@@ -50,7 +52,7 @@ set misses {}
 set pending {}
 if {$share >= $limit} {
     lappend misses [format "%s %.2f%%" $level $share]
-    lappend pending hold_buffer_area_${level}_pct [format "%.2f%% of cell area in hold buffers (B0 preview), under %.0f%% after the ECO" $share $limit]
+    lappend pending hold_buffer_area_${level}_pct [format "%.2f%% of cell area in hold buffers%s, under %.0f%%%s" $share $preview $limit $after]
 }
 set figure [format "%.2f%% of %s's cell area" $share $level]
 if {$level eq "cxd_top"} {
@@ -61,11 +63,11 @@ if {$level eq "cxd_top"} {
     puts [format "hold: design, top and %d partitions, %.1f um2 of %.1f um2 (%.2f%%)" $partitions $design_hold $design_area $design_share]
     if {$design_share >= $limit} {
         lappend misses [format "design %.2f%%" $design_share]
-        lappend pending hold_buffer_area_design_pct [format "%.2f%% of cell area in hold buffers (B0 preview), under %.0f%% after the ECO" $design_share $limit]
+        lappend pending hold_buffer_area_design_pct [format "%.2f%% of cell area in hold buffers%s, under %.0f%%%s" $design_share $preview $limit $after]
     }
     append figure [format ", %.2f%% of the design's" $design_share]
 }
 if {[llength $misses]} {
-    verdict FAIL "hold buffers $figure, not under [format %.0f $limit]% in [join $misses {, }] (B0 preview)" $pending
+    verdict FAIL "hold buffers $figure, not under [format %.0f $limit]% in [join $misses {, }]$preview" $pending
 }
-verdict PASS "hold buffers $figure, under [format %.0f $limit]% (B0 preview)"
+verdict PASS "hold buffers $figure, under [format %.0f $limit]%$preview"

@@ -30,6 +30,7 @@ def sha256(path):
 
 def level_drops(level):
     """The drop of each rail in percent, from a whole sign-off run of the level, or the reason there is none."""
+    level = dict(zip(LEVELS, args.folders))[level]
     folder = args.signoff / level
     report = folder / "report.json"
     if not report.exists():
@@ -41,12 +42,17 @@ def level_drops(level):
     if run.get("verdict") in ("PARTIAL", None) or "ir" in run.get("not_run", []):
         return None, f"no whole sign-off run of {level} (verdict {run.get('verdict')}, ir not run)"
 
-    # A run of an older layout tells nothing of this one.
+    # A run of an older layout tells nothing of this one. The layout is matched by content, so that a
+    # run read through another path to the same file still counts.
     if args.layouts:
         layout = args.layouts / level / "final.def"
-        recorded = next((digest for name, digest in run.get("inputs", {}).items() if name.endswith(f"{level}/final.def")), None)
-        if recorded is None or not layout.exists() or recorded != sha256(layout):
+        if not layout.exists():
+            return None, f"no layout at {layout}"
+        digest = sha256(layout)
+        recorded = [name for name, value in run.get("inputs", {}).items() if name.endswith("/final.def") and value == digest]
+        if not recorded:
             return None, f"the sign-off run of {level} is not of the current {layout}"
+        print(f"ir: {level} run {folder} read {recorded[0]}, the same as {layout}")
 
     ir = run.get("checks", {}).get("ir")
     if not ir or ir.get("status") not in ("pass", "fail"):
@@ -73,6 +79,8 @@ parser.add_argument("--signoff", type=pathlib.Path, default=pathlib.Path("build/
 parser.add_argument("--layouts", type=pathlib.Path, help="flow folder whose final.def each run must be of")
 parser.add_argument("--limit", type=float, default=3.0)
 parser.add_argument("--pending")
+parser.add_argument("--folders", nargs=2, default=list(LEVELS), metavar=("PARTITION", "TOP"),
+                    help="folder names of the partition's and the top's runs and layouts")
 args = parser.parse_args()
 
 # read each level's drops

@@ -6,12 +6,30 @@ CHECK_MODES := func shift
 CHECK_CORNERS := SS FF
 CHECK_TARGETS := check-flat-timing check-vt-share check-utilization check-hold-buffers check-clock-tree check-ir-sum
 CHECK_BAD_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS))
+CHECK_SIGNOFF := build/signoff
 
-.PHONY: checks $(CHECK_TARGETS) $(CHECK_BAD_TARGETS)
+# B0 checks and their bad inputs
+CHECK_B0_TARGETS := check-clock-slew-b0 $(addsuffix -b0,$(CHECK_TARGETS)) check-eco-size-b0
+CHECK_B0_BAD_TARGETS := check-clock-slew-b0-bad check-flat-timing-b0-bad check-eco-size-bad
+
+.PHONY: checks checks-b0 $(CHECK_TARGETS) $(CHECK_BAD_TARGETS) $(CHECK_B0_TARGETS) $(CHECK_B0_BAD_TARGETS)
 
 # The checks read the layouts as they stand and never rebuild them, so that they can run beside the flow and
 # sign-off. They take half the flow's threads for the same reason.
-$(CHECK_TARGETS) $(CHECK_BAD_TARGETS): THREADS := 4
+$(CHECK_TARGETS) $(CHECK_BAD_TARGETS) $(CHECK_B0_TARGETS) $(CHECK_B0_BAD_TARGETS): THREADS := 4
+
+# Revision of the layouts. A0 stands in each level's own folder. B0 stands in LEVEL_b0, with its own
+# constraints, and its logs go to a folder of their own.
+REVISION := A0
+REVISION_FOLDER :=
+REVISION_SDC :=
+CHECK_DIR := $(CHECK_BUILD)
+CHECK_RUN := $(CHECK_TARGETS) $(CHECK_BAD_TARGETS)
+checks-b0 $(CHECK_B0_TARGETS) $(CHECK_B0_BAD_TARGETS): REVISION := B0
+checks-b0 $(CHECK_B0_TARGETS) $(CHECK_B0_BAD_TARGETS): REVISION_FOLDER := _b0
+checks-b0 $(CHECK_B0_TARGETS) $(CHECK_B0_BAD_TARGETS): REVISION_SDC := .b0
+checks-b0 $(CHECK_B0_TARGETS) $(CHECK_B0_BAD_TARGETS): CHECK_DIR := $(CHECK_DIR)/b0
+checks-b0: CHECK_RUN := $(CHECK_B0_TARGETS) $(CHECK_B0_BAD_TARGETS)
 
 # Run one session of a check, show its figures as they come, keep its log and give its exit status.
 # $(call check_session,LOG,PREFIX,COMMAND)
@@ -30,7 +48,7 @@ endef
 # A check must refuse its bad input with a verdict that names the fault, and not just stop.
 # $(call refuse,TARGET,PREFIX,LOG,COMMAND,FAULT,PATTERN)
 define refuse
-mkdir -p $(CHECK_BUILD); \
+mkdir -p $(CHECK_DIR); \
 if $(4) > $(3) 2>&1; then \
 	grep "^$(2):" $(3) | tail -3; echo "$(1): FAIL, the check passed $(5)"; exit 1; \
 fi; \
@@ -41,72 +59,107 @@ fi; \
 echo "$(1): PASS, the check refused $(5), as it must"
 endef
 
-# every check and its bad input, with a table of results and the rows for the pending list
-checks:
-	@mkdir -p $(CHECK_BUILD)
-	@rm -f $(CHECK_BUILD)/results $(CHECK_BUILD)/pending
+# every check of a revision and its bad inputs, with a table of results and the rows for the pending list
+checks checks-b0:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/results $(CHECK_DIR)/pending
+	@echo "$@: $(REVISION) layouts in $(BUILD)/LEVEL$(REVISION_FOLDER), logs in $(CHECK_DIR)"
 	@status=0; \
 	begin=$$(date +%s); \
-	for target in $(CHECK_TARGETS) $(CHECK_BAD_TARGETS); do \
+	for target in $(CHECK_RUN); do \
 		start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$target; then result=PASS; else result=FAIL; status=1; fi; \
-		echo "$$target $$result $$(( $$(date +%s) - start ))" >> $(CHECK_BUILD)/results; \
+		echo "$$target $$result $$(( $$(date +%s) - start ))" >> $(CHECK_DIR)/results; \
 	done; \
-	echo "checks: results"; \
-	awk '{ printf "checks:   %-24s %-4s %4d s\n", $$1, $$2, $$3 }' $(CHECK_BUILD)/results; \
-	echo "checks: $$(( $$(date +%s) - begin )) s in all"; \
-	cat $(CHECK_BUILD)/*.pending > $(CHECK_BUILD)/pending 2>/dev/null || true; \
-	if [ -s $(CHECK_BUILD)/pending ]; then \
-		echo "checks: rows for signoff/pending, also in $(CHECK_BUILD)/pending"; cat $(CHECK_BUILD)/pending; \
+	echo "$@: results"; \
+	awk '{ printf "$@:   %-26s %-4s %4d s\n", $$1, $$2, $$3 }' $(CHECK_DIR)/results; \
+	echo "$@: $$(( $$(date +%s) - begin )) s in all"; \
+	cat $(CHECK_DIR)/*.pending > $(CHECK_DIR)/pending 2>/dev/null || true; \
+	if [ -s $(CHECK_DIR)/pending ]; then \
+		echo "$@: rows for signoff/pending, also in $(CHECK_DIR)/pending"; cat $(CHECK_DIR)/pending; \
 	fi; \
+	echo "$@: $$(grep -c ' PASS ' $(CHECK_DIR)/results) passed, $$(grep -c ' FAIL ' $(CHECK_DIR)/results) failed"; \
+	if [ $$status = 0 ]; then echo "$@: PASS"; else echo "$@: FAIL"; fi; \
 	exit $$status
 
-# flat timing of both levels' final netlists, in each mode and corner, with the top's constraints
+# clock transition at every pin of the clock network, in every mode at every corner
+# The A0 check stands in the Makefile and writes into the flow folders, so this one serves B0 alone.
+CHECK_SLEW_CORNERS := SS TT FF
+CHECK_SLEW_LIMIT := 100
+CHECK_SLEW_RUN = FLOW_CLOCK_SLEW_LIMIT=$(CHECK_SLEW_LIMIT) CHECK_PARTITION_VIEWS=$(BUILD)/cxd_seg$(REVISION_FOLDER)/views
+check-clock-slew-b0:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for level in $(CHECK_LEVELS); do \
+		for mode in $(CHECK_MODES); do \
+			for corner in $(CHECK_SLEW_CORNERS); do \
+				$(call check_session,$(CHECK_DIR)/clock_slew.$$level.$$mode.$$corner.log,check,FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+					CHECK_SDC=constraints/$$level.$$mode$(REVISION_SDC).sdc $(CHECK_SLEW_RUN) \
+					$(call layout_check,$$level,scripts/check_clock_slew.tcl,$(BUILD)/$${level}$(REVISION_FOLDER)/finish.odb)) || status=1; \
+			done; \
+		done; \
+	done; \
+	$(call check_result,$@,check,$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_SLEW_CORNERS),$(CHECK_DIR)/clock_slew.$(level).$(mode).$(corner).log))))
+
+# The check must refuse the B0 partition with its clock root buffer cut to the weakest size.
+check-clock-slew-b0-bad:
+	@$(call refuse,$@,check,$(CHECK_DIR)/clock_slew.bad.log,FLOW_MODE=func FLOW_CORNER=SS \
+		CHECK_SDC=constraints/cxd_seg.func$(REVISION_SDC).sdc $(CHECK_SLEW_RUN) FLOW_WEAK_CLOCK_BUFFER=clkbuf_0_core_clk \
+		$(call layout_check,cxd_seg,scripts/check_clock_slew.tcl,$(BUILD)/cxd_seg$(REVISION_FOLDER)/finish.odb),a weakened clock root,pins over $(CHECK_SLEW_LIMIT) ps)
+
+# flat timing of both levels' final netlists, in each mode and corner, with the top's constraints and every
+# partition copy on the partition's parasitics
 FLAT_SESSIONS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode) $(corner)))
-check-flat-timing:
-	@mkdir -p $(CHECK_BUILD)
-	@rm -f $(CHECK_BUILD)/flat_timing.*.figures $(CHECK_BUILD)/flat_timing.pending
+FLAT_RUN = FLOW_PARTITION=$(BUILD)/cxd_seg$(REVISION_FOLDER)/final.v \
+	$(call layout_check,cxd_top,scripts/check_flat_timing.tcl,$(BUILD)/cxd_top$(REVISION_FOLDER)/final.v)
+check-flat-timing check-flat-timing-b0:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/flat_timing.*.figures $(CHECK_DIR)/flat_timing.pending
 	@status=0; \
 	for mode in $(CHECK_MODES); do \
 		for corner in $(CHECK_CORNERS); do \
-			$(call check_session,$(CHECK_BUILD)/flat_timing.$$mode.$$corner.log,flat,FLOW_MODE=$$mode FLOW_CORNER=$$corner \
-				FLOW_PARTITION=$(BUILD)/cxd_seg/final.v CHECK_REPORT=$(CHECK_BUILD)/flat_timing.$$mode.$$corner \
-				$(call layout_check,cxd_top,scripts/check_flat_timing.tcl,$(BUILD)/cxd_top/final.v)) || status=1; \
+			$(call check_session,$(CHECK_DIR)/flat_timing.$$mode.$$corner.log,flat,FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+				CHECK_SDC=constraints/cxd_top.$$mode$(REVISION_SDC).sdc CHECK_REPORT=$(CHECK_DIR)/flat_timing.$$mode.$$corner \
+				$(FLAT_RUN)) || status=1; \
 		done; \
 	done; \
-	tclsh scripts/check_flat_summary.tcl $(CHECK_BUILD)/flat_timing.pending "$(FLAT_SESSIONS)" \
-		$$(ls $(CHECK_BUILD)/flat_timing.*.figures 2>/dev/null) \
-		> $(CHECK_BUILD)/flat_timing.log || status=1; \
-	cat $(CHECK_BUILD)/flat_timing.log; \
-	$(call check_result,check-flat-timing,flat,$(CHECK_BUILD)/flat_timing.log)
+	tclsh scripts/check_flat_summary.tcl $(CHECK_DIR)/flat_timing.pending "$(FLAT_SESSIONS)" \
+		$$(ls $(CHECK_DIR)/flat_timing.*.figures 2>/dev/null) \
+		> $(CHECK_DIR)/flat_timing.log || status=1; \
+	cat $(CHECK_DIR)/flat_timing.log; \
+	$(call check_result,$@,flat,$(CHECK_DIR)/flat_timing.log)
 
-# The check must refuse the layout with u_seg1's clock root held back, which breaks hold into u_seg1.
-check-flat-timing-bad:
-	@$(call refuse,check-flat-timing-bad,flat,$(CHECK_BUILD)/flat_bad.log,FLOW_MODE=func FLOW_CORNER=SS \
-		FLOW_PARTITION=$(BUILD)/cxd_seg/final.v CHECK_REPORT=$(CHECK_BUILD)/flat_bad \
-		CHECK_FAULT=tests/checks/flat_timing_bad.tcl \
-		$(call layout_check,cxd_top,scripts/check_flat_timing.tcl,$(BUILD)/cxd_top/final.v),a late clock root in u_seg1,hold WNS -)
+# The check must refuse the layout with u_seg1's clock root held back, which breaks hold into u_seg1, and
+# the layout with u_seg2 left without parasitics.
+check-flat-timing-bad check-flat-timing-b0-bad:
+	@$(call refuse,$@,flat,$(CHECK_DIR)/flat_bad.log,FLOW_MODE=func FLOW_CORNER=SS \
+		CHECK_SDC=constraints/cxd_top.func$(REVISION_SDC).sdc CHECK_REPORT=$(CHECK_DIR)/flat_bad \
+		CHECK_FAULT=tests/checks/flat_timing_bad.tcl $(FLAT_RUN),a late clock root in u_seg1,hold WNS -)
+	@$(call refuse,$@,flat,$(CHECK_DIR)/flat_copies.bad.log,FLOW_MODE=func FLOW_CORNER=SS \
+		CHECK_SDC=constraints/cxd_top.func$(REVISION_SDC).sdc CHECK_REPORT=$(CHECK_DIR)/flat_copies_bad \
+		CHECK_FAULT=tests/checks/flat_parasitics_bad.tcl $(FLAT_RUN),a copy without parasitics,copies without parasitics: u_seg2)
 
 # Checks on each level's final layout, the partition first, since the top's session adds its figures once
 # for each copy.
 # $(call level_check_rules,TARGET,PREFIX,SCRIPT)
 define level_check_rules
-$(1):
-	@mkdir -p $(CHECK_BUILD)
-	@rm -f $(CHECK_BUILD)/$(2).*.figures $(CHECK_BUILD)/$(2).pending
+$(1) $(1)-b0:
+	@mkdir -p $$(CHECK_DIR)
+	@rm -f $$(CHECK_DIR)/$(2).*.figures $$(CHECK_DIR)/$(2).pending
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
-		$$(call check_session,$(CHECK_BUILD)/$(2).$$$$level.log,$(2),CHECK_FIGURES=$(CHECK_BUILD)/$(2).$$$$level.figures \
-			CHECK_PARTITION_FIGURES=$(CHECK_BUILD)/$(2).cxd_seg.figures CHECK_PENDING=$(CHECK_BUILD)/$(2).pending \
-			$$(call layout_check,$$$$level,$(3),$(BUILD)/$$$$level/finish.odb)) || status=1; \
+		$$(call check_session,$$(CHECK_DIR)/$(2).$$$$level.log,$(2),CHECK_REVISION=$$(REVISION) \
+			CHECK_FIGURES=$$(CHECK_DIR)/$(2).$$$$level.figures CHECK_PARTITION_FIGURES=$$(CHECK_DIR)/$(2).cxd_seg.figures \
+			CHECK_PENDING=$$(CHECK_DIR)/$(2).pending \
+			$$(call layout_check,$$$$level,$(3),$$(BUILD)/$$$${level}$$(REVISION_FOLDER)/finish.odb)) || status=1; \
 	done; \
-	$$(call check_result,$(1),$(2),$(foreach level,$(CHECK_LEVELS),$(CHECK_BUILD)/$(2).$(level).log))
+	$$(call check_result,$$@,$(2),$$(foreach level,$(CHECK_LEVELS),$$(CHECK_DIR)/$(2).$$(level).log))
 endef
 $(eval $(call level_check_rules,check-vt-share,vt,scripts/check_vt_share.tcl))
 
 # The check must refuse a partition in which half the logic cells are SLVT.
 check-vt-share-bad:
-	@$(call refuse,check-vt-share-bad,vt,$(CHECK_BUILD)/vt.bad.log,\
+	@$(call refuse,check-vt-share-bad,vt,$(CHECK_DIR)/vt.bad.log,\
 		$(call layout_check,cxd_seg,scripts/check_vt_share.tcl,tests/checks/vt_share_bad.def),half the cells in SLVT,over 32%)
 
 $(eval $(call level_check_rules,check-utilization,utilization,scripts/check_utilization.tcl))
@@ -114,54 +167,90 @@ $(eval $(call level_check_rules,check-utilization,utilization,scripts/check_util
 # The check must refuse a partition core that is nearly empty, and a top whose partitions stand 48 um apart
 # with a buffer between them.
 check-utilization-bad:
-	@$(call refuse,check-utilization-bad,utilization,$(CHECK_BUILD)/utilization.bad.log,\
+	@$(call refuse,check-utilization-bad,utilization,$(CHECK_DIR)/utilization.bad.log,\
 		$(call layout_check,cxd_seg,scripts/check_utilization.tcl,tests/checks/utilization_bad.def),a nearly empty partition,planned 63%)
-	@$(call refuse,check-utilization-bad,utilization,$(CHECK_BUILD)/channel.bad.log,\
+	@$(call refuse,check-utilization-bad,utilization,$(CHECK_DIR)/channel.bad.log,\
 		$(call layout_check,cxd_top,scripts/check_utilization.tcl,tests/checks/channel_bad.def),a wide channel with a buffer in it,at most 12 um)
 
 $(eval $(call level_check_rules,check-hold-buffers,hold,scripts/check_hold_buffers.tcl))
 
 # The check must refuse a partition in which hold buffers take a quarter of the cell area.
 check-hold-buffers-bad:
-	@$(call refuse,check-hold-buffers-bad,hold,$(CHECK_BUILD)/hold.bad.log,\
+	@$(call refuse,check-hold-buffers-bad,hold,$(CHECK_DIR)/hold.bad.log,\
 		$(call layout_check,cxd_seg,scripts/check_hold_buffers.tcl,tests/checks/hold_buffers_bad.def),a quarter of the area in hold buffers,not under 7%)
 
 # clock skew and insertion delay of each level and mode at the slow and fast corners
-check-clock-tree:
-	@mkdir -p $(CHECK_BUILD)
+check-clock-tree check-clock-tree-b0:
+	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
 		for mode in $(CHECK_MODES); do \
 			for corner in $(CHECK_CORNERS); do \
-				$(call check_session,$(CHECK_BUILD)/clock_tree.$$level.$$mode.$$corner.log,clock,FLOW_MODE=$$mode FLOW_CORNER=$$corner \
-					$(call layout_check,$$level,scripts/check_clock_tree.tcl,$(BUILD)/$$level/final.v)) || status=1; \
+				$(call check_session,$(CHECK_DIR)/clock_tree.$$level.$$mode.$$corner.log,clock,FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+					CHECK_SDC=constraints/$$level.$$mode$(REVISION_SDC).sdc CHECK_PARTITION_VIEWS=$(BUILD)/cxd_seg$(REVISION_FOLDER)/views \
+					$(call layout_check,$$level,scripts/check_clock_tree.tcl,$(BUILD)/$${level}$(REVISION_FOLDER)/final.v)) || status=1; \
 			done; \
 		done; \
 	done; \
-	$(call check_result,check-clock-tree,clock,$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECK_BUILD)/clock_tree.$(level).$(mode).$(corner).log))))
+	$(call check_result,$@,clock,$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/clock_tree.$(level).$(mode).$(corner).log))))
 
 # The check must refuse a partition whose clock is declared on a port that reaches no clock pin.
 check-clock-tree-bad:
-	@$(call refuse,check-clock-tree-bad,clock,$(CHECK_BUILD)/clock_tree.bad.log,FLOW_MODE=func FLOW_CORNER=SS \
+	@$(call refuse,check-clock-tree-bad,clock,$(CHECK_DIR)/clock_tree.bad.log,FLOW_MODE=func FLOW_CORNER=SS \
 		CHECK_SDC=tests/checks/clock_tree_bad.sdc \
 		$(call layout_check,cxd_seg,scripts/check_clock_tree.tcl,$(BUILD)/cxd_seg/final.v),a clock on rst_n,no skew or insertion delay)
 
 # static drop of partition and top together, on each rail, from both levels' whole sign-off runs
-check-ir-sum:
-	@mkdir -p $(CHECK_BUILD)
-	@rm -f $(CHECK_BUILD)/ir_sum.pending
+check-ir-sum check-ir-sum-b0:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/ir_sum.pending
 	@status=0; \
-	$(call check_session,$(CHECK_BUILD)/ir_sum.log,ir,python3 scripts/check_ir_sum.py --signoff build/signoff --layouts $(BUILD) \
-		--pending $(CHECK_BUILD)/ir_sum.pending) || status=1; \
-	$(call check_result,check-ir-sum,ir,$(CHECK_BUILD)/ir_sum.log)
+	$(call check_session,$(CHECK_DIR)/ir_sum.log,ir,python3 scripts/check_ir_sum.py --signoff $(CHECK_SIGNOFF) --layouts $(BUILD) \
+		--folders cxd_seg$(REVISION_FOLDER) cxd_top$(REVISION_FOLDER) --pending $(CHECK_DIR)/ir_sum.pending) || status=1; \
+	$(call check_result,$@,ir,$(CHECK_DIR)/ir_sum.log)
 
 # The check must refuse sign-off reports in which the two levels' VDD drops add up to 3.3%, and a top run
 # that stopped before its ir step.
 check-ir-sum-bad:
-	@$(call refuse,check-ir-sum-bad,ir,$(CHECK_BUILD)/ir_sum.bad.log,\
+	@$(call refuse,check-ir-sum-bad,ir,$(CHECK_DIR)/ir_sum.bad.log,\
 		python3 scripts/check_ir_sum.py --signoff tests/checks/ir_sum_bad,drops that add up to 3.3%,over 3% on VDD)
-	@$(call refuse,check-ir-sum-bad,ir,$(CHECK_BUILD)/ir_sum.partial.log,\
+	@$(call refuse,check-ir-sum-bad,ir,$(CHECK_DIR)/ir_sum.partial.log,\
 		python3 scripts/check_ir_sum.py --signoff tests/checks/ir_sum_partial,a top run without its ir step,no whole sign-off run of cxd_top)
+
+# ECO size of each B0 level against its A0 layout: instances added, resized and moved, with fill and tap
+# cells left out, and no change to the clock network, flops, SRAMs or partitions. A session lists the A0
+# instances first.
+ECO_INVENTORY = CHECK_INVENTORY_OUT=$(CHECK_DIR)/eco.$(1).a0 \
+	$(call layout_check,$(1),scripts/check_eco_size.tcl,$(BUILD)/$(1)/finish.odb)
+check-eco-size-b0:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/eco.*.a0 $(CHECK_DIR)/eco.pending
+	@status=0; \
+	for level in $(CHECK_LEVELS); do \
+		$(call check_session,$(CHECK_DIR)/eco.$$level.a0.log,eco,$(call ECO_INVENTORY,$$level)) || status=1; \
+		$(call check_session,$(CHECK_DIR)/eco.$$level.log,eco,CHECK_BASE_INVENTORY=$(CHECK_DIR)/eco.$$level.a0 \
+			CHECK_PENDING=$(CHECK_DIR)/eco.pending \
+			$(call layout_check,$$level,scripts/check_eco_size.tcl,$(BUILD)/$${level}$(REVISION_FOLDER)/finish.odb)) || status=1; \
+	done; \
+	$(call check_result,$@,eco,$(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/eco.$(level).log))
+
+# The check must refuse the A0 partition against itself after an ECO that adds 4% and resizes 6% of the
+# instances, resizes the clock root and moves a flop.
+ECO_BAD_FAULTS := "resized 6.00% over 5%" "clock network resized 1 (clkbuf_0_core_clk)" "flops moved 1"
+check-eco-size-bad:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/eco.cxd_seg.a0
+	@$(call ECO_INVENTORY,cxd_seg) > $(CHECK_DIR)/eco.bad.a0.log 2>&1 || \
+		{ grep "^eco:" $(CHECK_DIR)/eco.bad.a0.log; echo "$@: FAIL, no A0 inventory to compare with"; exit 1; }
+	@$(call refuse,$@,eco,$(CHECK_DIR)/eco.bad.log,CHECK_BASE_INVENTORY=$(CHECK_DIR)/eco.cxd_seg.a0 \
+		CHECK_FAULT=tests/checks/eco_size_bad.tcl \
+		$(call layout_check,cxd_seg,scripts/check_eco_size.tcl,$(BUILD)/cxd_seg/finish.odb),an ECO that adds 4%,added 4.00% over 3%)
+	@for fault in $(ECO_BAD_FAULTS); do \
+		if ! grep "^eco: FAIL " $(CHECK_DIR)/eco.bad.log | grep -qF "$$fault"; then \
+			echo "$@: FAIL, the verdict does not name $$fault"; exit 1; \
+		fi; \
+		echo "$@: PASS, the verdict names $$fault"; \
+	done
 
 # Flow gate on each level's final layout: macros, supplies, wires, the router's markers, constraints that
 # match nothing, unconstrained endpoints in both modes, and slack at SS and FF on the extracted wires

@@ -1,0 +1,188 @@
+# ECO size of a level against its A0 layout
+
+set check_name eco
+source scripts/check_layout.tcl
+set added_limit 3.0
+set resized_limit 5.0
+
+# Sort a cell further into clock, flop or data. A clock cell drives a clock net, which takes in the clock
+# gates and every buffer and inverter of the tree.
+proc eco_kind {inst} {
+    set kind [cell_kind $inst]
+    if {$kind ne "cell"} {
+        return $kind
+    }
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                return clock
+            }
+        }
+    }
+    if {[regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} {
+        return flop
+    }
+    return data
+}
+
+# List every instance as name, kind, master, location and orientation. Fill, decap and tap cells are only
+# counted, since the ECO refills the rows around each added cell.
+proc inventory {block} {
+    set rows {}
+    set left_out {fill 0 tap 0}
+    foreach inst [$block getInsts] {
+        set kind [eco_kind $inst]
+        if {$kind in {fill tap}} {
+            dict incr left_out $kind
+            continue
+        }
+        lassign [$inst getLocation] x y
+        dict set rows [$inst getName] [list $kind [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    }
+    list $rows $left_out
+}
+
+set block [load_layout]
+
+# write the A0 inventory for the comparison that follows
+if {[info exists ::env(CHECK_INVENTORY_OUT)]} {
+    lassign [inventory $block] rows left_out
+    set channel [open $::env(CHECK_INVENTORY_OUT) w]
+    puts $channel [list left_out $left_out]
+    dict for {name row} $rows {
+        puts $channel [list $name {*}$row]
+    }
+    close $channel
+    puts [format "eco: %s A0 %s, %d instances listed, %d fill and decap and %d tap cells left out" \
+        $level $layout [dict size $rows] [dict get $left_out fill] [dict get $left_out tap]]
+    exit 0
+}
+
+# read the A0 inventory
+set base_file $::env(CHECK_BASE_INVENTORY)
+if {![file exists $base_file]} {
+    verdict FAIL "$level: no A0 inventory at $base_file"
+}
+set channel [open $base_file]
+gets $channel first
+if {[lindex $first 0] ne "left_out"} {
+    verdict FAIL "$level: unparsed A0 inventory $base_file"
+}
+set base {}
+while {[gets $channel line] >= 0} {
+    if {[llength $line] != 6} {
+        verdict FAIL "$level: unparsed line of $base_file: '$line'"
+    }
+    dict set base [lindex $line 0] [lrange $line 1 end]
+}
+close $channel
+if {![dict size $base]} {
+    verdict FAIL "$level: the A0 inventory $base_file lists no instance"
+}
+
+# apply a fault for the check's own test
+if {[info exists ::env(CHECK_FAULT)]} {
+    puts "eco: applying $::env(CHECK_FAULT)"
+    source $::env(CHECK_FAULT)
+}
+
+# compare the B0 layout with A0, name by name
+lassign [inventory $block] revised left_out
+puts [format "eco: %s B0 %s, %d instances, %d fill and decap and %d tap cells left out" \
+    $level $layout [dict size $revised] [dict get $left_out fill] [dict get $left_out tap]]
+set counts {}
+dict for {name row} $base {
+    dict incr counts [lindex $row 0]
+}
+puts "eco: $level A0 [dict size $base] instances counted: [join [lmap {kind count} $counts { string cat "$count $kind" }] {, }]"
+
+set dbu [$block getDbUnitsPerMicron]
+set changes {}
+set farthest 0.0
+set farthest_name ""
+dict for {name row} $revised {
+    lassign $row kind master x y orient
+    if {![dict exists $base $name]} {
+        dict lappend changes $kind,added $name
+        continue
+    }
+    lassign [dict get $base $name] base_kind base_master base_x base_y base_orient
+    if {$base_kind ne "data"} {
+        set kind $base_kind
+    }
+    if {$master ne $base_master} {
+        dict lappend changes $kind,resized $name
+    }
+    if {$x != $base_x || $y != $base_y || $orient ne $base_orient} {
+        dict lappend changes $kind,moved $name
+        set distance [expr {(abs($x - $base_x) + abs($y - $base_y)) / double($dbu)}]
+        if {$distance > $farthest} {
+            set farthest $distance
+            set farthest_name $name
+        }
+    }
+}
+dict for {name row} $base {
+    if {![dict exists $revised $name]} {
+        dict lappend changes [lindex $row 0],removed $name
+    }
+}
+
+# Return the number of changes of some kinds, and up to three names.
+proc changed {kinds actions} {
+    global changes
+    set names {}
+    foreach kind $kinds {
+        foreach action $actions {
+            if {[dict exists $changes $kind,$action]} {
+                lappend names {*}[dict get $changes $kind,$action]
+            }
+        }
+    }
+    list [llength $names] [lrange $names 0 2]
+}
+
+# size against the A0 instance count, fill and taps left out
+set total [dict size $base]
+lassign [changed {data clock flop sram partition} added] added
+lassign [changed {data clock flop sram partition} resized] resized
+lassign [changed {data clock flop sram partition} moved] moved
+lassign [changed {data clock flop sram partition} removed] removed
+set added_share [expr {100.0 * $added / $total}]
+set resized_share [expr {100.0 * $resized / $total}]
+puts [format "eco: %s added %d (%.2f%%, at most %.0f%%), resized %d (%.2f%%, at most %.0f%%), moved %d (farthest %.3f um%s), removed %d, of %d A0 instances" \
+    $level $added $added_share $added_limit $resized $resized_share $resized_limit $moved $farthest \
+    [expr {$farthest_name eq "" ? "" : " at $farthest_name"}] $removed $total]
+
+set misses {}
+if {$added_share > $added_limit} {
+    lappend misses [format "added %.2f%% over %.0f%%" $added_share $added_limit]
+}
+if {$resized_share > $resized_limit} {
+    lappend misses [format "resized %.2f%% over %.0f%%" $resized_share $resized_limit]
+}
+
+# The ECO adds and resizes data cells and nothing else.
+lassign [changed data removed] count names
+if {$count} {
+    lappend misses "$count data cells removed ([join $names {, }])"
+}
+foreach {kinds label} {clock "clock network" flop flops sram SRAMs partition partitions} {
+    set figures {}
+    foreach action {added removed moved resized} {
+        lassign [changed $kinds $action] count names
+        lappend figures "$action $count"
+        if {$count} {
+            lappend misses "$label $action $count ([join $names {, }])"
+        }
+    }
+    puts "eco: $level $label [join $figures {, }]"
+}
+
+set figure [format "%s added %d (%.2f%%), resized %d (%.2f%%), moved %d of %d A0 instances, fill and tap cells left out" \
+    $level $added $added_share $resized $resized_share $moved $total]
+if {[llength $misses]} {
+    verdict FAIL "$figure: [join $misses {; }]" [list eco_size_$level [join $misses {; }]]
+}
+verdict PASS "$figure, at most [format %.0f $added_limit]% added and [format %.0f $resized_limit]% resized; clock network, flops, SRAMs and partitions unchanged"
