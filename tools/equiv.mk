@@ -9,46 +9,72 @@ EQUIV_RTL := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)
 EQUIV_BOXES_cxd_seg := 4
 EQUIV_BOXES_cxd_top := 7
 
-.PHONY: equiv equiv-bad
+.PHONY: equiv equiv-bad equiv-b0 equiv-b0-bad
 equiv: $(foreach level,$(LEVELS),equiv-$(level))
+equiv-b0: $(foreach level,$(LEVELS),equiv-$(level)_b0)
 
 # The checker refuses a path through a symbolic link, and build/ may be one, so it runs in the real folder.
 # $(call equiv_folder,NAME)
 equiv_folder = $$(mkdir -p $(EQUIV_BUILD)/$(1) && cd $(EQUIV_BUILD)/$(1) && pwd -P)
 
 # Prepare the inputs and run the checker in a work folder; the status is left in the shell variable status.
-# $(call equiv_run,LEVEL,WORK_DIR,PREPARE_OPTIONS)
+# $(call equiv_run,LEVEL,WORK_DIR,PREPARE_OPTIONS,FLOW_FOLDER)
 define equiv_run
-$(EQUIV_PIN) tclsh tools/eqcheck/prepare.tcl $(3) $(1) $(BUILD)/$(1) $(2) $(EQUIV_RTL) || exit 1; \
-echo "equiv: eqcheck on $(1)"; \
+$(EQUIV_PIN) tclsh tools/eqcheck/prepare.tcl $(3) $(1) $(BUILD)/$(or $(4),$(1)) $(2) $(EQUIV_RTL) \
+	|| { echo "$@: FAIL, the job could not be prepared"; exit 1; }; \
+echo "equiv: eqcheck on $(or $(4),$(1))"; \
 status=0; \
 ( cd $(2) && $(call timed,eqcheck) $(EQUIV_PIN) eqcheck --config job.yaml > eqcheck.out 2>&1 ) || status=$$?; \
 grep -h "Found difference for\|Verdict:" $(2)/eqcheck.out | sed 's/^.*\] //' | tee -a $(2)/equiv.log; \
 echo "eqcheck took $$(tail -1 $(2)/eqcheck.time)" | tee -a $(2)/equiv.log
 endef
 
-.PHONY: $(foreach level,$(LEVELS),equiv-$(level))
+# Give the verdict of one proof from the checker's status.
+# $(call equiv_verdict,TARGET,LEVEL,WORK_DIR)
+define equiv_verdict
+case $$status in \
+0) if grep -q "boxes, compared at their pins alone: $(EQUIV_BOXES_$(2))\b" $(3)/eqcheck.out; then \
+	echo "$(1): PASS, the netlist is equal to the RTL"; \
+   else \
+	echo "$(1): FAIL, the proof did not compare the $(EQUIV_BOXES_$(2)) boxes at their pins"; exit 1; \
+   fi ;; \
+1) echo "$(1): FAIL, the netlist differs from the RTL, see $(3)/eqcheck.log"; exit 1 ;; \
+2) echo "$(1): FAIL, no answer (exit 2), which is no proof"; exit 1 ;; \
+*) echo "$(1): FAIL, eqcheck refused the job or could not run (exit $$status)"; exit 1 ;; \
+esac
+endef
+
+.PHONY: $(foreach level,$(LEVELS),equiv-$(level) equiv-$(level)_b0)
 $(foreach level,$(LEVELS),equiv-$(level)): equiv-%:
 	@work=$(call equiv_folder,$*); \
 	$(call equiv_run,$*,$$work); \
-	case $$status in \
-	0) if grep -q "boxes, compared at their pins alone: $(EQUIV_BOXES_$*)\b" $$work/eqcheck.out; then \
-		echo "equiv-$*: PASS, the netlist is equal to the RTL"; \
-	   else \
-		echo "equiv-$*: FAIL, the proof did not compare the $(EQUIV_BOXES_$*) boxes at their pins"; exit 1; \
-	   fi ;; \
-	1) echo "equiv-$*: FAIL, the netlist differs from the RTL, see $$work/eqcheck.log"; exit 1 ;; \
-	2) echo "equiv-$*: FAIL, no answer (exit 2), which is no proof"; exit 1 ;; \
-	*) echo "equiv-$*: FAIL, eqcheck refused the job or could not run (exit $$status)"; exit 1 ;; \
-	esac
+	$(call equiv_verdict,$@,$*,$$work)
 
-# The checker must refuse the partition's last netlist with one AND2 turned into an OR2.
+# B0 levels: the ECO's routed netlist in LEVEL_b0 against the unchanged RTL, with the hints of the A0
+# synthesis, since the ECO changes no logic
+$(foreach level,$(LEVELS),equiv-$(level)_b0): equiv-%_b0:
+	@work=$(call equiv_folder,$*_b0); \
+	$(call equiv_run,$*,$$work,-synthesis $(BUILD)/$*,$*_b0); \
+	$(call equiv_verdict,$@,$*,$$work)
+
+# The checker must refuse the partition's last netlist with one AND2 turned into an OR2, and the B0
+# partition's routed netlist with the same change.
+# $(call equiv_refuse,TARGET)
+define equiv_refuse
+case $$status in \
+1) echo "$(1): PASS, eqcheck refused the changed netlist, as it must" ;; \
+0) echo "$(1): FAIL, eqcheck passed the changed netlist"; exit 1 ;; \
+2) echo "$(1): FAIL, no answer (exit 2) where a difference was due"; exit 1 ;; \
+*) echo "$(1): FAIL, eqcheck refused the job or could not run (exit $$status)"; exit 1 ;; \
+esac
+endef
+
 equiv-bad:
 	@work=$(call equiv_folder,bad); \
 	$(call equiv_run,cxd_seg,$$work,-mutate); \
-	case $$status in \
-	1) echo "equiv-bad: PASS, eqcheck refused the changed netlist, as it must" ;; \
-	0) echo "equiv-bad: FAIL, eqcheck passed the changed netlist"; exit 1 ;; \
-	2) echo "equiv-bad: FAIL, no answer (exit 2) where a difference was due"; exit 1 ;; \
-	*) echo "equiv-bad: FAIL, eqcheck refused the job or could not run (exit $$status)"; exit 1 ;; \
-	esac
+	$(call equiv_refuse,$@)
+
+equiv-b0-bad:
+	@work=$(call equiv_folder,bad_b0); \
+	$(call equiv_run,cxd_seg,$$work,-mutate -synthesis $(BUILD)/cxd_seg,cxd_seg_b0); \
+	$(call equiv_refuse,$@)

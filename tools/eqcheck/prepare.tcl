@@ -2,15 +2,30 @@
 # Equivalence job set-up
 
 set mutate 0
-if {[lindex $argv 0] eq "-mutate"} {
-    set argv [lrange $argv 1 end]
-    set mutate 1
+set synthesis_dir ""
+while {[string match -* [lindex $argv 0]]} {
+    switch -- [lindex $argv 0] {
+        -mutate {
+            set mutate 1
+            set argv [lrange $argv 1 end]
+        }
+        -synthesis {
+            set synthesis_dir [lindex $argv 1]
+            set argv [lrange $argv 2 end]
+        }
+        default {
+            break
+        }
+    }
 }
 if {[llength $argv] < 4} {
-    puts stderr "usage: prepare.tcl \[-mutate\] LEVEL FLOW_DIR WORK_DIR RTL_FILES..."
+    puts stderr "usage: prepare.tcl \[-mutate\] \[-synthesis SYNTH_DIR\] LEVEL FLOW_DIR WORK_DIR RTL_FILES..."
     exit 2
 }
 set rtl_files [lassign $argv level flow_dir work_dir]
+if {$synthesis_dir eq ""} {
+    set synthesis_dir $flow_dir
+}
 set tools_dir [file dirname [info script]]
 set threads 4
 
@@ -42,14 +57,26 @@ file mkdir $work_dir/in
 
 # pick the last netlist of the flow
 # A stage netlist older than the synthesized one comes from an earlier synthesis and is passed over.
-set synthesized $flow_dir/netlist.v
-if {![file exists $synthesized] || ![file isdirectory $flow_dir/hints]} {
-    say "$level has no synthesized netlist with hints in $flow_dir"
+set synthesized $synthesis_dir/netlist.v
+if {![file exists $synthesized] || ![file isdirectory $synthesis_dir/hints]} {
+    say "$level has no synthesized netlist with hints in $synthesis_dir"
     exit 1
 }
 set source $synthesized
 set stage synthesized
-foreach {name label} {stitch.v stitched final.v routed} {
+set stages {stitch.v stitched final.v routed}
+
+# An ECO folder holds no synthesis of its own, so its routed netlist is taken with the hints of the
+# synthesis it started from, and nothing else stands in for it.
+if {$synthesis_dir ne $flow_dir} {
+    set stages {final.v routed}
+    if {![file exists $flow_dir/final.v] || [file mtime $flow_dir/final.v] < [file mtime $synthesized]} {
+        say "$level has no routed netlist newer than $synthesized in $flow_dir"
+        exit 1
+    }
+    say "$level takes the routed netlist of $flow_dir with the hints of $synthesis_dir"
+}
+foreach {name label} $stages {
     set candidate $flow_dir/$name
     if {![file exists $candidate]} {
         continue
@@ -97,7 +124,7 @@ write_text $work_dir/in/net.v $text
 unset text
 
 # copy the hints of the same synthesis
-file copy $flow_dir/hints $work_dir/in/hints
+file copy $synthesis_dir/hints $work_dir/in/hints
 
 # write the reference from the RTL
 source flow/asap7.tcl
