@@ -58,6 +58,15 @@ read_spef $build_dir/eco_start.spef
 follow_tree
 report_figures eco_start
 
+# ask more hold of the top's core_clk outputs
+# Flat timing reads these outputs against the clock pin of a partition register, whose path shares less of the
+# tree with the output registers than the top's own reference does. At FF that took 39 ps more of clock
+# pessimism from dfs_data[61] than the top alone (35.5 ps of hold slack alone, -3.3 ps flat, with A0's
+# layout and the B0 margins). Their hold is therefore repaired 40 ps further in the functional mode.
+if {$level eq "cxd_top"} {
+    set_output_delay {*}[at_mean_arrival core_clk] -min -40 [get_ports {smp_ready evt_valid evt_data dfs_valid dfs_data}]
+}
+
 # repair hold and transition, functional mode first
 # The repairs route and extract again in each round, and keep only the rounds that gain.
 set repair_options {-skip_cell_moves -skip_last_gasp -skip_placing_again}
