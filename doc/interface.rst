@@ -175,6 +175,13 @@ Bits [63:60] give the type. For partition events, bits [59:58] hold the segment,
 
 The top forwards the events of the four partitions and its own by round robin over the five sources. The top's MERGED events wait in a 4-word queue, and one that finds it full is dropped and sets ``STATUS`` [3].
 
+Event bandwidth
+^^^^^^^^^^^^^^^
+
+While ``evt_ready`` is high, the top sends one event word in every cycle in which a source holds a word, and the round robin gives each of the *n* sources that hold words every *n*-th word. A partition whose event queue stays full therefore delivers 1/*n* event per cycle, with its events at most *n* cycles apart: 1 event per cycle alone, 1/2 beside one other source, 1/3 beside two, and 1/4 with all four partitions' event queues full and no MERGED event waiting (16 events of each partition in any 64 consecutive cycles).
+
+The boundary keeps this rate because the top's receiving queue of each partition's events holds 5 words and raises its ready as soon as no more than 1 word will be stored. The words that this ready releases arrive 4 cycles later (two flops each way, see `Handshakes across the boundary`_), before the queue has run empty whenever the round robin serves it at most every second cycle. A single source is served in every cycle. When ``evt_ready`` rises after a stall that filled its receiving queue, the words that the top holds may be followed by at most 2 cycles without a word while the receiving queue refills, and the rest follows at 1 event per cycle.
+
 DFS alert word
 ^^^^^^^^^^^^^^
 
@@ -260,6 +267,8 @@ Handshakes across the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Because ready and valid each pass two flops, the boundary uses a receiving queue rule instead of a same-cycle handshake. The sender sends a word in a cycle by raising valid for that cycle only, and may do so only when the ready that it has registered is high. Every word sent is taken. The receiver keeps ready high only while its queue has room for at least 4 more words, which covers the words in flight. The rule holds for ``smp_`` (top to partition) and for ``desc_`` and ``evt_`` (partition to top).
+
+The top holds a partition's ``desc_ready`` low only in a core reset. The top's receiving queue enters the reset one cycle before the partition does, so the partition sees ``desc_ready`` low for one cycle before its own reset clears its descriptor queue, and ``desc_ready`` is high again before the partition's ports open. Nothing else holds it low. The merge takes a descriptor from a receiving queue in every cycle in which the round robin reaches it (see `Merge`_), and neither ``evt_ready`` nor ``dfs_ready`` back-pressure, an AXI access to the histogram or the merged history, the histogram clear after a core reset, an epoch change, nor any register setting (``CTRL`` [0] included) stops it. A partition sends at most one descriptor in 12 cycles, because its pulse detector describes at most one pulse per raw sample, and the round robin reaches each receiving queue within 4 cycles, so a receiving queue never stores 2 descriptors and its ready stays high. A descriptor thus never waits in the partition's descriptor queue for ``desc_ready``, and ``CNT_DESC_DROP`` stays 0 in the top level.
 
 Register requests
 ~~~~~~~~~~~~~~~~~

@@ -1697,6 +1697,8 @@ module cxd_tb;
     end
   endtask
 
+  localparam int BANDWIDTH_TRACE = 190;
+
   // Fill the whole pulse history of every partition with one-sample pulses of known peaks, then read entry 0
   // and the entries 2^b, each of which differs from entry 0 in one address bit. In each of four phases the sink
   // first holds evt_ready low until the event queues are full, then takes one event in 8 cycles, less than the
@@ -1748,7 +1750,8 @@ module cxd_tb;
       for (int sub = 0; sub < 4; sub++) values[sub] = 24'd0;
       offer_period(values);
       u_sink.evt_policy = 0;
-      wait_core(200);
+      check_event_drain($sformatf("fill phase %0d", phase), 4'b1111, 0, BANDWIDTH_TRACE);
+      wait_core(200 - BANDWIDTH_TRACE);
       if (phase < 3) shift_event_count(events_before, phase + 1, loud);
     end
 
@@ -1777,6 +1780,118 @@ module cxd_tb;
     $display("pulse history fill: %0d pulses in partition 0", u_samples.desc_logged[0] - logged_before[0]);
     if (u_sink.evt_by_type[1] != stf_events)
       error($sformatf("%0d STF events with STF events disabled", u_sink.evt_by_type[1] - stf_events));
+  endtask
+
+  // Event bandwidth (interface, section Event bandwidth): with evt_ready held high, one event word leaves in every
+  // cycle while any source holds a word, and the round robin gives each of the n sources that hold words every n-th
+  // word. The sink traces the words from the cycle in which evt_ready goes high, with the event queues of the
+  // partitions in mask full and nothing else waiting. The first 16 n cycles of words must then carry 16 words of
+  // each of those partitions, none of them more than n cycles after the one before, and at most start_idle cycles
+  // without a word, which the spec allows only for a single source (the refill after a stall).
+  task automatic check_event_drain(input string label, input logic [3:0] mask, input int start_idle,
+                                   input int trace_cycles);
+    int n;
+    int window;
+    int first;
+    int words [5];
+    int idle;
+    int last [4];
+    int gap [4];
+    int block;
+    int later;
+    int stop;
+    n = $countones(mask);
+    window = 16 * n + start_idle;
+    u_sink.trace_length = 0;
+    u_sink.trace_on = 1;
+    wait_core(trace_cycles);
+    u_sink.trace_on = 0;
+    first = 0;
+    while (first < u_sink.trace_length && u_sink.trace[first] == -2) first++;
+    if (u_sink.trace_length - first < window) begin
+      error($sformatf("event bandwidth, %s: evt_ready high in only %0d cycles", label, u_sink.trace_length - first));
+      return;
+    end
+    for (int k = 0; k < 5; k++) words[k] = 0;
+    for (int k = 0; k < 4; k++) begin
+      last[k] = -1;
+      gap[k] = 0;
+    end
+    idle = 0;
+    for (int i = first; i < first + window; i++) begin
+      int source;
+      source = u_sink.trace[i];
+      if (source == -2) error($sformatf("event bandwidth, %s: evt_ready low while held high", label));
+      if (source < 0) begin
+        idle++;
+        continue;
+      end
+      words[source]++;
+      if (source < 4) begin
+        if (last[source] >= 0 && i - last[source] > gap[source]) gap[source] = i - last[source];
+        last[source] = i;
+      end
+    end
+    // the rest of the drain, for the log
+    block = 0;
+    while (first + block < u_sink.trace_length && u_sink.trace[first + block] >= 0) block++;
+    later = 0;
+    for (int i = first + block; i < u_sink.trace_length; i++) if (u_sink.trace[i] >= 0) later++;
+    $display("event bandwidth, %s: %0d, %0d, %0d and %0d events of partitions 0 to 3 and %0d MERGED in %0d cycles, %0d idle, longest gaps %0d, %0d, %0d, %0d, %0d words before the first idle cycle, %0d later",
+             label, words[0], words[1], words[2], words[3], words[4], window, idle, gap[0], gap[1], gap[2], gap[3],
+             block, later);
+    if (idle > start_idle || words[4] != 0)
+      error($sformatf("event bandwidth, %s: %0d of %0d cycles with evt_ready high carried no event (%0d allowed)",
+                      label, idle, window, start_idle));
+    for (int k = 0; k < 4; k++) begin
+      if (!mask[k]) begin
+        if (words[k] != 0) error($sformatf("event bandwidth, %s: %0d events of partition %0d", label, words[k], k));
+        continue;
+      end
+      if (words[k] < 16 || gap[k] > n + (start_idle > 0 ? start_idle : 0))
+        error($sformatf("event bandwidth, %s: partition %0d delivered %0d events in %0d cycles from a full queue, %0d cycles apart at most, where 16 events at most %0d cycles apart are due",
+                        label, k, words[k], window, gap[k], n + start_idle));
+    end
+  endtask
+
+  // Fill the event queues of the partitions in mask with single-sample pulses while evt_ready is low, then hold it
+  // high and check the drain: partition 0 alone, then with partition 1, then with partitions 1 and 2, and last
+  // partitions 2 and 3. 28 pulses fill the 16-word event queue, the 5-word receiving queue at the top and the
+  // east-edge output stage, and drop the rest.
+  task automatic check_event_shares();
+    logic [23:0] values [4][4];
+    logic [3:0] masks [4];
+    int loud;
+    masks = '{4'b0001, 4'b0011, 4'b0111, 4'b1100};
+    for (int seg = 0; seg < 4; seg++) begin
+      reg_write(seg_address(seg, 'h008), 32'h0600);
+      reg_write(seg_address(seg, 'h004), 32'h6F);
+    end
+    wait_core(100);
+    loud = 0;
+    foreach (masks[m]) begin
+      u_sink.evt_policy = 4;
+      for (int period = 0; period < 15; period++) begin
+        for (int seg = 0; seg < 4; seg++)
+          for (int sub = 0; sub < 4; sub++) begin
+            values[seg][sub] = 24'd0;
+            if (period < 14 && masks[m][seg] && sub % 2 == period % 2) begin
+              values[seg][sub] = {12'(256 + 64 * (loud % 16)), 12'd0};
+              loud++;
+            end
+          end
+        offer_period_each(values);
+      end
+      wait_core(20);
+      u_sink.evt_policy = 0;
+      check_event_drain($sformatf("partitions 0x%0h", masks[m]), masks[m], $countones(masks[m]) == 1 ? 2 : 0,
+                        16 * $countones(masks[m]) + 40);
+      wait_core(40);
+    end
+    for (int seg = 0; seg < 4; seg++) begin
+      reg_write(seg_address(seg, 'h004), 32'h7F);
+      reg_write(seg_address(seg, 'h008), 32'h0603);
+    end
   endtask
 
   // Top up the events that each partition has delivered since the fill began to step more than a multiple of 4,
@@ -2150,6 +2265,8 @@ module cxd_tb;
     check_pulse_history_fill();
     $display("axi: short-training restart at cycle %0d", core_cycle);
     check_stf_restart();
+    $display("axi: event bandwidth at cycle %0d", core_cycle);
+    check_event_shares();
     $display("axi: sample bursts at cycle %0d", core_cycle);
     check_burst_pacing();
 
@@ -2163,6 +2280,9 @@ module cxd_tb;
       reg_read(16'h0800 + 16'(4 * bin), value);
       if (u_axi.resp_cycle - u_axi.ar_cycle > register_latency + 64)
         error($sformatf("histogram read took %0d cycles", u_axi.resp_cycle - u_axi.ar_cycle));
+      reg_read(16'h1000 + 16'(16 * bin + 4 * (bin % 4)), value);
+      if (u_axi.resp_cycle - u_axi.ar_cycle > register_latency + 64)
+        error($sformatf("merged history read took %0d cycles", u_axi.resp_cycle - u_axi.ar_cycle));
     end
     stop_samples();
     reg_read(seg_address(0, 'h038), value);

@@ -32,6 +32,13 @@ module cxd_tb_sink (
   int evt_stall_cycles = 0;
   int dfs_stall_cycles = 0;
 
+  // Event trace for the bandwidth check: one entry a cycle while trace_on, -2 with evt_ready low, -1 with no word
+  // taken, 4 for a MERGED word, else the segment of the word taken.
+  localparam int TRACE_LENGTH = 256;
+  bit trace_on = 0;
+  int trace_length = 0;
+  int trace [0:TRACE_LENGTH-1];
+
   // port rules are checked only while the core side is out of reset
   bit check_on = 0;
 
@@ -345,6 +352,9 @@ module cxd_tb_sink (
         if (score_on) score(evt_data, 0);
       end
       if (evt_valid === 1'b1 && !evt_ready) evt_stall_cycles++;
+      if (trace_on && trace_length < TRACE_LENGTH)
+        trace[trace_length++] = !evt_ready ? -2 : evt_valid !== 1'b1 ? -1 : evt_data[63:60] == 4'd4 ? 4
+                                : int'(evt_data[59:58]);
       evt_valid_q = evt_valid === 1'b1;
       evt_ready_q = evt_ready;
       evt_data_q = evt_data;
