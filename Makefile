@@ -101,19 +101,6 @@ $(VIEWS_$(1)) &: $(BUILD)/$(1)/views.stamp
 endef
 $(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
 
-# Hand-off of each level: GDS, LEF, Liberty by corner, netlist, parasitics, constraints and pin order
-HANDOFF := build/handoff/A0
-.PHONY: handoff
-handoff: gds $(VIEWS_cxd_seg) $(VIEWS_cxd_top)
-	@for level in $(LEVELS); do \
-		out=$(HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out; \
-		cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.spef $$out/; \
-		cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $$out/; \
-		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/asap7_margins.sdc $$out/; \
-		/usr/bin/python3 scripts/pin_order.py $(BUILD)/$$level/views/$$level.lef > $$out/$$level.pins.csv || exit 1; \
-		echo "handoff: $$level in $$out, $$(ls $$out | wc -l) files, $$(($$(wc -l < $$out/$$level.pins.csv) - 1)) pins"; \
-	done
-
 # GDS of each level, merged by KLayout from the routed DEF and the cells' layouts, with the partition's GDS
 # in the top's. The SRAMs have no layout in the kit.
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -137,6 +124,22 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 gds: $(foreach level,$(LEVELS),gds-$(level))
 
 include eco/b0.mk
+
+# Hand-off of each revision and level: GDS, LEF, Liberty by corner, netlist, parasitics, constraints by mode
+# and pin order. The kit has one set of extraction rules, so one SPEF serves every corner.
+HANDOFF := build/handoff
+HANDOFF_SDC_A0 = constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/asap7_margins.sdc
+HANDOFF_SDC_B0 = $(HANDOFF_SDC_A0) constraints/$(1).func.b0.sdc constraints/$(1).shift.b0.sdc constraints/asap7_b0.sdc
+.PHONY: handoff
+handoff: gds b0 $(VIEWS_cxd_seg) $(VIEWS_cxd_top) $(VIEWS_cxd_seg_b0) $(VIEWS_cxd_top_b0)
+	@$(foreach revision,A0 B0,$(foreach level,$(LEVELS), \
+		source=$(BUILD)/$(level)$(if $(filter B0,$(revision)),_b0); out=$(HANDOFF)/$(revision)/$(level); \
+		rm -rf $$out; mkdir -p $$out; \
+		cp $$source/final.gds $$source/final.v $$source/final.spef $$out/ || exit 1; \
+		cp $$source/views/$(level).lef $$source/views/$(level)_*.lib $$out/ || exit 1; \
+		cp $(call HANDOFF_SDC_$(revision),$(level)) $$out/ || exit 1; \
+		/usr/bin/python3 scripts/pin_order.py $$source/views/$(level).lef > $$out/$(level).pins.csv || exit 1; \
+		echo "handoff: $(revision) $(level) in $$out, $$(ls $$out | wc -l) files, $$(($$(wc -l < $$out/$(level).pins.csv) - 1)) pins";))
 
 # layout pictures for the documents, drawn by OpenROAD
 images: $(foreach level,$(LEVELS),doc/images/$(level).png)
@@ -180,29 +183,52 @@ check-clock-slew-bad: $(BUILD)/cxd_seg/finish.odb
 		echo "check-clock-slew-bad: the check refused the weakened clock tree, as it must"; \
 	fi
 
-# Whole sign-off of each level, the partition first, since the top checks its run. One runs at a time,
-# as each takes much of the machine's memory. The top runs even when the partition fails. The project's own
-# checks follow, each with its bad input, and each runs even where an earlier one failed.
+# Whole sign-off of A0 and B0 at each level, ECOs included. The partitions go first, since each top checks its
+# partition's run, and the two revisions of a level run side by side: a partition run takes about 10 GB and a
+# top run 13 GB. The tops run even when a partition fails. The project's own checks follow, each with its bad
+# input, and each runs even where an earlier one failed. Any verdict but PASS fails the target.
 SIGNOFF_JOBS := 4
-signoff: gds
+SIGNOFF_FLAGS :=
+SIGNOFF_GROUPS := "cxd_seg cxd_seg_b0" "cxd_top cxd_top_b0"
+SIGNOFF_CHECKS := check-clock-slew check-clock-slew-bad checks checks-b0 check-scan check-scan-bad check-xreset \
+	check-xreset-bad check-floorplan-cxd_seg check-floorplan-cxd_top check-floorplan-bad check-flow-cxd_seg \
+	check-flow-cxd_top check-flow-bad equiv equiv-bad equiv-b0 equiv-b0-bad
+.PHONY: signoff signoff-runs signoff-checks
+signoff:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/summary
 	@status=0; \
-	for level in $(LEVELS); do \
-		start=$$(date +%s); \
-		if signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level; then result=PASS; else result=FAIL; status=1; fi; \
-		echo "signoff-$$level $$result $$(( $$(date +%s) - start ))" >> build/signoff/summary; \
+	start=$$(date +%s); \
+	if $(MAKE) --no-print-directory gds b0; then result=PASS; else result=FAIL; status=1; fi; \
+	echo "layouts $$result $$(( $$(date +%s) - start ))" >> build/signoff/summary; \
+	$(MAKE) --no-print-directory signoff-runs || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	echo "signoff: summary, also in build/signoff/summary"; \
+	awk '{ printf "signoff:   %-26s %-4s %5d s\n", $$1, $$2, $$3 }' build/signoff/summary; \
+	echo "signoff: $$(grep -c ' PASS ' build/signoff/summary) passed, $$(grep -vc ' PASS ' build/signoff/summary) not passed"; \
+	exit $$status
+
+signoff-runs:
+	@for group in $(SIGNOFF_GROUPS); do \
+		for name in $$group; do \
+			( start=$$(date +%s); \
+			  signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$name \
+				> build/signoff/$$name.log 2>&1; \
+			  verdict=$$(tail -1 build/signoff/$$name.log | sed -n 's/^SIGNOFF \([A-Z]*\) .*/\1/p'); \
+			  echo "signoff: $$name: $$(tail -1 build/signoff/$$name.log)"; \
+			  echo "signoff-$$name $${verdict:-ERROR} $$(( $$(date +%s) - start ))" >> build/signoff/summary ) & \
+		done; \
+		wait; \
 	done; \
-	for target in check-clock-slew check-clock-slew-bad checks check-scan check-scan-bad check-xreset check-xreset-bad \
-			check-floorplan-cxd_seg check-floorplan-cxd_top check-floorplan-bad \
-			check-flow-cxd_seg check-flow-cxd_top check-flow-bad equiv equiv-bad; do \
+	! grep "^signoff-" build/signoff/summary | grep -vq " PASS "
+
+signoff-checks:
+	@status=0; \
+	for target in $(SIGNOFF_CHECKS); do \
 		start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$target; then result=PASS; else result=FAIL; status=1; fi; \
 		echo "$$target $$result $$(( $$(date +%s) - start ))" >> build/signoff/summary; \
 	done; \
-	echo "signoff: summary, also in build/signoff/summary"; \
-	awk '{ printf "signoff:   %-26s %-4s %5d s\n", $$1, $$2, $$3 }' build/signoff/summary; \
-	echo "signoff: $$(grep -c ' PASS ' build/signoff/summary) passed, $$(grep -c ' FAIL ' build/signoff/summary) failed"; \
 	exit $$status
 
 # Sign-off's early checks on each placed level. Until signoff/NAME.toml exists a draft in the build folder

@@ -3,9 +3,6 @@
 source flow/common.tcl
 set ::clock_tree_built 1
 set start_dir $::env(FLOW_START)
-if {$level eq "cxd_top"} {
-    set partition_views [file join [file dirname $build_dir] cxd_seg_b0 views]
-}
 
 # repair targets
 # Hold is repaired 6 ps past the B0 limit, as in A0, since flat timing across the levels takes up to that

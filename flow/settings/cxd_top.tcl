@@ -3,6 +3,9 @@
 # floorplan
 # The die follows from the partition's abstract: two partitions and the channel wide, half as high.
 set partition_views [file join [file dirname $build_dir] cxd_seg views]
+if {[info exists ::env(FLOW_PARTITION_VIEWS)]} {
+    set partition_views $::env(FLOW_PARTITION_VIEWS)
+}
 # The channel is 9.99 um rather than 10, so that the pins of the mirrored partitions on the right fall on the
 # top's M3 tracks (pitch 36 nm, offset 9 nm), which they must reach: twice the partition width plus the
 # channel must be 18 nm above a multiple of the pitch.
