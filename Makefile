@@ -186,9 +186,11 @@ check-clock-slew-bad: $(BUILD)/cxd_seg/finish.odb
 # Whole sign-off of A0 and B0 at each level, ECOs included. The partitions go first, since each top checks its
 # partition's run, and the two revisions of a level run side by side: a partition run takes about 10 GB and a
 # top run 13 GB. The tops run even when a partition fails. The project's own checks follow, each with its bad
-# input, and each runs even where an earlier one failed. Any verdict but PASS fails the target.
+# input, and each runs even where an earlier one failed. Any verdict but PASS fails the target. SIGNOFF_RECORD
+# names the configurations whose figures a run writes into runs/signoff.csv.
 SIGNOFF_JOBS := 4
 SIGNOFF_FLAGS :=
+SIGNOFF_RECORD :=
 SIGNOFF_GROUPS := "cxd_seg cxd_seg_b0" "cxd_top cxd_top_b0"
 SIGNOFF_CHECKS := check-clock-slew check-clock-slew-bad checks checks-b0 check-scan check-scan-bad check-xreset \
 	check-xreset-bad check-floorplan-cxd_seg check-floorplan-cxd_top check-floorplan-bad check-flow-cxd_seg \
@@ -212,7 +214,8 @@ signoff-runs:
 	@for group in $(SIGNOFF_GROUPS); do \
 		for name in $$group; do \
 			( start=$$(date +%s); \
-			  signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$name \
+			  record=$$(case " $(SIGNOFF_RECORD) " in *" $$name "*) echo --record;; esac); \
+			  signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $$record --out build/signoff/$$name \
 				> build/signoff/$$name.log 2>&1; \
 			  verdict=$$(tail -1 build/signoff/$$name.log | sed -n 's/^SIGNOFF \([A-Z]*\) .*/\1/p'); \
 			  echo "signoff: $$name: $$(tail -1 build/signoff/$$name.log)"; \
