@@ -95,6 +95,12 @@ step "flow gate refuses a broken layout" make check-flow-bad
 step "equivalence" make equiv
 step "equivalence refuses a changed gate" make equiv-bad
 
+# build B0 by the ECO on both routed levels and hold it to its limits
+step "B0 ECO" make b0
+step "B0 clock transition" make check-clock-slew-b0
+step "B0 ECO size" make check-eco-size-b0
+step "B0 equivalence" make equiv-b0
+
 # hold the placed design to the floorplan and scan targets
 step "floorplan check cxd_seg" make check-floorplan-cxd_seg
 step "floorplan check cxd_top" make check-floorplan-cxd_top
