@@ -36,8 +36,10 @@ read_spef $build_dir/final.spef
 set block [ord::get_db_block]
 
 # A bad layout for the check's own test: one clock buffer cut to the weakest size.
+# The B0 layouts keep the ECO's hold on the clock cells, which must be let go for the swap.
 if {[info exists ::env(FLOW_WEAK_CLOCK_BUFFER)]} {
     set buffer [$block findInst $::env(FLOW_WEAK_CLOCK_BUFFER)]
+    $buffer setDoNotTouch 0
     $buffer swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     puts "check: [$buffer getName] cut to BUFx2_ASAP7_75t_L"
 }

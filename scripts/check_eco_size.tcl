@@ -101,6 +101,7 @@ set dbu [$block getDbUnitsPerMicron]
 set changes {}
 set farthest 0.0
 set farthest_name ""
+set kind_farthest {}
 dict for {name row} $revised {
     lassign $row kind master x y orient
     if {![dict exists $base $name]} {
@@ -117,6 +118,9 @@ dict for {name row} $revised {
     if {$x != $base_x || $y != $base_y || $orient ne $base_orient} {
         dict lappend changes $kind,moved $name
         set distance [expr {(abs($x - $base_x) + abs($y - $base_y)) / double($dbu)}]
+        if {![dict exists $kind_farthest $kind] || $distance > [dict get $kind_farthest $kind]} {
+            dict set kind_farthest $kind $distance
+        }
         if {$distance > $farthest} {
             set farthest $distance
             set farthest_name $name
@@ -174,7 +178,12 @@ foreach {kinds label} {clock "clock network" flop flops sram SRAMs partition par
         lassign [changed $kinds $action] count names
         lappend figures "$action $count"
         if {$count} {
-            lappend misses "$label $action $count ([join $names {, }])"
+            set text "$label $action $count ([join $names {, }])"
+            if {$action eq "moved"} {
+                set far [tcl::mathfunc::max {*}[lmap kind $kinds { expr {[dict exists $kind_farthest $kind] ? [dict get $kind_farthest $kind] : 0.0} }]]
+                append text [format ", up to %.3f um" $far]
+            }
+            lappend misses $text
         }
     }
     puts "eco: $level $label [join $figures {, }]"

@@ -20,6 +20,7 @@ foreach inst [$block getInsts] {
     }
     set master [[ord::get_db] findMaster $stem[expr {$flavour eq "L" ? "R" : "L"}]]
     if {$master ne "NULL"} {
+        $inst setDoNotTouch 0
         $inst swapMaster $master
         incr swapped
     }
@@ -28,10 +29,12 @@ puts "eco: swapped $swapped cells to another flavour"
 
 # Cut the clock root to a smaller buffer and move the first flop by a micron.
 set root [$block findInst clkbuf_0_core_clk]
+$root setDoNotTouch 0
 $root swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 foreach inst [$block getInsts] {
     if {[eco_kind $inst] eq "flop"} {
         lassign [$inst getLocation] x y
+        $inst setDoNotTouch 0
         $inst setLocation [expr {$x + [$block getDbUnitsPerMicron]}] $y
         puts "eco: moved flop [$inst getName] and resized [$root getName]"
         break
