@@ -5,10 +5,10 @@ set ::clock_tree_built 1
 set start_dir $::env(FLOW_START)
 
 # repair targets
-# Hold is repaired 6 ps past the B0 limit, as in A0, since flat timing across the levels takes up to that
-# much back. Slew keeps 10% of the 120 ps limit in hand for the difference between the flow's extraction and
+# Hold is repaired 3 ps past the B0 limit. On A0's layouts with the B0 margins, sign-off read hold within
+# 0.3 ps of the flow, and flat timing read the partition's worst hold as the partition alone does. Slew keeps 10% of the 120 ps limit in hand for the difference between the flow's extraction and
 # sign-off's.
-set b0_hold_margin 6
+set b0_hold_margin 3
 set b0_slew_margin 10
 
 # load the routed A0 layout with the B0 constraints
@@ -47,6 +47,16 @@ set_dont_touch [get_nets $held_nets]
 set_dont_touch [get_cells $held_cells]
 puts "eco: [llength $held_nets] clock nets and [llength $held_cells] clock cells, registers and macros held"
 
+# lock the held cells in place
+# The legalizer moves cells that are only held from changes, so each gets the locked status until the
+# repairs end.
+set held_status {}
+foreach name $held_cells {
+    set inst [[ord::get_db_block] findInst $name]
+    dict set held_status $name [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
+
 # count the misses on the A0 wires
 remove_fillers
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -77,6 +87,11 @@ repair_eco $setup_margin $b0_hold_margin $b0_slew_margin $platform_dir/rcx_patte
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 follow_tree
+
+# give the held cells their placement status back
+dict for {name status} $held_status {
+    [[ord::get_db_block] findInst $name] setPlacementStatus $status
+}
 
 # fill the rows again and check the wiring
 filler_placement $fill_cells
