@@ -23,6 +23,7 @@ sdc = ["constraints/cxd_top.shift.sdc"]
 name = "cxd_seg"
 lef = "build/flow/cxd_seg/views/cxd_seg.lef"
 gds = "build/flow/cxd_seg/final.gds"
+report = "build/signoff/cxd_seg/report.json"
 lib = { slow = "build/flow/cxd_seg/views/cxd_seg_SS.lib", typical = "build/flow/cxd_seg/views/cxd_seg_TT.lib", fast = "build/flow/cxd_seg/views/cxd_seg_FF.lib" }
 
 [[macro]]
