@@ -231,8 +231,8 @@ The requirements allow a static drop of 3% per rail from the chip's supply to th
    :header-rows: 1
 
    * - Rail
-     - Partition (r06)
-     - Top (r07)
+     - Partition (r09)
+     - Top (r09)
      - Block (``make check-ir-sum``)
      - Left to the chip
    * - ``VDD``
@@ -246,12 +246,12 @@ The requirements allow a static drop of 3% per rail from the chip's supply to th
      - 1.43%
      - 1.57% (11.0 mV)
 
-These shares are A0's. B0 adds hold buffers, and its own whole runs will measure the block's drop again. Note that the levels' limits alone would take the whole 3%, so the chip's share rests on the measured drop, not on a limit. The drop is static, with the workload run's power at TT, and its SRAM part is an estimate (section Estimates).
+These shares are A0's, and B0's whole runs (run r09) measured the same drop at both levels. Note that the levels' limits alone would take the whole 3%, so the chip's share rests on the measured drop, not on a limit. The drop is static, with the workload run's power at TT, and its SRAM part is an estimate (section Estimates).
 
 Hand-off views
 --------------
 
-``make handoff`` gathers each level's views of A0 into ``build/handoff/A0/LEVEL``, from the routed layouts in ``build/flow/LEVEL``. The views of B0 will be gathered the same way into ``build/handoff/B0/LEVEL``, from the ECO layouts in ``build/flow/LEVEL_b0``. Each folder holds:
+``make handoff`` gathers each level's views of A0 into ``build/handoff/A0/LEVEL``, from the routed layouts in ``build/flow/LEVEL``, and those of B0 into ``build/handoff/B0/LEVEL``, from the ECO layouts in ``build/flow/LEVEL_b0``. The top's B0 views are written with the B0 partition's views. Each folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -306,9 +306,9 @@ A0 is the routed design, closed to the base targets. B0 is a hold and transition
      - ``constraints/LEVEL.MODE.sdc``
      - ``constraints/LEVEL.MODE.b0.sdc``, the A0 file with ``constraints/asap7_b0.sdc``
 
-The LEF abstract, the pin order, the outline and the clock tree are the same in both revisions, so a chip floorplan made with A0's abstract stays valid for B0. The netlist, GDS, parasitics and Liberty views differ, because the added and resized cells change the wires and the port arcs. Take these four with the B0 constraints, all from ``build/handoff/B0/LEVEL``, and never time one revision's GDS with the other's Liberty.
+The LEF abstract, the pin order, the outline and the clock tree are the same in both revisions, so a chip floorplan made with A0's abstract stays valid for B0. The ECO found no hold or transition miss in the partition, so the partition's B0 layout is A0's unchanged. At the top it added 402 hold buffers and resized 85 cells, on the paths to the outputs timed on ``core_clk`` (``evt_*``, ``dfs_*`` and ``smp_ready``), so the top's netlist, GDS, parasitics and Liberty views differ, because the added and resized cells change the wires and the port arcs. Take these four with the B0 constraints, all from ``build/handoff/B0/LEVEL``, and never time one revision's GDS with the other's Liberty.
 
-No B0 figure has been measured yet, and every measured figure in these notes is A0's. B0's whole sign-off runs will be recorded in ``runs/`` beside those of A0, and their figures will go into the README's table of results, which already previews the B0 targets on the A0 layouts. Note that A0's top is SIGNOFF OPEN on its mutant score (run r07), so the design is not yet signed off.
+B0's figures come from run r09, beside A0's. The partition's B0 is A0's layout, so every figure of it is A0's, hold aside, which B0 checks with 10 ps of uncertainty (+4.5 ps at FF). The top's B0 meets setup by +10.3 ps at SS and hold by +6.2 ps at FF, with its hold buffers at 4.98% of its cell area and 2.79% of the design's, and its drop unchanged at 1.21% on VDD. Note that the top's mutant score is open in both revisions, so the design is not signed off (README, section What is closed and open).
 
 Pin order
 ---------
@@ -365,7 +365,7 @@ The views, and the sign-off runs behind them, do not cover the items below. Chec
    * - Timing inside the block
      - The top's Liberty views model the block at its ports. Timing inside, the partitions' included, is folded into their arcs and cannot be re-timed from them. The top's sign-off timed the partitions through the partition's Liberty view, not flat.
    * - Paths across the partition boundary
-     - Only flat timing (``make check-flat-timing``) times them whole. On A0 they meet setup by +154.9 ps at SS and hold by +39.1 ps at FF, and hold rests on the partition's own output margin (plan, section Partition port budgets). B0 has no flat timing yet.
+     - Only flat timing (``make check-flat-timing``) times them whole. On A0 they meet setup by +154.9 ps at SS and hold by +39.1 ps at FF, and hold rests on the partition's own output margin (plan, section Partition port budgets). On B0, with 10 ps of hold uncertainty, they meet setup by +154.9 ps at SS and hold by +34.1 ps at FF (``make check-flat-timing-b0``, run r09).
    * - Crosstalk and noise
      - No crosstalk delay or noise analysis was run at either level. One set of extraction rules serves every corner.
    * - Antenna

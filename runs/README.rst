@@ -78,3 +78,21 @@ One row for each run that decided something. Each has a short record beside this
      - 0
      - 0
      - 7,083
+   * - `r08 <r08_b0_eco.rst>`_
+     - both, B0
+     - ECO on the routed A0 layouts
+     - +25.6 (seg), +11.7 (top, flow)
+     - 0
+     - +4.5 (seg), +6.3 (top, flow), 10 ps uncertainty
+     - 0
+     - 0
+     - 12,315 (seg), 7,111 (top)
+   * - `r09 <r09_clean_signoff.rst>`_
+     - both, A0 and B0
+     - clean ``make signoff`` and release runs
+     - +25.6 (seg), +10.3 (top), both revisions
+     - 0
+     - +9.5 / +4.5 (seg), +11.2 / +6.2 (top), A0 / B0
+     - 0
+     - 0
+     - 12,315 (seg), 7,083 / 7,111 (top)

@@ -14,6 +14,21 @@ cxd_seg,setup_slack_ns,0.025588
 cxd_seg,synth_cells,56918
 cxd_seg,timed_endpoints,79364
 cxd_seg,wire_length_um,371079
+cxd_seg_b0,bench_corr_lanes,20
+cxd_seg_b0,bench_corr_refs_milli,7500
+cxd_seg_b0,bench_cycles,146138
+cxd_seg_b0,cell_area_um2,12315.4
+cxd_seg_b0,core_area_um2,27873.5
+cxd_seg_b0,die_area_um2,28284.9
+cxd_seg_b0,excepted_endpoints,0
+cxd_seg_b0,exceptions,2
+cxd_seg_b0,hold_slack_ns,0.004508
+cxd_seg_b0,period_ns,0.6944
+cxd_seg_b0,power_mw,39.6189
+cxd_seg_b0,setup_slack_ns,0.025588
+cxd_seg_b0,synth_cells,56918
+cxd_seg_b0,timed_endpoints,79364
+cxd_seg_b0,wire_length_um,371079
 cxd_top,bench_corr_lanes,20
 cxd_top,bench_corr_refs_milli,7500
 cxd_top,bench_cycles,146138
@@ -30,3 +45,19 @@ cxd_top,setup_slack_ns,0.010314
 cxd_top,synth_cells,27766
 cxd_top,timed_endpoints,41328
 cxd_top,wire_length_um,527036
+cxd_top_b0,bench_corr_lanes,20
+cxd_top_b0,bench_corr_refs_milli,7500
+cxd_top_b0,bench_cycles,146138
+cxd_top_b0,cell_area_um2,7110.64
+cxd_top_b0,core_area_um2,49123.1
+cxd_top_b0,corr_throughput,1
+cxd_top_b0,die_area_um2,164362
+cxd_top_b0,excepted_endpoints,80
+cxd_top_b0,exceptions,4
+cxd_top_b0,hold_slack_ns,0.006241
+cxd_top_b0,period_ns,0.6944
+cxd_top_b0,power_mw,190.266
+cxd_top_b0,setup_slack_ns,0.010319
+cxd_top_b0,synth_cells,27766
+cxd_top_b0,timed_endpoints,41328
+cxd_top_b0,wire_length_um,527687
