@@ -306,7 +306,7 @@ A0 is the routed design, closed to the base targets. B0 is a hold and transition
      - ``constraints/LEVEL.MODE.sdc``
      - ``constraints/LEVEL.MODE.b0.sdc``, the A0 file with ``constraints/asap7_b0.sdc``
 
-The LEF abstract, the pin order, the outline and the clock tree are the same in both revisions, so a chip floorplan made with A0's abstract stays valid for B0. The ECO found no hold or transition miss in the partition, so the partition's B0 layout is A0's unchanged. At the top it added 402 hold buffers and resized 85 cells, on the paths to the outputs timed on ``core_clk`` (``evt_*``, ``dfs_*`` and ``smp_ready``), so the top's netlist, GDS, parasitics and Liberty views differ, because the added and resized cells change the wires and the port arcs. Take these four with the B0 constraints, all from ``build/handoff/B0/LEVEL``, and never time one revision's GDS with the other's Liberty.
+The LEF abstract, the pin order, the outline and the clock tree are the same in both revisions, so a chip floorplan made with A0's abstract stays valid for B0. The ECO found no hold or transition miss in the partition, so the partition's B0 layout is A0's unchanged. Its B0 Liberty views were written with the B0 constraints, so they are not the same files as A0's. At the top it added 402 hold buffers and resized 85 cells, on the paths to the outputs timed on ``core_clk`` (``evt_*``, ``dfs_*`` and ``smp_ready``), so the top's netlist, GDS, parasitics and Liberty views differ, because the added and resized cells change the wires and the port arcs. Take these four with the B0 constraints, all from ``build/handoff/B0/LEVEL``, and never time one revision's GDS with the other's Liberty.
 
 B0's figures come from run r09, beside A0's. The partition's B0 is A0's layout, so every figure of it is A0's, hold aside, which B0 checks with 10 ps of uncertainty (+4.5 ps at FF). The top's B0 meets setup by +10.3 ps at SS and hold by +6.2 ps at FF, with its hold buffers at 4.98% of its cell area and 2.79% of the design's, and its drop unchanged at 1.21% on VDD. Note that the top's mutant score is open in both revisions, so the design is not signed off (README, section What is closed and open).
 

@@ -99,6 +99,11 @@ The project's checks
 
 Each bad-input target refused its input, as it must.
 
+Hand-off
+--------
+
+``make handoff`` then gathered the views of both revisions and levels from the same build, without rebuilding a layout: 11 files for each level of A0 and 14 for each level of B0, with 292 pins in the partition's pin order and 990 in the top's.
+
 Stage times
 -----------
 
