@@ -29,7 +29,7 @@ Verdicts
    * - ``cxd_top``
      - SIGNOFF FAIL
      - 103 min
-     - not finished
+     - SIGNOFF FAIL, on mutants only (110 min)
      - levels (configuration), mutants (open)
    * - ``cxd_top_b0``
      - stopped for memory, then SIGNOFF FAIL by hand
@@ -59,7 +59,9 @@ Both tops pass every check but two. Each meets setup by +10.3 ps at SS and hold 
 
 The mutant score is the open item of ``signoff/pending``: 24 of 30 (80%) against 85%, with control logic 20 of 20, at both revisions.
 
-The A0 top's ``levels`` check failed on its configuration. It named no report for the partition, and the check found the B0 partition's run, whose GDS is the same file as A0's, and which had failed on the ``tool:`` items. The configuration now names ``build/signoff/cxd_seg/report.json`` (commit 938e2a7), and the A0 top's release run was made with it.
+The A0 top's ``levels`` check failed on its configuration. It named no report for the partition, and the check found the B0 partition's run, whose GDS is the same file as A0's, and which had failed on the ``tool:`` items. The configuration now names ``build/signoff/cxd_seg/report.json`` (commit 938e2a7). The A0 top's release run, made with it, passes ``levels`` and every other check but the open mutant score, which the release bars fail::
+
+    SIGNOFF FAIL cxd_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
 
 The B0 top's first run was stopped 13 minutes in by the kernel's out-of-memory handler (``Out of memory: Killed process 16567 (python3) ... anon-rss:13015116kB``), when the release run of the partition's B0 was started beside the two top runs. It was run again by hand with ``--record``, with a 16 GB swap file added. That run read the partition's B0 report when it started, before the partition's repeated run had replaced it, and its ``levels`` check failed on the old verdict. ``signoff run signoff/cxd_top_b0.toml --only levels`` on the repeated report gives::
 
