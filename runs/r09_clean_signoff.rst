@@ -29,7 +29,7 @@ Verdicts
    * - ``cxd_top``
      - SIGNOFF FAIL
      - 103 min
-     - SIGNOFF FAIL, on mutants only (110 min)
+     - SIGNOFF FAIL, on mutants only (97 min)
      - levels (configuration), mutants (open)
    * - ``cxd_top_b0``
      - stopped for memory, then SIGNOFF FAIL by hand
