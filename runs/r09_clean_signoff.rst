@@ -34,7 +34,7 @@ Verdicts
    * - ``cxd_top_b0``
      - stopped for memory, then SIGNOFF FAIL by hand
      - 13 min, then 100 min
-     - not finished
+     - SIGNOFF FAIL, on the open mutants and levels (90 min)
      - levels (stale partition report), mutants (open)
 
 ::
@@ -67,6 +67,12 @@ The B0 top's first run was stopped 13 minutes in by the kernel's out-of-memory h
 
     OPEN  levels       0 of 1 items passed, 26 s
             fail cxd_seg: build/signoff/cxd_seg_b0/report.json says OPEN [open: listed at the block's level]
+
+The B0 top's release run then read the same report::
+
+    SIGNOFF FAIL cxd_top_b0 (not signed off): 29 passed; failed: mutants, levels; not applicable: antenna, rebuilt, faults
+
+Every release run thus fails only on items that ``signoff/pending`` lists, or that follow from them.
 
 The project's checks
 --------------------
