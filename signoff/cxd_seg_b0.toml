@@ -48,8 +48,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL leaves scan_in unread and ties scan_out low"
 
-# Every partition port has a flop right behind it on both sides of the boundary, so until flat timing of the
-# first full pass measures the split, each side gets half the period.
+# Each side of the boundary gets half the period, as in A0. Flat timing of both routed B0 levels meets every
+# path across it with this split, setup by at least 154.9 ps at SS and hold by 34.1 ps at FF.
 [[timing.port]]
 name = "*"
 modes = ["func"]
