@@ -231,8 +231,8 @@ The requirements allow a static drop of 3% per rail from the chip's supply to th
    :header-rows: 1
 
    * - Rail
-     - Partition (r09)
-     - Top (r09)
+     - Partition (r10)
+     - Top (r10)
      - Block (``make check-ir-sum``)
      - Left to the chip
    * - ``VDD``
@@ -246,7 +246,7 @@ The requirements allow a static drop of 3% per rail from the chip's supply to th
      - 1.43%
      - 1.57% (11.0 mV)
 
-These shares are A0's, and B0's whole runs (run r09) measured the same drop at both levels. Note that the levels' limits alone would take the whole 3%, so the chip's share rests on the measured drop, not on a limit. The drop is static, with the workload run's power at TT, and its SRAM part is an estimate (section Estimates).
+These shares are A0's, and B0's whole runs (runs r09 and r10) measured the same drop at both levels. Note that the levels' limits alone would take the whole 3%, so the chip's share rests on the measured drop, not on a limit. The drop is static, with the workload run's power at TT, and its SRAM part is an estimate (section Estimates).
 
 Hand-off views
 --------------
@@ -308,7 +308,7 @@ A0 is the routed design, closed to the base targets. B0 is a hold and transition
 
 The LEF abstract, the pin order, the outline and the clock tree are the same in both revisions, so a chip floorplan made with A0's abstract stays valid for B0. The ECO found no hold or transition miss in the partition, so the partition's B0 layout is A0's unchanged. Its B0 Liberty views were written with the B0 constraints, so they are not the same files as A0's. At the top it added 402 hold buffers and resized 85 cells, on the paths to the outputs timed on ``core_clk`` (``evt_*``, ``dfs_*`` and ``smp_ready``), so the top's netlist, GDS, parasitics and Liberty views differ, because the added and resized cells change the wires and the port arcs. Take these four with the B0 constraints, all from ``build/handoff/B0/LEVEL``, and never time one revision's GDS with the other's Liberty.
 
-B0's figures come from run r09, beside A0's. The partition's B0 is A0's layout, so every figure of it is A0's, hold aside, which B0 checks with 10 ps of uncertainty (+4.5 ps at FF). The top's B0 meets setup by +10.3 ps at SS and hold by +6.2 ps at FF, with its hold buffers at 4.98% of its cell area and 2.79% of the design's, and its drop unchanged at 1.21% on VDD. Note that the top's mutant score is open in both revisions, so the design is not signed off (README, section What is closed and open).
+B0's figures come from run r10, beside A0's, and equal those of run r09. The partition's B0 is A0's layout, so every figure of it is A0's, hold aside, which B0 checks with 10 ps of uncertainty (+4.5 ps at FF). The top's B0 meets setup by +10.3 ps at SS and hold by +6.2 ps at FF, with its hold buffers at 4.98% of its cell area and 2.79% of the design's, and its drop unchanged at 1.21% on VDD. Note that the top's mutant score is open in both revisions, so the design is not signed off (README, section What is closed and open).
 
 Pin order
 ---------

@@ -74,7 +74,7 @@ Two rules keep the 2:1 crossing exact:
 Clock trees
 ~~~~~~~~~~~
 
-Each level's clock tree is built once, in A0, and B0 keeps it unchanged. The figures below come from ``make check-clock-tree`` on the layouts of runs r06 and r07 (logs ``build/checks/clock_tree.LEVEL.MODE.CORNER.log``), in mode ``func``. The clean sign-off run r09 rebuilt both layouts to the same DEF files, so the figures are also its own. Insertion delay runs from the clock port to the clock pins of the registers, earliest to latest. At the top it includes the partitions' own trees, read from the partition's timing view, so the top's ``core_clk`` figures reach every register of the block. The skew columns are the timer's clock skew (``report_clock_skew``) for setup and for hold checks.
+Each level's clock tree is built once, in A0, and B0 keeps it unchanged. The figures below come from ``make check-clock-tree`` on the layouts of runs r06 and r07 (logs ``build/checks/clock_tree.LEVEL.MODE.CORNER.log``), in mode ``func``. The clean sign-off runs r09 and r10 rebuilt both layouts to the same DEF files, so the figures are also their own. Insertion delay runs from the clock port to the clock pins of the registers, earliest to latest. At the top it includes the partitions' own trees, read from the partition's timing view, so the top's ``core_clk`` figures reach every register of the block. The skew columns are the timer's clock skew (``report_clock_skew``) for setup and for hold checks.
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +416,7 @@ A flop stands right behind every functional partition port on both sides of the 
      - 2.5 ns
      - 0
 
-Neither level's sign-off times a path across the boundary whole. The partition's run times its own side against these budgets, and the top's run sees the partition only through its timing view. Flat timing (``make check-flat-timing``) links both levels' final netlists, reads both levels' parasitics and times each path whole, so it measures how the period is really split. The margin that the partition keeps is its own slack at the port in its whole run r06. The margin that the top keeps is the flat slack through the partition pin less the partition's slack at the same port. The flat figures come from the check's sessions on the layouts of runs r06 and r07 (``build/checks/flat_timing.MODE.CORNER.log`` and ``.paths``), which list the five worst paths across the boundary in each mode and corner. Run r09 rebuilt both layouts to the same DEF files.
+Neither level's sign-off times a path across the boundary whole. The partition's run times its own side against these budgets, and the top's run sees the partition only through its timing view. Flat timing (``make check-flat-timing``) links both levels' final netlists, reads both levels' parasitics and times each path whole, so it measures how the period is really split. The margin that the partition keeps is its own slack at the port in its whole run r06. The margin that the top keeps is the flat slack through the partition pin less the partition's slack at the same port. The flat figures come from the check's sessions on the layouts of runs r06 and r07 (``build/checks/flat_timing.MODE.CORNER.log`` and ``.paths``), which list the five worst paths across the boundary in each mode and corner. Runs r09 and r10 rebuilt both layouts to the same DEF files.
 
 .. list-table::
    :header-rows: 1

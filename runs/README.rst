@@ -96,3 +96,12 @@ One row for each run that decided something. Each has a short record beside this
      - 0
      - 0
      - 12,315 (seg), 7,083 / 7,111 (top)
+   * - `r10 <r10_clean_signoff.rst>`_
+     - both, A0 and B0
+     - clean ``make signoff``, open only on listed items
+     - +25.6 (seg), +10.3 (top), both revisions
+     - 0
+     - +9.5 / +4.5 (seg), +11.2 / +6.2 (top), A0 / B0
+     - 0
+     - 0
+     - 12,315 (seg), 7,083 / 7,111 (top)

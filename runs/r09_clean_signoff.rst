@@ -87,7 +87,7 @@ The project's checks
    * - ``check-flat-timing``, ``-b0``
      - pass: setup +2.04 / +1.45 ps (func, SS), hold +1.74 / +4.78 ps (func, FF); across the boundary setup +154.90 ps, hold +39.06 / +34.06 ps; both modes, SS and FF, four copies with their own parasitics
    * - ``check-clock-slew``, ``-b0``
-     - pass: 73.0 ps worst (partition), 52.1 ps (top), limit 100 ps
+     - pass: 73.0 ps worst (partition), 69.5 ps (top), limit 100 ps
    * - ``check-vt-share``, ``-b0``
      - pass: SLVT 7.5% (partition), 20.5% / 20.1% (top), 9.3% of the design
    * - ``check-utilization``, ``-b0``
