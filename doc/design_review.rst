@@ -1,7 +1,7 @@
 Beryl-CXD design review
 =======================
 
-The plan was reviewed by reading, against the requirements alone, in independent passes over the whole plan, ordinary operation, limits and mode changes, and budgets. Each finding was worked through as a concrete case, and rows 16 to 21 come from a second reading done the same way. The `Beryl-CXD plan <plan.rst>`__ and the `Beryl-CXD interface <interface.rst>`__ carry every fix below, and the testbench runs are those of the `testbench guide <../tb/README.rst>`__.
+The plan was reviewed by reading, against the requirements alone, in independent passes over the whole plan, ordinary operation, limits and mode changes, and budgets. Each finding was worked through as a concrete case, and rows 16 to 21 come from a second reading done the same way. Rows 22 to 30 cover revision C0: row 22 is the fault that C0 corrects, and rows 23 to 30 come from a reading of the C0 rule and its ECO plan, done the same way before the RTL patch was written. The `Beryl-CXD plan <plan.rst>`__ and the `Beryl-CXD interface <interface.rst>`__ carry every fix below, and the testbench runs are those of the `testbench guide <../tb/README.rst>`__.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,48 @@ The plan was reviewed by reading, against the requirements alone, in independent
      - serious
      - During a cfg reset the ``core_clk`` side completes and discards the outstanding request, and the slave accepts no address until that is done. After a core reset a pending access ends with SLVERR.
      - Testbench runs ``resets`` and ``reset_min``.
+   * - 22
+     - The classifier took *d* = *S* - *T* as a signed 32-bit value. After a core reset with no passing pulse for 71.6 s (2\ :sup:`31` sample periods), or after a quiet spell of 71.6 s since the last count, every pulse was coincident, so a radar that appeared was ignored for up to 71.6 s. In-service monitoring of a quiet band is blind for up to half of all time.
+     - serious
+     - Revision C0, a functional ECO on B0's top: *d* is judged as an unsigned interval outside a coincident window of 2\ :sup:`18` sample periods before *T*, and a width of 65,535 keeps the coincident upper half. A0 and B0 keep the fault, which the integration notes give as an erratum.
+     - Unit testbench ``classify_tb`` (``make test-classify``), which fails on the A0 RTL. Model self-test ``test_classifier_after_a_quiet_spell``. ``make equiv-c0``.
+   * - 23
+     - The reference model kept the A0 rule, so for a pattern whose greatest width is 65,535 it differed from the C0 RTL.
+     - moderate
+     - The C0 patch puts the same rule in the model's ``_classify``, with a self-test case for each edge. The committed cases are regenerated under the C0 model.
+     - ``make test-model-c0``.
+   * - 24
+     - A test of the two blind cases alone goes only through the stored *T*. A patch that leaves the eight flags of the two ahead paths unchanged, or the width of 65,535, passes it, and eqcheck proves only that the netlist matches the patched RTL.
+     - moderate
+     - The unit testbench also drives the window edges, the width of 65,535 and both ahead paths.
+     - ``classify_tb`` runs ``window_edges`` and ``width_saturated``.
+   * - 25
+     - Two other wrap faults can lose or invent an alert after hours of normal running, and each has a fix without new registers outside the classifier: the histogram's epoch tag aliases after 2\ :sup:`20` epochs (10.2 h at the reset ``PRI_EPOCH``), and ``CNT_MERGED`` saturates after 2\ :sup:`32` merged pulses (11.9 h at 100,000 a second), which freezes the history write address.
+     - moderate
+     - None in C0, whose changes are held to the classifier's cone. Both stand in the specification with their rates, and the integration notes give the workarounds.
+     - None. A later revision needs a wrap test of ``CNT_MERGED`` and an epoch-wrap test of the histogram.
+   * - 26
+     - Refusing a merged width of 65,535 in every width range would have lost alerts that A0 raises for a pattern whose greatest width is 65,535 and whose pulse starts after *T*.
+     - minor
+     - C0 keeps the width range and makes every *d* of 2\ :sup:`31` or more coincident at that width, as A0 does.
+     - ``classify_tb`` run ``width_saturated``.
+   * - 27
+     - The specification said that a pulse after a quiet spell of any length starts a new count, which the window that continues an old count after *T* + 2\ :sup:`32` and the ``PRI_MIN`` after reset contradict.
+     - minor
+     - The rule now names a quiet spell longer than ``PRI_MAX`` and points to the windows.
+     - Text only.
+   * - 28
+     - The bound argument said that every descriptor's end is at most one sample period old, which is false for a saturated width.
+     - minor
+     - The argument now takes only widths below 65,535, and the width of 65,535 has its own rule.
+     - Text only.
+   * - 29
+     - The spans table gave only the coincident window of the interval rule, not the 2.2 ms window that continues an old count, and left out the comparisons that are exact for every value.
+     - minor
+     - Both added.
+     - Text only.
+   * - 30
+     - The ECO plan did not define the changed cone exactly: 100 existing QN nets gain a load and 12 old D nets move to a new gate, so a check of new nets alone would fail on a correct ECO.
+     - minor
+     - The plan lists the nets of the cone, and the structural check allows loads behind a repair buffer on those nets.
+     - ``make check-eco-cone-c0`` and its refusal ``make check-eco-cone-bad``.

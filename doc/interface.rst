@@ -372,13 +372,23 @@ Subchannel *c* of segment *g* is global subchannel 4*g* + *c*, so subchannel 3 o
 Classifier
 ~~~~~~~~~~
 
-Four patterns are programmed with a width range, an interval range and a pulse count. For each pattern the classifier keeps the start *T* of the last pulse that it counted and a count *n*. A descriptor's merged values (start *S*, width *W*) pass pattern *p* when the pattern is enabled, its merged pulse has not been counted for *p*, and *W* lies in the width range. Then *d* = *S* - *T*:
+Four patterns are programmed with a width range, an interval range and a pulse count. For each pattern the classifier keeps the start *T* of the last pulse that it counted and a count *n*. A descriptor's merged values (start *S*, width *W*) pass pattern *p* when the pattern is enabled, its merged pulse has not been counted for *p*, and *W* lies in the width range. Then *d* = *S* - *T*, taken modulo 2\ :sup:`32` as a number from 0 to 2\ :sup:`32` - 1:
 
-* if *d* < ``PRI_MIN``, the pulse is taken as coincident with the last one and nothing changes;
+* if *d* < ``PRI_MIN`` or *d* >= 2\ :sup:`32` - 2\ :sup:`18`, or if *W* is 65,535 and *d* >= 2\ :sup:`31`, the pulse is taken as coincident with the last one and nothing changes;
 * if ``PRI_MIN`` <= *d* <= ``PRI_MAX`` and *d* is within ``PRI_TOL`` of a valid candidate interval (or ``CAND_BYPASS`` is set), *n* increments;
 * otherwise *n* becomes 1.
 
-In the last two cases *T* becomes *S* and the merged pulse is marked as counted for *p*. When *n* reaches the pattern's count, a DFS alert is raised and *n* returns to 0. A join keeps the marks of all joined merged pulses, including those set by the descriptor of the cycle before. *d* is taken as a signed 32-bit value, so a start before *T* is coincident. *T* is 0 after reset. *n* is 8 bits and wraps, so a pattern whose count is 0 raises no alert until *n* wraps. *W* is compared before saturation. When one descriptor passes several patterns, each raises its own alert, lowest pattern first.
+In the last two cases *T* becomes *S* and the merged pulse is marked as counted for *p*. When *n* reaches the pattern's count, a DFS alert is raised and *n* returns to 0. A join keeps the marks of all joined merged pulses, including those set by the descriptor of the cycle before. *T* is 0 after reset. *n* is 8 bits and wraps, so a pattern whose count is 0 raises no alert until *n* wraps. *W* is compared before saturation. When one descriptor passes several patterns, each raises its own alert, lowest pattern first.
+
+This is the rule of revision C0. A *d* of 2\ :sup:`32` - 2\ :sup:`18` or more is a start at most 2\ :sup:`18` sample periods (8.7 ms) before *T*. It is coincident because a later merged pulse can start before a counted one, but not by more than 65,536 sample periods. A descriptor whose width is below 65,535 reaches the classifier at most one sample period after its end *e* was stamped (24 cycles), and ``ts_count`` was already at or past *T* when *T* was counted. Its merged pulse ends at *E* >= *e* and starts at *S* = *E* - *W*, and it passes only with *W* <= 65,534, so *S* lies at most 65,536 sample periods before *T*. ``MERGE_GAP`` does not enter, since it keeps a merged pulse open but does not move its end. The window of 2\ :sup:`18` holds this bound four times over. A partition saturates its width at 65,535, so a merged pulse of that width can start any time before *T*. For it every *d* of 2\ :sup:`31` or more stays coincident, as in A0 and B0. Every other *d* is an interval after *T*, so a passing pulse after a quiet spell longer than ``PRI_MAX`` starts a new count (*n* = 1, *T* = *S*), at any time after reset, except in the windows listed below.
+
+Revisions A0 and B0 take *d* as a signed 32-bit value, so every *d* of 2\ :sup:`31` or more is coincident there, whatever *W*. As a result, once a pattern has counted nothing for 2\ :sup:`31` sample periods (71.6 s), it takes every pulse as coincident and raises no alert until ``ts_count`` comes within 2\ :sup:`31` of *T* again, up to 71.6 s later. The same holds from 71.6 s to 143.2 s after a core reset for a pattern that has counted nothing. For every *d* below 2\ :sup:`31` the three revisions agree.
+
+The modular *d* still aliases in C0, because *T* carries no age:
+
+* A passing pulse that starts within 2\ :sup:`18` sample periods before *T* + *k* 2\ :sup:`32`, or less than ``PRI_MIN`` after it (*k* >= 1), is coincident. A radar that first appears in such a window, 8.7 ms plus ``PRI_MIN`` long and once every 143.2 s after the last count, is ignored until its pulses leave the window, at most 8.7 ms plus ``PRI_MIN`` (10.9 ms at most). In A0 and B0 the pattern is blind for the whole upper half of each 143.2 s instead.
+* A passing pulse with *d* between ``PRI_MIN`` and ``PRI_MAX`` after *T* + *k* 2\ :sup:`32` (*k* >= 1) continues the old count *n* instead of starting at 1, so a pattern that stopped at *n* = count - 1 can raise an alert at the first pulse in that window, at most 2.2 ms long once every 143.2 s. A0 and B0 have the same window.
+* After a core reset *T* is 0 while ``ts_count`` starts at 0, so a pulse that passes less than ``PRI_MIN`` sample periods after the reset is coincident, in every revision.
 
 Interval search
 ~~~~~~~~~~~~~~~
@@ -398,6 +408,48 @@ Pass-through
 ~~~~~~~~~~~~
 
 ``thru_out_data`` and ``thru_out_ctrl`` equal ``thru_in_data`` and ``thru_in_ctrl`` delayed by two ``thru_clk`` cycles. After ``thru_rst_n``, ``thru_out_ctrl`` is 0 until the first word after reset has passed both stages.
+
+Spans of timestamps and counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timestamps are 32 bits and wrap every 2\ :sup:`32` sample periods (143.2 s), and the histogram's epoch wraps every 2\ :sup:`20` epochs. Each comparison below gives the intended result over the span shown. The last column gives what happens past that span and how often it can occur in normal running. The classifier's interval rule is given in `Classifier`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Comparison
+     - Holds while
+     - Past that span
+   * - Pulse width in the partition (end minus start, saturated at 65,535)
+     - the pulse is shorter than 2\ :sup:`32` sample periods
+     - A pulse of 143.2 s or longer reports its length modulo 2\ :sup:`32`, which can look like a short pulse. It needs a signal that stays above ``PULSE_LO`` for that long. The partition is not changed in C0.
+   * - Merge join and close by gap (sign of the 32-bit difference)
+     - the timestamps compared are less than 2\ :sup:`31` apart
+     - Never passed. A descriptor that would stretch a merged pulse past 2\ :sup:`31` opens a new one, and an open merged pulse closes ``MERGE_GAP`` after its end.
+   * - Merged width *E* - *S*, MERGED event width, alert width
+     - always, since *E* - *S* < 2\ :sup:`31`
+     - The MERGED event's start field holds bits [27:0] and wraps every 8.9 s, so the receiver must extend it.
+   * - Classifier width range
+     - always
+     - A *W* of 65,535 may be saturated. Its start can lie anywhere before *T*, which `Classifier`_ allows for.
+   * - Classifier interval *d* = *S* - *T*
+     - C0: the last count is less than 2\ :sup:`32` - 2\ :sup:`18` sample periods old. A0 and B0: less than 2\ :sup:`31`.
+     - See `Classifier`_. In C0 a coincident window of at most 10.9 ms and a window of at most 2.2 ms that continues the old count, each once every 143.2 s after the last count. In A0 and B0 the pattern is blind for up to 71.6 s in every 143.2 s of quiet, and has the same 2.2 ms window.
+   * - Interval search difference to an earlier record
+     - the earlier record is less than 2\ :sup:`32` sample periods older
+     - A record 143.2 s or more older gives the difference modulo 2\ :sup:`32`, which adds one count to a bin if it falls below 256 << ``PRI_SHIFT``. That needs fewer than ``PRI_DEPTH`` merged pulses in 143.2 s, and each such pair gives a single count.
+   * - Histogram epoch tag (20-bit equality)
+     - the bin was written less than 2\ :sup:`20` epochs ago, or has been written since
+     - A bin left unwritten for exactly 2\ :sup:`20` epochs reads its old count again for one epoch, so a single new difference can bring it to ``PRI_PEAK`` and enter the candidate table. At the reset ``PRI_EPOCH`` that is an epoch of 35 ms once every 10.2 h for each bin. At a ``PRI_EPOCH`` of 1 it is one sample period once every 35 ms.
+   * - Candidate table age
+     - always
+     - An entry of an older epoch is replaced before a current one and stays valid for matching, as `Interval search`_ states. Among older entries the lowest index is replaced first, not the oldest.
+   * - ``CNT_MERGED`` as the history write address
+     - fewer than 2\ :sup:`32` merged pulses since the last core reset or clear
+     - The counter saturates, every later record is written to address 255, and new pulses are paired only with the frozen records below it, so the histogram no longer sees new intervals. That takes 11.9 h at 100,000 merged pulses a second and 119 h at 10,000. Clearing ``CNT_MERGED`` before it reaches 2\ :sup:`31` avoids it, at the cost of the differences between the records before and after each clear.
+
+The other comparisons (``PULSE_MINW``, the candidate windows of ``PRI_TOL``, the epoch period count and the number of earlier records) are exact for every value. The epoch tag and ``CNT_MERGED`` rows can lose or invent a DFS alert after hours of normal running. Their fixes lie in the interval search and the register file, outside the classifier, which is the only logic that revision C0 changes, so all three revisions have them. `Histogram clear`_ after a core reset removes the stale tags.
 
 Top registers
 -------------

@@ -718,6 +718,41 @@ B0 is made by an ECO on the routed A0 databases. It adds at most 3% and resizes 
 
 The longest wire of the top is the pass-through between stage A at the west edge and stage B at the east edge. It crosses the whole die (about 510 um) in one ``thru_clk`` cycle and is buffered along the spine.
 
+Revision C0
+-----------
+
+C0 corrects the classifier's interval rule (interface specification, section Classifier) by a functional ECO on B0's routed top. A0 and B0 take *d* = *S* - *T* as signed, so a pattern that has counted nothing for 71.6 s goes blind for up to 71.6 s. C0 judges *d* as an unsigned interval outside a coincident window of 2\ :sup:`18` sample periods before *T*. A merged width of 65,535, which a partition's saturation can give to a pulse that starts far before *T*, keeps A0's coincident upper half. The partition, its views and everything outside the classifier stay as in B0. Flops, ports, pins, the clock tree and the outline are unchanged.
+
+The change needs no new register, because it alters only one group of next-state functions. With *d* below 2\ :sup:`31` the C0 judge gives A0's outcomes. With *d* at 2\ :sup:`31` or more, A0 gives coincident and never counts, and C0 gives coincident only inside the window or at a width of 65,535 and never counts either, since such a *d* is above every ``PRI_MAX``. Each coincident flag therefore becomes the A0 flag AND (NOT *d*\ [31] OR *d*\ [30:18] all ones OR *W*\ [15:0] all ones). Every input of the new gates is a register output, so the gates sit beside the registers and take the A0 next-state net as their last input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Gates
+     - Cells
+   * - New D input of bit 2\ *p* + 1 of ``two_state``, ``two_ahead`` and ``two_two_ahead`` in ``u_classify`` (12 registers)
+     - ``OA31`` of the QN of *d*\ [31], the window, the width test and the old D net
+     - 12
+   * - Window of each difference (``one_state_diff`` for *p* = 0 to 3, ``one_ahead_diff``, ``two_ahead_diff``)
+     - ``NOR3`` of ``OR5``, ``OR5`` and ``OR3`` over the QN of *d*\ [30:18]
+     - 24
+   * - Width test, shared
+     - ``NOR3`` of ``OR5``, ``OR5`` and ``OR2`` (``OR5`` and the QN of bit 15) over the QN of ``one_width``\ [15:0]
+     - 5
+
+The 41 cells and the repair buffers on their nets must stay under 1% of the B0 top's 44,804 placed cells (448). In B0 the twelve registers meet setup at SS by 94 ps or more, so one more gate in front of D costs no closure work. ``eco/c0.tcl`` reads B0's ``finish.odb`` with the B0 constraints, holds the clock network, every register and every macro, adds the cells by query on the register names, places each at the centre of the registers that it connects, and lets the router legalize and route the changed nets incrementally through detailed routing. Hold and transition repairs then run in both modes with every other cell and net held, so no path outside the changed cone gains or changes a cell. The stage writes its own database, netlist, parasitics and views, and the GDS is merged with B0's partition.
+
+The changed cone is the 41 new cells and their output nets, the 100 existing QN nets that gain a load (6 x 14 difference bits and 16 width bits), the 12 old D nets, which now end at a new gate, and the 12 D pins. Repairs may add buffers on these nets only.
+
+The proof has three parts. eqcheck proves the C0 netlist equal to the patched RTL, and refuses it with one gate changed. A structural comparison with B0's netlist (``make check-eco-cone-c0``) shows that every added, removed or resized cell lies in the fan-in cone of the twelve registers, and that every other cell with a changed pin is one of those registers, a register at the cone's edge, or a load that a repair buffer on a changed net now drives. A unit testbench of ``top_classify`` (``make test-classify``) drives the blind cases and the window edges directly, against the stored *T* and through the two ahead paths, since a top-level run can't reach 2\ :sup:`31` sample periods. It must fail on the A0 RTL and pass on C0's.
+
+The reference model takes the C0 rule in the same patch, and its self-test gains the blind cases. The committed cases keep every width below 65,535 and every span below 2\ :sup:`31`, so the A0 and C0 models give them the same outputs. The C0 model's self-test regenerates them to show it, and the top-level testbench runs them on C0's RTL and netlists unchanged.
+
+``signoff/cxd_top_c0.toml`` keeps B0's limits (120 ps data transition, 10 ps hold uncertainty), names the patched RTL and its synthesis, and starts its ``[frozen]`` check from B0's ``finish.odb`` with the clock tree, ports, pins, pin order and outline kept. Its goals hold cells added and resized to 1% each of B0's placed cells (448).
+
+Two wrap faults outside the classifier remain in C0: the histogram's epoch tag after 2\ :sup:`20` epochs, and ``CNT_MERGED`` as the history write address after 2\ :sup:`32` merged pulses (interface specification, section Spans of timestamps and counts). Each has a fix without new registers, in the interval search and the register file. C0 changes the classifier's cone alone, so neither is made, and the integration notes give the workarounds.
+
 Sizing
 ------
 
