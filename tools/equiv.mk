@@ -18,9 +18,9 @@ equiv-b0: $(foreach level,$(LEVELS),equiv-$(level)_b0)
 equiv_folder = $$(mkdir -p $(EQUIV_BUILD)/$(1) && cd $(EQUIV_BUILD)/$(1) && pwd -P)
 
 # Prepare the inputs and run the checker in a work folder; the status is left in the shell variable status.
-# $(call equiv_run,LEVEL,WORK_DIR,PREPARE_OPTIONS,FLOW_FOLDER)
+# $(call equiv_run,LEVEL,WORK_DIR,PREPARE_OPTIONS,FLOW_FOLDER[,RTL_FILES])
 define equiv_run
-$(EQUIV_PIN) tclsh tools/eqcheck/prepare.tcl $(3) $(1) $(BUILD)/$(or $(4),$(1)) $(2) $(EQUIV_RTL) \
+$(EQUIV_PIN) tclsh tools/eqcheck/prepare.tcl $(3) $(1) $(BUILD)/$(or $(4),$(1)) $(2) $(or $(5),$(EQUIV_RTL)) \
 	|| { echo "$@: FAIL, the job could not be prepared"; exit 1; }; \
 echo "equiv: eqcheck on $(or $(4),$(1))"; \
 status=0; \
@@ -77,4 +77,17 @@ equiv-bad:
 equiv-b0-bad:
 	@work=$(call equiv_folder,bad_b0); \
 	$(call equiv_run,cxd_seg,$$work,-mutate -synthesis $(BUILD)/cxd_seg,cxd_seg_b0); \
+	$(call equiv_refuse,$@)
+
+# C0: the ECO's routed netlist against the patched RTL, with the hints of the A0 synthesis that its logic
+# comes from, and the same netlist with one gate changed, which the checker must refuse
+.PHONY: equiv-c0 equiv-c0-bad
+equiv-c0: $(C0_SOURCE)/patched.stamp
+	@work=$(call equiv_folder,cxd_top_c0); \
+	$(call equiv_run,cxd_top,$$work,-synthesis $(BUILD)/cxd_top,cxd_top_c0,$(C0_RTL)); \
+	$(call equiv_verdict,$@,cxd_top,$$work)
+
+equiv-c0-bad: $(C0_SOURCE)/patched.stamp
+	@work=$(call equiv_folder,bad_c0); \
+	$(call equiv_run,cxd_top,$$work,-mutate -synthesis $(BUILD)/cxd_top,cxd_top_c0,$(C0_RTL)); \
 	$(call equiv_refuse,$@)
