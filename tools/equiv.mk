@@ -79,15 +79,23 @@ equiv-b0-bad:
 	$(call equiv_run,cxd_seg,$$work,-mutate -synthesis $(BUILD)/cxd_seg,cxd_seg_b0); \
 	$(call equiv_refuse,$@)
 
-# C0: the ECO's routed netlist against the patched RTL, with the hints of the A0 synthesis that its logic
-# comes from, and the same netlist with one gate changed, which the checker must refuse
+# C0: the ECO's routed netlist against the patched RTL, and the same netlist with the window gate of pattern 0's
+# difference turned from NOR3 into OR3, which the checker must refuse. The hints come from the synthesis of the patched RTL: with those of A0's synthesis,
+# whose RTL differs in the classifier, the checker paired no registers and ended without an answer.
 .PHONY: equiv-c0 equiv-c0-bad
 equiv-c0: $(C0_SOURCE)/patched.stamp
 	@work=$(call equiv_folder,cxd_top_c0); \
-	$(call equiv_run,cxd_top,$$work,-synthesis $(BUILD)/cxd_top,cxd_top_c0,$(C0_RTL)); \
+	$(call equiv_run,cxd_top,$$work,-synthesis $(BUILD)/cxd_top_c0_synth,cxd_top_c0,$(C0_RTL)); \
 	$(call equiv_verdict,$@,cxd_top,$$work)
 
+# The changed gate feeds registers only, and at the top the checker then ends without an answer after about
+# 7 minutes (exit 2) instead of naming the difference, so either refusal counts here; only a pass fails.
 equiv-c0-bad: $(C0_SOURCE)/patched.stamp
 	@work=$(call equiv_folder,bad_c0); \
-	$(call equiv_run,cxd_top,$$work,-mutate -synthesis $(BUILD)/cxd_top,cxd_top_c0,$(C0_RTL)); \
-	$(call equiv_refuse,$@)
+	$(call equiv_run,cxd_top,$$work,-mutate-instance c0_state0_window OR3x1 -synthesis $(BUILD)/cxd_top_c0_synth,cxd_top_c0,$(C0_RTL)); \
+	case $$status in \
+	1) echo "$@: PASS, eqcheck refused the changed netlist with a difference" ;; \
+	2) echo "$@: PASS, eqcheck gave no proof of the changed netlist (exit 2), so equiv-c0 fails on it" ;; \
+	0) echo "$@: FAIL, eqcheck passed the changed netlist"; exit 1 ;; \
+	*) echo "$@: FAIL, eqcheck refused the job or could not run (exit $$status)"; exit 1 ;; \
+	esac

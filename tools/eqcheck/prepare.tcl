@@ -2,12 +2,18 @@
 # Equivalence job set-up
 
 set mutate 0
+set mutate_instance ""
 set synthesis_dir ""
 while {[string match -* [lindex $argv 0]]} {
     switch -- [lindex $argv 0] {
         -mutate {
             set mutate 1
             set argv [lrange $argv 1 end]
+        }
+        -mutate-instance {
+            set mutate_instance [lindex $argv 1]
+            set mutate_master [lindex $argv 2]
+            set argv [lrange $argv 3 end]
         }
         -synthesis {
             set synthesis_dir [lindex $argv 1]
@@ -19,7 +25,7 @@ while {[string match -* [lindex $argv 0]]} {
     }
 }
 if {[llength $argv] < 4} {
-    puts stderr "usage: prepare.tcl \[-mutate\] \[-synthesis SYNTH_DIR\] LEVEL FLOW_DIR WORK_DIR RTL_FILES..."
+    puts stderr "usage: prepare.tcl \[-mutate\] \[-mutate-instance NAME MASTER\] \[-synthesis SYNTH_DIR\] LEVEL FLOW_DIR WORK_DIR RTL_FILES..."
     exit 2
 }
 set rtl_files [lassign $argv level flow_dir work_dir]
@@ -119,6 +125,16 @@ if {$mutate} {
     }
     say "changed [string range $text {*}$instance] from AND2x2 to OR2x2"
     set text [string replace $text {*}$cell OR2x2]
+}
+# Give one named instance another master for a bad case aimed at a change of its own.
+if {$mutate_instance ne ""} {
+    set pattern "\n (\\S+?)(_ASAP7_75t_(?:L|R|SL)) [string map {\\ \\\\ . \\. [ \\[ ] \\] $ \\$} $mutate_instance] "
+    if {![regexp -indices $pattern $text -> cell]} {
+        say "no instance $mutate_instance to change"
+        exit 1
+    }
+    say "changed $mutate_instance from [string range $text {*}$cell] to $mutate_master"
+    set text [string replace $text {*}$cell $mutate_master]
 }
 write_text $work_dir/in/net.v $text
 unset text
