@@ -12,11 +12,17 @@ CHECK_SIGNOFF := build/signoff
 CHECK_B0_TARGETS := check-clock-slew-b0 $(addsuffix -b0,$(CHECK_TARGETS)) check-eco-size-b0
 CHECK_B0_BAD_TARGETS := check-clock-slew-b0-bad check-flat-timing-b0-bad check-eco-size-bad
 
-.PHONY: checks checks-b0 $(CHECK_TARGETS) $(CHECK_BAD_TARGETS) $(CHECK_B0_TARGETS) $(CHECK_B0_BAD_TARGETS)
+# C0 checks: the C0 top with B0's partition, under B0's constraints
+CHECK_C0_TARGETS := check-clock-slew-c0 check-flat-timing-c0 check-vt-share-c0 check-utilization-c0 \
+	check-hold-buffers-c0 check-clock-tree-c0 check-ir-sum-c0 check-eco-cone-c0
+CHECK_C0_BAD_TARGETS := check-eco-cone-bad
+
+.PHONY: checks checks-b0 checks-c0 $(CHECK_TARGETS) $(CHECK_BAD_TARGETS) $(CHECK_B0_TARGETS) $(CHECK_B0_BAD_TARGETS) \
+	$(CHECK_C0_TARGETS)
 
 # The checks read the layouts as they stand and never rebuild them, so that they can run beside the flow and
 # sign-off. They take half the flow's threads for the same reason.
-$(CHECK_TARGETS) $(CHECK_BAD_TARGETS) $(CHECK_B0_TARGETS) $(CHECK_B0_BAD_TARGETS): THREADS := 4
+$(CHECK_TARGETS) $(CHECK_BAD_TARGETS) $(CHECK_B0_TARGETS) $(CHECK_B0_BAD_TARGETS) $(CHECK_C0_TARGETS): THREADS := 4
 
 # Revision of the layouts. A0 stands in each level's own folder. B0 stands in LEVEL_b0, with its own
 # constraints, and its logs go to a folder of their own.
@@ -30,6 +36,14 @@ checks-b0 $(CHECK_B0_TARGETS) $(CHECK_B0_BAD_TARGETS): REVISION_FOLDER := _b0
 checks-b0 $(CHECK_B0_TARGETS) $(CHECK_B0_BAD_TARGETS): REVISION_SDC := .b0
 checks-b0 $(CHECK_B0_TARGETS) $(CHECK_B0_BAD_TARGETS): CHECK_DIR := $(CHECK_DIR)/b0
 checks-b0: CHECK_RUN := $(CHECK_B0_TARGETS) $(CHECK_B0_BAD_TARGETS)
+
+# C0 stands in cxd_top_c0, and its partition folder cxd_seg_c0 is a link to B0's.
+checks-c0 $(CHECK_C0_TARGETS) $(CHECK_C0_BAD_TARGETS): REVISION := C0
+checks-c0 $(CHECK_C0_TARGETS) $(CHECK_C0_BAD_TARGETS): REVISION_FOLDER := _c0
+checks-c0 $(CHECK_C0_TARGETS) $(CHECK_C0_BAD_TARGETS): REVISION_SDC := .b0
+checks-c0 $(CHECK_C0_TARGETS) $(CHECK_C0_BAD_TARGETS): CHECK_DIR := $(CHECK_DIR)/c0
+checks-c0: CHECK_RUN := $(CHECK_C0_TARGETS) $(CHECK_C0_BAD_TARGETS)
+$(CHECK_C0_TARGETS): | $(BUILD)/cxd_seg_c0
 
 # Run one session of a check, show its figures as they come, keep its log and give its exit status.
 # $(call check_session,LOG,PREFIX,COMMAND)
@@ -60,7 +74,7 @@ echo "$(1): PASS, the check refused $(5), as it must"
 endef
 
 # every check of a revision and its bad inputs, with a table of results and the rows for the pending list
-checks checks-b0:
+checks checks-b0 checks-c0:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/results $(CHECK_DIR)/pending
 	@echo "$@: $(REVISION) layouts in $(BUILD)/LEVEL$(REVISION_FOLDER), logs in $(CHECK_DIR)"
@@ -87,7 +101,7 @@ checks checks-b0:
 CHECK_SLEW_CORNERS := SS TT FF
 CHECK_SLEW_LIMIT := 100
 CHECK_SLEW_RUN = FLOW_CLOCK_SLEW_LIMIT=$(CHECK_SLEW_LIMIT) CHECK_PARTITION_VIEWS=$(BUILD)/cxd_seg$(REVISION_FOLDER)/views
-check-clock-slew-b0:
+check-clock-slew-b0 check-clock-slew-c0:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
@@ -112,7 +126,7 @@ check-clock-slew-b0-bad:
 FLAT_SESSIONS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode) $(corner)))
 FLAT_RUN = FLOW_PARTITION=$(BUILD)/cxd_seg$(REVISION_FOLDER)/final.v \
 	$(call layout_check,cxd_top,scripts/check_flat_timing.tcl,$(BUILD)/cxd_top$(REVISION_FOLDER)/final.v)
-check-flat-timing check-flat-timing-b0:
+check-flat-timing check-flat-timing-b0 check-flat-timing-c0:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/flat_timing.*.figures $(CHECK_DIR)/flat_timing.pending
 	@status=0; \
@@ -143,7 +157,7 @@ check-flat-timing-bad check-flat-timing-b0-bad:
 # for each copy.
 # $(call level_check_rules,TARGET,PREFIX,SCRIPT)
 define level_check_rules
-$(1) $(1)-b0:
+$(1) $(1)-b0 $(1)-c0:
 	@mkdir -p $$(CHECK_DIR)
 	@rm -f $$(CHECK_DIR)/$(2).*.figures $$(CHECK_DIR)/$(2).pending
 	@status=0; \
@@ -180,7 +194,7 @@ check-hold-buffers-bad:
 		$(call layout_check,cxd_seg,scripts/check_hold_buffers.tcl,tests/checks/hold_buffers_bad.def),a quarter of the area in hold buffers,not under 7%)
 
 # clock skew and insertion delay of each level and mode at the slow and fast corners
-check-clock-tree check-clock-tree-b0:
+check-clock-tree check-clock-tree-b0 check-clock-tree-c0:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
@@ -200,13 +214,16 @@ check-clock-tree-bad:
 		CHECK_SDC=tests/checks/clock_tree_bad.sdc \
 		$(call layout_check,cxd_seg,scripts/check_clock_tree.tcl,$(BUILD)/cxd_seg/final.v),a clock on rst_n,no skew or insertion delay)
 
+# The partition's run of C0 is B0's.
+IR_PARTITION_FOLDER = cxd_seg$(if $(filter C0,$(REVISION)),_b0,$(REVISION_FOLDER))
+
 # static drop of partition and top together, on each rail, from both levels' whole sign-off runs
-check-ir-sum check-ir-sum-b0:
+check-ir-sum check-ir-sum-b0 check-ir-sum-c0:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/ir_sum.pending
 	@status=0; \
 	$(call check_session,$(CHECK_DIR)/ir_sum.log,ir,python3 scripts/check_ir_sum.py --signoff $(CHECK_SIGNOFF) --layouts $(BUILD) \
-		--folders cxd_seg$(REVISION_FOLDER) cxd_top$(REVISION_FOLDER) --pending $(CHECK_DIR)/ir_sum.pending) || status=1; \
+		--folders $(IR_PARTITION_FOLDER) cxd_top$(REVISION_FOLDER) --pending $(CHECK_DIR)/ir_sum.pending) || status=1; \
 	$(call check_result,$@,ir,$(CHECK_DIR)/ir_sum.log)
 
 # The check must refuse sign-off reports in which the two levels' VDD drops add up to 3.3%, and a top run

@@ -23,6 +23,21 @@ step() {
   fi
 }
 
+# A listed miss: the target must fail, and signoff/pending must list it under its name.
+listed_miss() {
+  local key=$1
+  shift
+  if "$@"; then
+    echo "ci: $key passed, but signoff/pending still lists it as a miss"
+    return 1
+  fi
+  if ! grep -q "^$key " signoff/pending; then
+    echo "ci: $key failed, and signoff/pending does not list it"
+    return 1
+  fi
+  echo "ci: $key failed, as signoff/pending lists"
+}
+
 # The flow's tools and the sign-off runs in the foreground share the flow's cores. The runs in the background
 # keep to the cores below them, four for the top's mutants and the three left for the partition, so that
 # neither slows the flow.
@@ -100,6 +115,14 @@ step "B0 ECO" make b0
 step "B0 clock transition" make check-clock-slew-b0
 step "B0 ECO size" make check-eco-size-b0
 step "B0 equivalence" make equiv-b0
+
+# build C0 by the functional ECO on B0's top, prove it, and test the classifier's interval rule
+step "C0 ECO" make gds-cxd_top_c0
+step "C0 equivalence" make equiv-c0
+step "C0 changes only the classifier's cone" make check-eco-cone-c0
+step "C0 cone check refuses an outside change" make check-eco-cone-bad
+step "classifier interval test on C0" make test-classify
+step "classifier interval test on A0, a listed miss" listed_miss test-classify-a0 make test-classify-a0
 
 # hold the placed design to the floorplan and scan targets
 step "floorplan check cxd_seg" make check-floorplan-cxd_seg

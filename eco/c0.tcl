@@ -1,0 +1,260 @@
+# C0 classifier interval ECO
+
+source flow/common.tcl
+source $::env(FLOW_ECO_HOOKS)
+set ::clock_tree_built 1
+set start_dir $::env(FLOW_START)
+
+# repair targets, as for B0
+set c0_hold_margin 3
+set c0_slew_margin 10
+
+# load the routed B0 top with the B0 constraints
+read_timing_views {SS FF}
+read_db $start_dir/finish.odb
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# freeze the clock network, the registers and the macros
+set held_nets {}
+set held_cells {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend held_nets [$net getName]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                lappend held_cells [[$term getInst] getName]
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [$master getName] in $sram_masters} {
+        lappend held_cells [$inst getName]
+    }
+}
+set held_cells [lsort -unique $held_cells]
+set_dont_touch [get_nets $held_nets]
+set_dont_touch [get_cells $held_cells]
+puts "eco: [llength $held_nets] clock nets and [llength $held_cells] clock cells, registers and macros held"
+
+set held_status {}
+foreach name $held_cells {
+    set inst [$block findInst $name]
+    dict set held_status $name [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
+
+# count the misses on the B0 wires
+remove_fillers
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_start.spef
+read_spef $build_dir/eco_start.spef
+follow_tree
+report_figures eco_start
+begin_edits
+
+# Find a classifier register by its bit, as synthesis named it.
+proc classifier_flop {register bit} {
+    set name "u_classify.$register\[$bit\]\$_DFF_P_"
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no register $name"
+    }
+    return $inst
+}
+
+# Add one cell at the centre of the cells that it connects, with its inputs on the given nets and its
+# output on a new net named after it. A net may not take the cell's own name, which netlist readers refuse.
+proc add_gate {name master inputs neighbours} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    foreach {pin net} $inputs {
+        [$inst findITerm $pin] connect $net
+    }
+    set output [odb::dbNet_create $block ${name}_out]
+    [$inst findITerm Y] connect $output
+    set x 0
+    set y 0
+    foreach neighbour $neighbours {
+        lassign [$neighbour getLocation] cell_x cell_y
+        incr x $cell_x
+        incr y $cell_y
+    }
+    set count [llength $neighbours]
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+# Move the D pin of a held register to a new gate whose pin last takes the register's old D net.
+proc gate_register {flop name master inputs last} {
+    set data [$flop findITerm D]
+    set a0_value [$data getNet]
+    unset_dont_touch [get_cells [$flop getName]]
+    $data disconnect
+    set c0_value [add_gate $name $master [concat $inputs [list $last $a0_value]] [list $flop]]
+    $data connect $c0_value
+    set_dont_touch [get_cells [$flop getName]]
+}
+
+# Take the QN nets of a register's bits, which carry their complements.
+proc complement_nets {register offset bits} {
+    set nets {}
+    set flops {}
+    foreach bit $bits {
+        set flop [classifier_flop $register [expr {$offset + $bit}]]
+        lappend flops $flop
+        lappend nets [[$flop findITerm QN] getNet]
+    }
+    list $nets $flops
+}
+
+# build the window test of each difference
+# window is high when d[30:18] are all ones. With d[31] set, d lies in the coincident window before T exactly
+# when window is high; elsewhere in that half C0 takes d as an interval after T.
+set differences {
+    state0 one_state_diff 0
+    state1 one_state_diff 32
+    state2 one_state_diff 64
+    state3 one_state_diff 96
+    ahead one_ahead_diff 0
+    two_ahead two_ahead_diff 0
+}
+set added 0
+set top_bit {}
+set window {}
+foreach {group register offset} $differences {
+    lassign [complement_nets $register $offset {30 29 28 27 26 25 24 23 22 21 20 19 18 31}] nets flops
+    set upper [add_gate c0_${group}_upper OR5x1_ASAP7_75t_L \
+        [list A [lindex $nets 0] B [lindex $nets 1] C [lindex $nets 2] D [lindex $nets 3] E [lindex $nets 4]] \
+        [lrange $flops 0 4]]
+    set middle [add_gate c0_${group}_middle OR5x1_ASAP7_75t_L \
+        [list A [lindex $nets 5] B [lindex $nets 6] C [lindex $nets 7] D [lindex $nets 8] E [lindex $nets 9]] \
+        [lrange $flops 5 9]]
+    set lower [add_gate c0_${group}_lower OR3x1_ASAP7_75t_L \
+        [list A [lindex $nets 10] B [lindex $nets 11] C [lindex $nets 12]] [lrange $flops 10 12]]
+    dict set window $group [add_gate c0_${group}_window NOR3x1_ASAP7_75t_L \
+        [list A $upper B $middle C $lower] [lrange $flops 0 12]]
+    dict set top_bit $group [lindex $nets 13]
+    incr added 4
+}
+
+# detect a merged width of 65,535
+# A partition saturates its width at 65,535, so a pulse of that merged width may start far before T, and it
+# stays coincident for every d of 2^31 or more, as in B0. saturated is high when one_width[15:0] are all ones.
+lassign [complement_nets one_width 0 {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}] nets flops
+set parts {}
+foreach {name first} {low 0 middle 5 high 10} {
+    lappend parts [add_gate c0_width_${name} OR5x1_ASAP7_75t_L [list A [lindex $nets $first] \
+        B [lindex $nets $first+1] C [lindex $nets $first+2] D [lindex $nets $first+3] E [lindex $nets $first+4]] \
+        [lrange $flops $first $first+4]]
+}
+set width_top [add_gate c0_width_top OR2x2_ASAP7_75t_L [list A [lindex $parts 2] B [lindex $nets 15]] [lrange $flops 10 15]]
+set saturated [add_gate c0_width_saturated NOR3x1_ASAP7_75t_L [list A [lindex $parts 0] B [lindex $parts 1] C $width_top] \
+    $flops]
+incr added 5
+
+# gate the coincident outcome of each judged difference
+# Bit 2p + 1 of each outcome register is the coincident flag of pattern p. It keeps its A0 value unless d
+# lies at 2^31 or more outside the window and the width is not 65,535, where it becomes 0. The counting flag
+# needs no change, because A0 never counts such a d and C0 counts no d of 2^31 or more.
+set outcomes {
+    two_state {state0 state1 state2 state3}
+    two_ahead {ahead ahead ahead ahead}
+    two_two_ahead {two_ahead two_ahead two_ahead two_ahead}
+}
+dict for {register groups} $outcomes {
+    for {set pattern 0} {$pattern < 4} {incr pattern} {
+        set group [lindex $groups $pattern]
+        gate_register [classifier_flop $register [expr {2 * $pattern + 1}]] c0_${register}_${pattern}_coincident \
+            OA31x2_ASAP7_75t_L [list A1 [dict get $top_bit $group] A2 [dict get $window $group] A3 $saturated] B1
+        incr added
+    }
+}
+puts "eco: $added cells added for the C0 classifier rules"
+
+# place and route the new cells, then time them on extracted wires
+set edits [finish_edits $platform_dir/rcx_patterns.rules]
+puts "eco: edits placed and routed: $edits"
+follow_tree
+report_figures eco_edit
+
+# hold every cell and net but the new ones
+# Repairs may buffer only on the nets that the change touched and resize only the new cells, so that no path
+# outside the classifier's changed cone gains or changes a cell. The hold repair would otherwise pad
+# endpoints elsewhere that meet hold narrowly.
+set changed_nets {}
+foreach inst [$block getInsts] {
+    if {[string match c0_* [$inst getName]]} {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                lappend changed_nets [$net getName]
+            }
+        }
+    }
+}
+set changed_nets [lsort -unique $changed_nets]
+set unchanged_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getName] ni $changed_nets} {
+        lappend unchanged_nets [$net getName]
+    }
+}
+set unchanged_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match c0_* $name] && ![dict exists $held_status $name]} {
+        lappend unchanged_cells $name
+    }
+}
+set_dont_touch [get_nets $unchanged_nets]
+set_dont_touch [get_cells $unchanged_cells]
+puts "eco: repairs limited to [llength $changed_nets] nets of the change"
+
+# repair hold and transition on the changed nets, functional mode first
+set repair_options {-skip_cell_moves -skip_last_gasp -skip_placing_again}
+repair_eco $setup_margin $c0_hold_margin $c0_slew_margin $platform_dir/rcx_patterns.rules $repair_options
+
+# repair shift-mode hold on the same wires
+read_sdc constraints/$level.shift.b0.sdc
+set_propagated_clock [all_clocks]
+follow_tree
+repair_eco $setup_margin $c0_hold_margin $c0_slew_margin $platform_dir/rcx_patterns.rules $repair_options
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+follow_tree
+unset_dont_touch [get_nets $unchanged_nets]
+unset_dont_touch [get_cells $unchanged_cells]
+
+# give the held cells their placement status back
+dict for {name status} $held_status {
+    [$block findInst $name] setPlacementStatus $status
+}
+
+# fill the rows again and check the wiring
+filler_placement $fill_cells
+global_connect
+check_placement
+lassign [check_routed_layout $build_dir/finish.drc.rpt] violations faults
+puts "eco: $violations router violations, $faults wiring faults"
+
+# write the C0 layout
+write_db $build_dir/finish.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+# time the extracted layout
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+follow_tree
+report_stage finish
+report_figures finish
