@@ -251,7 +251,7 @@ These shares are A0's, and B0's whole runs (runs r09 and r10) measured the same 
 Hand-off views
 --------------
 
-``make handoff`` gathers each level's views of A0 into ``build/handoff/A0/LEVEL``, from the routed layouts in ``build/flow/LEVEL``, and those of B0 into ``build/handoff/B0/LEVEL``, from the ECO layouts in ``build/flow/LEVEL_b0``. The top's B0 views are written with the B0 partition's views. Each folder holds:
+``make handoff`` gathers each level's views of A0 into ``build/handoff/A0/LEVEL``, from the routed layouts in ``build/flow/LEVEL``, and those of B0 into ``build/handoff/B0/LEVEL``, from the ECO layouts in ``build/flow/LEVEL_b0``. The top's B0 views are written with the B0 partition's views. Those of C0 go to ``build/handoff/C0/LEVEL``: the top from ``build/flow/cxd_top_c0``, written with the B0 partition's views, and the partition, which is B0's, from ``build/flow/cxd_seg_b0``. Each folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +270,7 @@ Hand-off views
    * - ``final.spef``
      - This level's parasitics only. For flat timing, read the partition's once for each of ``u_seg0`` to ``u_seg3``, as ``make check-flat-timing`` does.
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``asap7_margins.sdc``
-     - The level's clocks, port budgets and margins in each mode. B0 adds ``LEVEL.func.b0.sdc``, ``LEVEL.shift.b0.sdc`` and ``asap7_b0.sdc``, which read the A0 files of the same folder.
+     - The level's clocks, port budgets and margins in each mode. B0 and C0 add ``LEVEL.func.b0.sdc``, ``LEVEL.shift.b0.sdc`` and ``asap7_b0.sdc``, which read the A0 files of the same folder.
    * - ``LEVEL.pins.csv``
      - Pin order (section Pin order).
 
@@ -309,6 +309,35 @@ A0 is the routed design, closed to the base targets. B0 is a hold and transition
 The LEF abstract, the pin order, the outline and the clock tree are the same in both revisions, so a chip floorplan made with A0's abstract stays valid for B0. The ECO found no hold or transition miss in the partition, so the partition's B0 layout is A0's unchanged. Its B0 Liberty views were written with the B0 constraints, so they are not the same files as A0's. At the top it added 402 hold buffers and resized 85 cells, on the paths to the outputs timed on ``core_clk`` (``evt_*``, ``dfs_*`` and ``smp_ready``), so the top's netlist, GDS, parasitics and Liberty views differ, because the added and resized cells change the wires and the port arcs. Take these four with the B0 constraints, all from ``build/handoff/B0/LEVEL``, and never time one revision's GDS with the other's Liberty.
 
 B0's figures come from run r10, beside A0's, and equal those of run r09. The partition's B0 is A0's layout, so every figure of it is A0's, hold aside, which B0 checks with 10 ps of uncertainty (+4.5 ps at FF). The top's B0 meets setup by +10.3 ps at SS and hold by +6.2 ps at FF, with its hold buffers at 4.98% of its cell area and 2.79% of the design's, and its drop unchanged at 1.21% on VDD. Note that the top's mutant score is open in both revisions, so the design is not signed off (README, section What is closed and open).
+
+Revision C0
+-----------
+
+C0 is a functional ECO on B0's routed top that corrects the classifier's interval rule (erratum below). It keeps B0's partition, floorplan, macros, flops, clock tree, ports, pins and pin order, and B0's targets (10 ps of hold uncertainty, 120 ps of data transition). It adds 41 logic cells beside twelve classifier registers (``two_state``, ``two_ahead`` and ``two_two_ahead``, each bit 2\ *p* + 1 of ``u_classify``) and buffers on their nets, and resizes and removes nothing (plan, section Revision C0). From the B0 top, C0 differs in these views:
+
+* ``final.gds``, ``final.v`` and ``final.spef`` of the top, since cells and wires were added;
+* the top's Liberty views, written again from the C0 layout, although no port arc passes the changed cells;
+* nothing in the top's LEF, pin order or constraints, and nothing of the partition.
+
+A chip floorplan and timing made with B0's top stay valid for C0 apart from the top's internal paths. Take C0's GDS, netlist, parasitics and Liberty together from ``build/handoff/C0``.
+
+The layouts hold no spare cells. The C0 change fitted into empty sites of the routed B0 top, so it needs new base layers (every mask), not a metal-only change. A later functional change of any size will do the same.
+
+Erratum of A0 and B0
+~~~~~~~~~~~~~~~~~~~~
+
+In A0 and B0 the classifier takes the interval to the last counted start of a pattern as a signed number. Once a pattern has counted nothing for 71.6 s (2\ :sup:`31` sample periods), it takes every pulse as coincident and raises no DFS alert until its timestamps come within 71.6 s of the last count again, up to 71.6 s later. A pattern that has counted nothing since a core reset is blind in the same way from 71.6 s to 143.2 s after the reset. In a quiet band, which is the normal state, each pattern is thus blind for up to half of all time (interface specification, section Classifier).
+
+Software can avoid the blind window by a core reset at least every 71 s, for example every 60 s. The reset returns every pattern's last start and the timestamp counter to 0. It costs the following, each time:
+
+* every configuration register, top and partition, must be written again, which takes a few microseconds of AXI writes;
+* the histogram is cleared and the candidate table emptied, so a pattern that relies on candidates (``CAND_BYPASS`` clear) counts nothing until ``PRI_PEAK`` differences of one interval have come in again, and a radar already present is reported later by that much;
+* events, descriptors and alerts in flight are lost, and event timestamps restart at 0, so software must extend them across the reset.
+
+C0 removes the blind window. It leaves two short windows in every revision, a coincident one of at most 10.9 ms and one of at most 2.2 ms that continues an old count, each once every 143.2 s after a pattern's last count, and it does not change two faults outside the classifier:
+
+* the histogram's epoch tag aliases after 2\ :sup:`20` epochs (10.2 h at the reset ``PRI_EPOCH``), which can bring back an old count and enter a candidate from one difference. A core reset clears the histogram, and a larger ``PRI_EPOCH`` lengthens the wrap at the cost of slower ageing;
+* ``CNT_MERGED`` saturates after 2\ :sup:`32` merged pulses and then freezes the history write address. Read it and clear it whenever it passes 2\ :sup:`31`. A clear costs the differences between the records before and after it.
 
 Pin order
 ---------
