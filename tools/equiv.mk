@@ -83,14 +83,14 @@ equiv-b0-bad:
 # difference turned from NOR3 into OR3, which the checker must refuse. The hints come from the synthesis of the patched RTL: with those of A0's synthesis,
 # whose RTL differs in the classifier, the checker paired no registers and ended without an answer.
 .PHONY: equiv-c0 equiv-c0-bad
-equiv-c0: $(C0_SOURCE)/patched.stamp
+equiv-c0: $(C0_SOURCE)/patched.stamp $(BUILD)/cxd_top_c0_synth/netlist.v $(BUILD)/cxd_top_c0/final.v
 	@work=$(call equiv_folder,cxd_top_c0); \
 	$(call equiv_run,cxd_top,$$work,-synthesis $(BUILD)/cxd_top_c0_synth,cxd_top_c0,$(C0_RTL)); \
 	$(call equiv_verdict,$@,cxd_top,$$work)
 
 # The changed gate feeds registers only, and at the top the checker then ends without an answer after about
 # 7 minutes (exit 2) instead of naming the difference, so either refusal counts here; only a pass fails.
-equiv-c0-bad: $(C0_SOURCE)/patched.stamp
+equiv-c0-bad: $(C0_SOURCE)/patched.stamp $(BUILD)/cxd_top_c0_synth/netlist.v $(BUILD)/cxd_top_c0/final.v
 	@work=$(call equiv_folder,bad_c0); \
 	$(call equiv_run,cxd_top,$$work,-mutate-instance c0_state0_window OR3x1 -synthesis $(BUILD)/cxd_top_c0_synth,cxd_top_c0,$(C0_RTL)); \
 	case $$status in \
