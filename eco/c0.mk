@@ -32,9 +32,11 @@ $(C0_SYNTH)/netlist.v: $(C0_SYNTH)/synth.stamp
 	@$(call synthesize,cxd_top,$(C0_SYNTH),constraints/cxd_top.func.sdc,$(C0_RTL))
 
 # the ECO on B0's routed top, with B0's partition views
-$(C0_TOP)/eco.stamp: FORCE $(BUILD)/cxd_top_b0/finish.odb $(B0_INPUTS_cxd_top)
-	$(call stamp,$@,$(BUILD)/cxd_top_b0/finish.odb $(B0_INPUTS_cxd_top) eco/c0.tcl flow/settings/cxd_top.tcl \
-		$(FLOW_COMMON) $(ECO_COMMON) $(C0_SDC))
+# The ECO implements the patch, so it is redone when the patched RTL's synthesis changes, and its netlist is
+# always newer than that synthesis, which the equivalence check asks.
+$(C0_TOP)/eco.stamp: FORCE $(BUILD)/cxd_top_b0/finish.odb $(B0_INPUTS_cxd_top) $(C0_SYNTH)/netlist.v
+	$(call stamp,$@,$(BUILD)/cxd_top_b0/finish.odb $(B0_INPUTS_cxd_top) $(C0_SYNTH)/netlist.v eco/c0.tcl \
+		flow/settings/cxd_top.tcl $(FLOW_COMMON) $(ECO_COMMON) $(C0_SDC))
 $(C0_TOP)/finish.odb: $(C0_TOP)/eco.stamp
 	@echo "layout: cxd_top C0 ECO"
 	@FLOW_START=$(BUILD)/cxd_top_b0 FLOW_PARTITION_VIEWS=$(BUILD)/cxd_seg_b0/views \

@@ -121,6 +121,7 @@ step "C0 ECO" make gds-cxd_top_c0
 step "C0 equivalence" make equiv-c0
 step "C0 changes only the classifier's cone" make check-eco-cone-c0
 step "C0 cone check refuses an outside change" make check-eco-cone-bad
+step "model self-test with the C0 rule" make test-model-c0
 step "classifier interval test on C0" make test-classify
 step "classifier interval test on A0, a listed miss" listed_miss test-classify-a0 make test-classify-a0
 
