@@ -72,6 +72,8 @@ names = ["cfg_addr[0]", "cfg_addr[1]"]
 reason = "register requests carry byte addresses of 32-bit registers, so the two low address bits are ignored, as the interface specification states"
 
 # The ECO may add and resize data cells, with legalization moves nearby, and nothing else.
+# The ECO reads $a0/finish.odb, which sign-off's reader can't open (a newer database schema), so the start
+# is the DEF that the A0 flow wrote from the same database in the same session.
 [frozen]
 start = "$a0/final.def"
 keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]

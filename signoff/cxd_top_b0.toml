@@ -79,6 +79,8 @@ modes = ["func"]
 reason = "the chain inputs pass to the partitions with no flop, as the plan asks, and carry no data while scan_en holds every scan input unused"
 
 # The ECO may add and resize data cells, with legalization moves nearby, and nothing else.
+# The ECO reads $a0/finish.odb, which sign-off's reader can't open (a newer database schema), so the start
+# is the DEF that the A0 flow wrote from the same database in the same session.
 [frozen]
 start = "$a0/final.def"
 keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
