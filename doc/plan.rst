@@ -796,6 +796,8 @@ The specification and a reference model come before the RTL. The self-checking t
      - Function against the model, on RTL and on the netlists. One run is a sustained workload that measures the correlator throughput and gives the switching activity for power. Others cover each reset alone in mid-traffic, an access in the first cycle after each reset, resets at their minimum length alone and together from a random state, and every cycle of a transfer between the clocks.
    * - Mutants
      - Faults injected in the RTL must be caught by the testbench, from the first landing on which it passes.
+   * - Classifier unit testbench
+     - The interval rule of C0 at timestamps that a top-level run can't reach, on C0's RTL and, as a listed miss, on A0's.
    * - Coverage
      - From RTL freeze on.
    * - Scan shift simulation
@@ -805,10 +807,10 @@ The specification and a reference model come before the RTL. The self-checking t
    * - Flat timing
      - The top and the partitions timed together from each level's netlist and parasitics, since each level's own sign-off leaves out the paths across the boundary.
    * - Equivalence
-     - The last netlist of the flow against the RTL, and each B0 netlist against the unchanged RTL.
+     - The last netlist of the flow against the RTL, each B0 netlist against the unchanged RTL, and the C0 top's netlist against the patched RTL.
    * - Floorplan check
      - The placed design and the flow's settings against the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation and count, chains, routing layers).
    * - Sign-off
-     - ``signoff run`` on ``signoff/cxd_seg.toml`` and ``signoff/cxd_top.toml`` for A0 and B0: timing in every mode and corner, crossings, layout, power grid and static drop, DRC and LVS.
+     - ``signoff run`` on ``signoff/cxd_seg.toml`` and ``signoff/cxd_top.toml`` for A0 and B0, and on ``signoff/cxd_top_c0.toml`` for C0: timing in every mode and corner, crossings, layout, power grid and static drop, DRC and LVS.
 
 The design is signed off when one run of ``make signoff`` from a clean checkout gives SIGNOFF PASS at every level and the project's own checks above pass. Until then each miss stands in ``signoff/pending`` with its figure.
