@@ -105,3 +105,21 @@ One row for each run that decided something. Each has a short record beside this
      - 0
      - 0
      - 12,315 (seg), 7,083 / 7,111 (top)
+   * - `r11 <r11_c0_eco.rst>`_
+     - top, C0
+     - functional ECO on the routed B0 top
+     - +11.7 (flow)
+     - 0
+     - +6.3 (flow), 10 ps uncertainty
+     - 0
+     - 0
+     - 7,117
+   * - `r12 <r12_clean_signoff.rst>`_
+     - both, A0, B0 and C0
+     - clean ``make signoff``, C0 failing only on items open in A0 and B0
+     - +25.6 (seg), +10.3 (top), every revision
+     - 0
+     - +9.5 / +4.5 (seg), +11.2 / +6.2 / +6.2 (top), A0 / B0 / C0
+     - 0
+     - 0
+     - 12,315 (seg), 7,083 / 7,111 / 7,117 (top)
