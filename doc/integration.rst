@@ -308,7 +308,7 @@ A0 is the routed design, closed to the base targets. B0 is a hold and transition
 
 The LEF abstract, the pin order, the outline and the clock tree are the same in both revisions, so a chip floorplan made with A0's abstract stays valid for B0. The ECO found no hold or transition miss in the partition, so the partition's B0 layout is A0's unchanged. Its B0 Liberty views were written with the B0 constraints, so they are not the same files as A0's. At the top it added 402 hold buffers and resized 85 cells, on the paths to the outputs timed on ``core_clk`` (``evt_*``, ``dfs_*`` and ``smp_ready``), so the top's netlist, GDS, parasitics and Liberty views differ, because the added and resized cells change the wires and the port arcs. Take these four with the B0 constraints, all from ``build/handoff/B0/LEVEL``, and never time one revision's GDS with the other's Liberty.
 
-B0's figures come from run r10, beside A0's, and equal those of run r09. The partition's B0 is A0's layout, so every figure of it is A0's, hold aside, which B0 checks with 10 ps of uncertainty (+4.5 ps at FF). The top's B0 meets setup by +10.3 ps at SS and hold by +6.2 ps at FF, with its hold buffers at 4.98% of its cell area and 2.79% of the design's, and its drop unchanged at 1.21% on VDD. Note that the top's mutant score is open in both revisions, so the design is not signed off (README, section What is closed and open).
+B0's figures come from run r12, beside A0's, and equal those of runs r09 and r10. The partition's B0 is A0's layout, so every figure of it is A0's, hold aside, which B0 checks with 10 ps of uncertainty (+4.5 ps at FF). The top's B0 meets setup by +10.3 ps at SS and hold by +6.2 ps at FF, with its hold buffers at 4.98% of its cell area and 2.79% of the design's, and its drop unchanged at 1.21% on VDD. Note that the top's mutant score is open in both revisions, so the design is not signed off (README, section What is closed and open).
 
 Revision C0
 -----------
@@ -319,7 +319,7 @@ C0 is a functional ECO on B0's routed top that corrects the classifier's interva
 * the top's Liberty views, written again from the C0 layout, although no port arc passes the changed cells;
 * nothing in the top's LEF, pin order or constraints, and nothing of the partition.
 
-A chip floorplan and timing made with B0's top stay valid for C0 apart from the top's internal paths. Take C0's GDS, netlist, parasitics and Liberty together from ``build/handoff/C0``.
+A chip floorplan and timing made with B0's top stay valid for C0 apart from the top's internal paths. Take C0's GDS, netlist, parasitics and Liberty together from ``build/handoff/C0``. C0's figures come from run r12: setup +10.3 ps at SS and hold +6.2 ps at FF, as B0's, flat timing with the partition +1.46 ps and +4.78 ps, a drop of 1.21% on VDD (1.78% with the partition), and hold buffers at 4.97% of the top's cell area. Its sign-off is open on the mutant score and on ``levels``, as B0's is.
 
 The layouts hold no spare cells. The C0 change fitted into empty sites of the routed B0 top, so it needs new base layers (every mask), not a metal-only change. A later functional change of any size will do the same.
 
