@@ -128,7 +128,7 @@ The plan was reviewed by reading, against the requirements alone, in independent
      - The C0 patch puts the same rule in the model's ``_classify``, with a self-test case for each edge. The committed cases are regenerated under the C0 model.
      - ``make test-model-c0``.
    * - 24
-     - A test of the two blind cases alone goes only through the stored *T*. A patch that leaves the eight flags of the two ahead paths unchanged, or the width of 65,535, passes it, and eqcheck proves only that the netlist matches the patched RTL.
+     - A test of the two blind cases alone goes only through the stored *T*. A patch that leaves the eight flags of the two ahead paths unchanged, or the width of 65,535, passes it, and the equivalence check proves only that the netlist matches the patched RTL.
      - moderate
      - The unit testbench also drives the window edges, the width of 65,535 and both ahead paths.
      - ``classify_tb`` runs ``window_edges`` and ``width_saturated``.

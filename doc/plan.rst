@@ -745,7 +745,7 @@ The 41 cells and the repair buffers on their nets must stay under 1% of the B0 t
 
 The changed cone is the 41 new cells and their output nets, the 100 existing QN nets that gain a load (6 x 14 difference bits and 16 width bits), the 12 old D nets, which now end at a new gate, and the 12 D pins. Repairs may add buffers on these nets only.
 
-The proof has three parts. eqcheck proves the C0 netlist equal to the patched RTL, and refuses it with one gate changed. A structural comparison with B0's netlist (``make check-eco-cone-c0``) shows that every added, removed or resized cell lies in the fan-in cone of the twelve registers, and that every other cell with a changed pin is one of those registers, a register at the cone's edge, or a load that a repair buffer on a changed net now drives. A unit testbench of ``top_classify`` (``make test-classify``) drives the blind cases and the window edges directly, against the stored *T* and through the two ahead paths, since a top-level run can't reach 2\ :sup:`31` sample periods. It must fail on the A0 RTL and pass on C0's.
+The proof has three parts. The equivalence checker proves the C0 netlist equal to the patched RTL, and refuses it with one gate changed. A structural comparison with B0's netlist (``make check-eco-cone-c0``) shows that every added, removed or resized cell lies in the fan-in cone of the twelve registers, and that every other cell with a changed pin is one of those registers, a register at the cone's edge, or a load that a repair buffer on a changed net now drives. A unit testbench of ``top_classify`` (``make test-classify``) drives the blind cases and the window edges directly, against the stored *T* and through the two ahead paths, since a top-level run can't reach 2\ :sup:`31` sample periods. It must fail on the A0 RTL and pass on C0's.
 
 The reference model takes the C0 rule in the same patch, and its self-test gains the blind cases. The committed cases keep every width below 65,535 and every span below 2\ :sup:`31`, so the A0 and C0 models give them the same outputs. The C0 model's self-test regenerates them to show it, and the top-level testbench runs them on C0's RTL and netlists unchanged.
 

@@ -34,7 +34,7 @@ Sign-off's frozen check read the first netlist with its netlist reader, which re
 
 Each new net is now named after its cell with ``_out`` added.
 
-eqcheck with the hints of A0's synthesis paired no registers and ended without an answer after 480 s (exit 2), since the classifier's logic differs from that synthesis. With the hints of the patched RTL's own synthesis (``build/flow/cxd_top_c0_synth``) it proved the C0 netlist equal to the patched RTL in 8 s. The bad case, the netlist with the window gate of pattern 0's difference turned from NOR3 into OR3, ended without an answer (exit 2) after 431 s, as did the first AND2 of the netlist turned into an OR2 (409 s). At the top the checker does not name a difference that reaches only registers, so ``make equiv-c0-bad`` counts either refusal.
+The equivalence checker, with the hints of A0's synthesis, paired no registers and ended without an answer after 480 s (exit 2), since the classifier's logic differs from that synthesis. With the hints of the patched RTL's own synthesis (``build/flow/cxd_top_c0_synth``) it proved the C0 netlist equal to the patched RTL in 8 s. The bad case, the netlist with the window gate of pattern 0's difference turned from NOR3 into OR3, ended without an answer (exit 2) after 431 s, as did the first AND2 of the netlist turned into an OR2 (409 s). At the top the checker does not name a difference that reaches only registers, so ``make equiv-c0-bad`` counts either refusal.
 
 Result
 ------
