@@ -397,12 +397,14 @@ A closed merged pulse is written to the merged pulse history, and its start is q
 
 Earlier records are those written since the last core reset or since ``CNT_MERGED`` was last cleared, taken nearest first. A record with no earlier record queues nothing. The start in progress counts as one of the 4 in the queue, and ``CNT_DIFF_DROP`` counts the differences that were not yet formed.
 
-Each bin holds a 12-bit count that saturates at 4095 and a 20-bit epoch tag. A bin whose tag differs from the current epoch counts as 0. The epoch advances every ``PRI_EPOCH`` sample periods (never if 0). A bin update reads the bin and writes it in the next cycle. When an update's count reaches ``PRI_PEAK``, the bin's interval (bin << ``PRI_SHIFT``) enters the 4-entry candidate table, replacing an entry of the same interval, else an invalid or older-epoch entry, else the entry with the lowest count (lowest index among equals). Every update whose count is at least ``PRI_PEAK`` refreshes its entry with the new count. The interval is ``bin << PRI_SHIFT`` truncated to 16 bits. An entry of an older epoch stays valid for matching, and the epoch counter wraps at 2\ :sup:`20`.
+Each bin holds a 12-bit count that saturates at 4095 and a 20-bit epoch tag. A bin whose tag differs from the current epoch counts as 0. The epoch advances every ``PRI_EPOCH`` sample periods (never if 0). A bin update reads the bin and writes it in the next cycle. When an update's count reaches ``PRI_PEAK``, the bin's interval (bin << ``PRI_SHIFT``) enters the 4-entry candidate table, replacing an entry of the same interval, else an invalid or older-epoch entry, else the entry with the lowest count (lowest index among equals). Every update whose count is at least ``PRI_PEAK`` refreshes its entry with the new count. The interval is ``bin << PRI_SHIFT`` truncated to 16 bits. An entry of an older epoch stays valid for matching, and the epoch counter wraps at 2\ :sup:`20`. In C0 each wrap clears the histogram again, as `Histogram clear`_ describes.
 
 Histogram clear
 ^^^^^^^^^^^^^^^
 
 After a core reset the histogram writes all 256 bins to count 0, epoch 0, in 256 cycles, before it takes any difference. The epoch starts at 1.
+
+In C0 the histogram also clears all 256 bins in the same way when the epoch advances from 2\ :sup:`20` - 1 to 0. Without it, a bin left unwritten for exactly 2\ :sup:`20` epochs would read its old count again. Bin updates that have read their bin but not yet written it when the epoch wraps are discarded. There are at most two of them, they write count 0, epoch 0, and they do not reach the candidate table. The clear starts once they have left the pipeline, at most four cycles after the advance. It takes 256 cycles plus one for each software read that it lets in, and new differences wait in their queue until it has ended. The first update after a clear reads its bin from the RAM. A0 and B0 clear only after a core reset.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -440,21 +442,21 @@ Timestamps are 32 bits and wrap every 2\ :sup:`32` sample periods (143.2 s), and
      - the earlier record is less than 2\ :sup:`32` sample periods older
      - A record 143.2 s or more older gives the difference modulo 2\ :sup:`32`, which adds one count to a bin if it falls below 256 << ``PRI_SHIFT``. That needs fewer than ``PRI_DEPTH`` merged pulses in 143.2 s, and each such pair gives a single count.
    * - Histogram epoch tag (20-bit equality)
-     - the bin was written less than 2\ :sup:`20` epochs ago, or has been written since
-     - A bin left unwritten for exactly 2\ :sup:`20` epochs reads its old count again for one epoch, so a single new difference can bring it to ``PRI_PEAK`` and enter the candidate table. At the reset ``PRI_EPOCH`` that is an epoch of 35 ms once every 10.2 h for each bin. At a ``PRI_EPOCH`` of 1 it is one sample period once every 35 ms.
+     - C0: always, since every wrap of the epoch clears the histogram. A0 and B0: the bin was written less than 2\ :sup:`20` epochs ago, or has been written since.
+     - Never passed in C0 (`Histogram clear`_). A0 and B0: a bin left unwritten for exactly 2\ :sup:`20` epochs reads its old count again for one epoch, so a single new difference can bring it to ``PRI_PEAK`` and enter the candidate table. At the reset ``PRI_EPOCH`` that is an epoch of 35 ms once every 10.2 h for each bin. At a ``PRI_EPOCH`` of 1 it is one sample period once every 35 ms.
    * - Candidate table age
      - always
      - An entry of an older epoch is replaced before a current one and stays valid for matching, as `Interval search`_ states. Among older entries the lowest index is replaced first, not the oldest.
    * - ``CNT_MERGED`` as the history write address
-     - fewer than 2\ :sup:`32` merged pulses since the last core reset or clear
-     - The counter saturates, every later record is written to address 255, and new pulses are paired only with the frozen records below it, so the histogram no longer sees new intervals. That takes 11.9 h at 100,000 merged pulses a second and 119 h at 10,000. Clearing ``CNT_MERGED`` before it reaches 2\ :sup:`31` avoids it, at the cost of the differences between the records before and after each clear.
+     - C0: always, since the low byte keeps counting once the counter is full. A0 and B0: fewer than 2\ :sup:`32` merged pulses since the last core reset or clear.
+     - A0 and B0: the counter saturates, every later record is written to address 255, and new pulses are paired only with the frozen records below it, so the histogram no longer sees new intervals. That takes 11.9 h at 100,000 merged pulses a second and 119 h at 10,000. Clearing ``CNT_MERGED`` before it reaches 2\ :sup:`31` avoids it, at the cost of the differences between the records before and after each clear. Never passed in C0 (`Top registers`_).
 
-The other comparisons (``PULSE_MINW``, the candidate windows of ``PRI_TOL``, the epoch period count and the number of earlier records) are exact for every value. The epoch tag and ``CNT_MERGED`` rows can lose or invent a DFS alert after hours of normal running. Their fixes lie in the interval search and the register file, outside the classifier, which is the only logic that revision C0 changes, so all three revisions have them. `Histogram clear`_ after a core reset removes the stale tags.
+The other comparisons (``PULSE_MINW``, the candidate windows of ``PRI_TOL``, the epoch period count and the number of earlier records) are exact for every value. In A0 and B0 the epoch tag and ``CNT_MERGED`` rows can lose or invent a DFS alert after hours of normal running, since the candidate table feeds the classifier. C0 corrects both. The two windows of the classifier row remain in every revision, and the interval search row adds single counts, which reach ``PRI_PEAK`` alone only when it is 1.
 
 Top registers
 -------------
 
-Offsets are from 0x0000. RW registers reset to the value given. Counters are 32 bits, saturate at 0xFFFFFFFF and are cleared by a write of any value. In a cycle in which a write and a hardware event meet on the same register, the write is applied first and then the event: a counter becomes the amount counted in that cycle (1 for most counters, up to 4 for ``CNT_ALERT``, ``CNT_ALERT_OVF`` and ``CNT_DIFF_DROP``), and a W1C flag stays set if it was set in that cycle.
+Offsets are from 0x0000. RW registers reset to the value given. Counters are 32 bits, saturate at 0xFFFFFFFF and are cleared by a write of any value. In C0, ``CNT_MERGED`` is the exception: its low byte is the next write address of the merged history, so when the counter would pass 0xFFFFFFFF its upper 24 bits stay set and its low byte carries on from 0x00. It then reads 0xFFFFFF00 to 0xFFFFFFFF and no longer gives the number of merged pulses, and software that takes differences of it must allow for the step from 0xFFFFFFFF to 0xFFFFFF00. In a cycle in which a write and a hardware event meet on the same register, the write is applied first and then the event: a counter becomes the amount counted in that cycle (1 for most counters, up to 4 for ``CNT_ALERT``, ``CNT_ALERT_OVF`` and ``CNT_DIFF_DROP``), and a W1C flag stays set if it was set in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -575,7 +577,7 @@ Offsets are from 0x0000. RW registers reset to the value given. Counters are 32 
 Top RAM access order
 ~~~~~~~~~~~~~~~~~~~~
 
-The histogram and the merged history are single-port. Hardware has priority. A software read waits for a cycle that hardware does not use, and is given one within 64 cycles, because the interval search, the 256-cycle clear included, leaves a free cycle after at most 32 busy cycles whenever software is waiting. A histogram read also waits until no update of a bin is pending. A read returns the word as it is in the cycle the read is made, so a bin read that waits behind an update returns the updated count.
+The histogram and the merged history are single-port. Hardware has priority. A software read waits for a cycle that hardware does not use, and is given one within 64 cycles, because the interval search, the 256-cycle clear included, leaves a free cycle after at most 32 busy cycles whenever software is waiting. A histogram read also waits until no update of a bin is pending. A read returns the word as it is in the cycle the read is made, so a bin read that waits behind an update returns the updated count. A histogram read made during a clear can return a bin's count from before the clear.
 
 Partition registers
 -------------------

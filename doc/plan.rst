@@ -721,9 +721,9 @@ The longest wire of the top is the pass-through between stage A at the west edge
 Revision C0
 -----------
 
-C0 corrects the classifier's interval rule (interface specification, section Classifier) by a functional ECO on B0's routed top. A0 and B0 take *d* = *S* - *T* as signed, so a pattern that has counted nothing for 71.6 s goes blind for up to 71.6 s. C0 judges *d* as an unsigned interval outside a coincident window of 2\ :sup:`18` sample periods before *T*. A merged width of 65,535, which a partition's saturation can give to a pulse that starts far before *T*, keeps A0's coincident upper half. The partition, its views and everything outside the classifier stay as in B0. Flops, ports, pins, the clock tree and the outline are unchanged.
+C0 corrects the classifier's interval rule (interface specification, section Classifier) by a functional ECO on B0's routed top. A0 and B0 take *d* = *S* - *T* as signed, so a pattern that has counted nothing for 71.6 s goes blind for up to 71.6 s. C0 judges *d* as an unsigned interval outside a coincident window of 2\ :sup:`18` sample periods before *T*. A merged width of 65,535, which a partition's saturation can give to a pulse that starts far before *T*, keeps A0's coincident upper half. C0 also removes two wrap faults that feed the classifier through the candidate table. The histogram is cleared again whenever its epoch wraps, and ``CNT_MERGED`` keeps its low byte, the history write address, counting once it is full. The partition, its views and all logic outside these cones stay as in B0. Flops, ports, pins, the clock tree and the outline are unchanged.
 
-The change needs no new register, because it alters only one group of next-state functions. With *d* below 2\ :sup:`31` the C0 judge gives A0's outcomes. With *d* at 2\ :sup:`31` or more, A0 gives coincident and never counts, and C0 gives coincident only inside the window or at a width of 65,535 and never counts either, since such a *d* is above every ``PRI_MAX``. Each coincident flag therefore becomes the A0 flag AND (NOT *d*\ [31] OR *d*\ [30:18] all ones OR *W*\ [15:0] all ones). Every input of the new gates is a register output, so the gates sit beside the registers and take the A0 next-state net as their last input.
+The classifier's change needs no new register, because it alters only the next-state functions of the coincident flags. With *d* below 2\ :sup:`31` the C0 judge gives A0's outcomes. With *d* at 2\ :sup:`31` or more, A0 gives coincident and never counts, and C0 gives coincident only inside the window or at a width of 65,535 and never counts either, since such a *d* is above every ``PRI_MAX``. Each coincident flag therefore becomes the A0 flag AND (NOT *d*\ [31] OR *d*\ [30:18] all ones OR *W*\ [15:0] all ones). Every input of the new gates is a register output, so the gates sit beside the registers and take the A0 next-state net as their last input.
 
 .. list-table::
    :header-rows: 1
@@ -741,17 +741,44 @@ The change needs no new register, because it alters only one group of next-state
      - ``NOR3`` of ``OR5``, ``OR5`` and ``OR2`` (``OR5`` and the QN of bit 15) over the QN of ``one_width``\ [15:0]
      - 5
 
-The 41 cells and the repair buffers on their nets must stay under 1% of the B0 top's 44,804 placed cells (448). In B0 the twelve registers meet setup at SS by 94 ps or more, so one more gate in front of D costs no closure work. ``eco/c0.tcl`` reads B0's ``finish.odb`` with the B0 constraints, holds the clock network, every register and every macro, adds the cells by query on the register names, places each at the centre of the registers that it connects, and lets the router legalize and route the changed nets incrementally through detailed routing. Hold and transition repairs then run in both modes with every other cell and net held, so no path outside the changed cone gains or changes a cell. The stage writes its own database, netlist, parasitics and views, and the GDS is merged with B0's partition.
+The two wrap faults (interface specification, sections Histogram clear and Spans of timestamps and counts) are corrected in the same way, by gates in front of existing registers, clock gate enables and one group of SRAM inputs.
 
-The changed cone is the 41 new cells and their output nets, the 100 existing QN nets that gain a load (6 x 14 difference bits and 16 width bits), the 12 old D nets, which now end at a new gate, and the 12 D pins. Repairs may add buffers on these nets only.
+.. list-table::
+   :header-rows: 1
 
-The proof has three parts. The equivalence checker proves the C0 netlist equal to the patched RTL, and refuses it with one gate changed. A structural comparison with B0's netlist (``make check-eco-cone-c0``) shows that every added, removed or resized cell lies in the fan-in cone of the twelve registers, and that every other cell with a changed pin is one of those registers, a register at the cone's edge, or a load that a repair buffer on a changed net now drives. A unit testbench of ``top_classify`` (``make test-classify``) drives the blind cases and the window edges directly, against the stored *T* and through the two ahead paths, since a top-level run can't reach 2\ :sup:`31` sample periods. It must fail on the A0 RTL and pass on C0's.
+   * - Logic
+     - Gates
+     - Cells
+   * - Epoch wrap, the end of a sample period (``phase`` 47) while an advance is due and ``epoch`` is all ones
+     - ``OR5``, ``OR3`` and an inverter over the QN of ``epoch_due`` and ``u_timebase.phase``\ [5:0], ``OR5`` over the QN of ``epoch``\ [19:0], and an ``OR5`` with its inverter, giving the wrap and its complement
+     - 9
+   * - Clear restart: enable of the clock gate of ``clearing`` and ``clear_address``, and their D
+     - ``OR2`` of the reset net and the wrap on the reset input of the ``OR2`` that drives the gate's enable, ``OR2`` with the wrap before D of ``clearing``, ``AND2`` with its complement before D of ``clear_address``\ [7:0]
+     - 10
+   * - Clear write held while an update is in the pipeline
+     - ``AND4`` of the clear-write net and the QN of ``update_stage``\ [3:1], and an inverter, which take over every load of the clear-write net and of its complement
+     - 2
+   * - ``check_valid`` and ``epoch_moved``
+     - ``AND2`` with the QN of ``clearing`` before D of ``check_valid``, and ``OR2`` with ``clearing`` AND NOT reset (``NOR2``) before D of ``epoch_moved``
+     - 3
+   * - Histogram write data, ``wd_in``\ [31:0] of the histogram SRAM
+     - ``AND2`` of the old net and ``check_valid``, through one inverter of its QN
+     - 33
+   * - ``CNT_MERGED``\ [7:0]: D of ``u_cnt_merged.value``\ [7:0]
+     - ``AND2`` of the old D net and the complement of full AND ``record_valid`` AND the new bit 8, with full from ``OR5``, ``OR4`` and ``OR3`` over the QN of ``value``\ [31:0]
+     - 19
 
-The reference model takes the C0 rule in the same patch, and its self-test gains the blind cases. The committed cases keep every width below 65,535 and every span below 2\ :sup:`31`, so the A0 and C0 models give them the same outputs. The C0 model's self-test regenerates them to show it, and the top-level testbench runs them on C0's RTL and netlists unchanged.
+The wrap gives the clear logic a second reset. A clear write waits until no update is in the pipeline, so an update that read its bin before the wrap writes first, and ``check_valid``, now low while ``clearing`` is set, marks it as discarded. Its write then carries 0, like every clear write, because the SRAM's write data is forced to 0 in any write that ``check_valid`` does not mark, and its count never reaches the candidate table. ``clearing`` also sets ``epoch_moved``, so nothing is forwarded across a clear. For ``CNT_MERGED`` the D of bit 8 is 1 at a carry out of a full counter only when no clearing write and no reset meets it, so the old D nets of bits 7 to 0 are forced to 0 in exactly that case and the low byte restarts at 0x00. The clock gates keep their pins and nets.
 
-``signoff/cxd_top_c0.toml`` keeps B0's limits (120 ps data transition, 10 ps hold uncertainty), names the patched RTL and its synthesis, and starts its ``[frozen]`` check from B0's ``finish.odb`` with the clock tree, ports, pins, pin order and outline kept. Its goals hold cells added and resized to 1% each of B0's placed cells (448).
+C0 adds 117 cells. With their repair buffers they must stay under 1% of the B0 top's 44,804 placed cells (448). ``eco/c0.tcl`` reads B0's ``finish.odb`` with the B0 constraints, holds the clock network, every register and every macro, adds the cells by query on register names and on the structure around them (the clear gate's enable ``OR2`` and the inverter that makes the clear write, each checked before use), places each at the centre of the cells that it connects, and lets the router legalize and route the changed nets incrementally through detailed routing. Hold and transition repairs then run in both modes with every other cell and net held, so no path outside the changed cones gains or changes a cell. The stage writes its own database, netlist, parasitics and views, and the GDS is merged with B0's partition.
 
-Two wrap faults outside the classifier remain in C0: the histogram's epoch tag after 2\ :sup:`20` epochs, and ``CNT_MERGED`` as the history write address after 2\ :sup:`32` merged pulses (interface specification, section Spans of timestamps and counts). Each has a fix without new registers, in the interval search and the register file. C0 changes the classifier's cone alone, so neither is made, and the integration notes give the workarounds.
+The changed cones are the fan-in of the D pins of the registers whose next state C0 changes (the 12 coincident flags, ``clearing``, ``clear_address``, ``histogram_address``, ``histogram_enable``, ``histogram_write``, ``check_valid``, ``epoch_moved`` and ``CNT_MERGED``\ [7:0]), of the enables of their clock gates, and of the histogram SRAM's write data pins. Every one of these registers and pins feeds the classifier. The clear and the write data reach the candidate table through the histogram, ``CNT_MERGED``\ [7:0] reaches it through the history write address, the differences and the histogram, and the classifier's interval test reads the candidate table. Repairs may add buffers only on nets that these cones read.
+
+The proof has three parts. The equivalence checker proves the C0 netlist equal to the patched RTL, and refuses it with one gate changed. A structural comparison with B0's netlist (``make check-eco-cone-c0``) shows that every added, removed or resized cell lies in the changed cones or is a repair buffer on a net that they read, that every other cell with a changed pin is an endpoint's owner, a register at a cone's edge or a load that an added cell now drives, and that each changed register and SRAM reaches a classifier register through the logic (scan pins left out). Unit testbenches cover what a top-level run can't reach. ``make test-classify`` drives the classifier's blind cases and window edges directly, against the stored *T* and through the two ahead paths. ``make test-histogram-wrap`` runs ``top_pri`` through two epoch wraps, with updates in flight at the wrap and a bin that holds a count from the previous pass. ``make test-merged-count`` preloads ``CNT_MERGED`` near its end in ``top_regs`` and follows the history write address through its wrap. Each must fail on the A0 RTL and pass on C0's.
+
+The reference model takes the C0 rules in the same patch, and its self-test gains the blind cases, the epoch wrap and the ``CNT_MERGED`` wrap. The model keeps the epoch unwrapped and does not model the updates discarded at a wrap. The committed cases keep every width below 65,535, every span below 2\ :sup:`31`, the epoch far below 2\ :sup:`20` and ``CNT_MERGED`` small, so the A0 and C0 models give them the same outputs. The C0 model's self-test regenerates them to show it, and the top-level testbench runs them on C0's RTL and netlists unchanged.
+
+``signoff/cxd_top_c0.toml`` keeps B0's limits (120 ps data transition, 10 ps hold uncertainty), names the patched RTL and its synthesis, and starts its ``[frozen]`` check from B0's ``final.def`` with the clock tree, ports, pins, pin order and outline kept. Its goals hold cells added and resized to 1% each of B0's placed cells (448).
 
 Sizing
 ------
