@@ -203,7 +203,7 @@ SIGNOFF_GROUPS := "cxd_seg cxd_seg_b0" "cxd_top cxd_top_b0" "cxd_top_c0"
 SIGNOFF_CHECKS := check-clock-slew check-clock-slew-bad checks checks-b0 check-scan check-scan-bad check-xreset \
 	check-xreset-bad check-floorplan-cxd_seg check-floorplan-cxd_top check-floorplan-bad check-flow-cxd_seg \
 	check-flow-cxd_top check-flow-bad equiv equiv-bad equiv-b0 equiv-b0-bad checks-c0 equiv-c0 equiv-c0-bad \
-	test-classify test-classify-a0
+	test-classify test-classify-a0 test-histogram-wrap test-histogram-wrap-a0 test-merged-count test-merged-count-a0
 .PHONY: signoff signoff-runs signoff-checks
 signoff:
 	@mkdir -p build/signoff

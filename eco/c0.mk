@@ -73,16 +73,20 @@ synth-cxd_top_c0: $(C0_SYNTH)/netlist.v
 $(BUILD)/cxd_seg_c0:
 	@ln -sfn cxd_seg_b0 $@
 
-# The ECO may change the classifier's cone alone: the registers whose next state C0 changes, the cells
-# behind their D pins back to the registers that feed them, and repairs on those nets.
-C0_REGISTERS := u_classify\.(two_state|two_ahead|two_two_ahead)\[[1357]\]\$$_DFF_P_
+# The ECO may change these cones alone: the registers whose next state C0 changes (the classifier's coincident
+# flags, the histogram clear and its RAM schedule, and the low byte of CNT_MERGED), the enables of their
+# clock gates and the
+# histogram SRAM's write data, the cells behind them back to the registers that feed them, and repairs on
+# those nets. Each of them must feed the classifier's registers.
+C0_REGISTERS := u_classify\.(two_state|two_ahead|two_two_ahead)\[[1357]\]\$$_DFF_P_|u_pri\.(clearing|clear_address\[[0-7]\]|histogram_address\[[0-7]\])\$$_DFFE_PP_|u_pri\.(check_valid|epoch_moved|histogram_enable|histogram_write)\$$_DFF_P_|u_regs\.u_cnt_merged\.value\[[0-7]\]\$$_DFF_P_
+C0_PINS := u_pri\.u_histogram\.u_ram/wd_in\[[0-9]+\]
 C0_CONE_LEF = $(LEF_FILES) $(BUILD)/cxd_seg_b0/views/cxd_seg.lef
-C0_CONE_CHECK = /usr/bin/python3 scripts/check_eco_cone.py --before $(BUILD)/cxd_top_b0/final.v --registers '$(C0_REGISTERS)' \
-	--lef $(C0_CONE_LEF)
+C0_CONE_CHECK = /usr/bin/python3 scripts/check_eco_cone.py --before $(BUILD)/cxd_top_b0/final.v --pins '$(C0_PINS)' \
+	--reaches 'u_classify\..*' --lef $(C0_CONE_LEF)
 .PHONY: check-eco-cone-c0 check-eco-cone-bad
 check-eco-cone-c0: $(C0_TOP)/final.v
 	@mkdir -p build/checks/c0
-	@$(C0_CONE_CHECK) --after $(C0_TOP)/final.v > build/checks/c0/eco_cone.log 2>&1; status=$$?; \
+	@$(C0_CONE_CHECK) --registers '$(C0_REGISTERS)' --after $(C0_TOP)/final.v > build/checks/c0/eco_cone.log 2>&1; status=$$?; \
 	cat build/checks/c0/eco_cone.log; \
 	if [ $$status = 0 ]; then echo "$@: PASS"; else echo "$@: FAIL"; fi; exit $$status
 
@@ -94,7 +98,7 @@ check-eco-cone-bad: $(C0_TOP)/final.v
 	@mkdir -p build/checks/c0
 	@/usr/bin/python3 -c '$(C0_CONE_MUTANT)' $(C0_TOP)/final.v build/checks/c0/eco_cone_bad.v || \
 		{ echo "$@: FAIL, no register of the register file to change"; exit 1; }
-	@if $(C0_CONE_CHECK) --after build/checks/c0/eco_cone_bad.v > build/checks/c0/eco_cone_bad.log 2>&1; then \
+	@if $(C0_CONE_CHECK) --registers '$(C0_REGISTERS)' --after build/checks/c0/eco_cone_bad.v > build/checks/c0/eco_cone_bad.log 2>&1; then \
 		cat build/checks/c0/eco_cone_bad.log; echo "$@: FAIL, the check passed a change outside the cone"; exit 1; \
 	fi; \
 	grep "outside the cone\|FAIL" build/checks/c0/eco_cone_bad.log | head -3; \
@@ -102,6 +106,15 @@ check-eco-cone-bad: $(C0_TOP)/final.v
 		echo "$@: PASS, the check refused a change outside the cone, as it must"; \
 	else \
 		echo "$@: FAIL, the check stopped without naming the changed cell"; exit 1; \
+	fi
+	@if $(C0_CONE_CHECK) --registers '$(C0_REGISTERS)|u_regs\.u_cnt_desc\.value\[0\]\$$_DFF_P_' --after $(C0_TOP)/final.v \
+		> build/checks/c0/eco_cone_unfed.log 2>&1; then \
+		cat build/checks/c0/eco_cone_unfed.log; echo "$@: FAIL, the check passed a register that feeds no classifier register"; exit 1; \
+	fi; \
+	if grep -q "feeds no register matching .*u_cnt_desc" build/checks/c0/eco_cone_unfed.log; then \
+		echo "$@: PASS, the check refused a changed register that does not feed the classifier, as it must"; \
+	else \
+		cat build/checks/c0/eco_cone_unfed.log; echo "$@: FAIL, the check stopped without naming the register"; exit 1; \
 	fi
 
 # The model's self-test with the C0 rule, which also regenerates every committed case's outputs.
@@ -122,3 +135,27 @@ test-classify-a0:
 	@mkdir -p build/tests
 	@printf '%s\n' $(call CLASSIFY_TEST_FILES,rtl) > build/tests/classify_a0.f
 	@$(call simulate_test,build/tests/classify_a0.f,classify_tb,build/tests/classify_a0.log,+test=all)
+
+# Unit tests of the two wrap faults that C0 corrects beside the classifier's: each must pass on C0's RTL,
+# and fails on A0's, which signoff/pending lists.
+HISTOGRAM_WRAP_FILES = $(1)/cxd_pkg.sv $(1)/cxd_ram_256x64.sv $(1)/cxd_ram_256x32.sv sim/fakeram_256x64.sv \
+	sim/fakeram7_256x32.sv $(1)/top_pri.sv tb/histogram_wrap_tb.sv
+MERGED_COUNT_FILES = $(SCAN_CELLS) $(1)/cxd_pkg.sv $(1)/top_counter.sv $(1)/cxd_clock_gate.sv $(1)/cxd_reset_sync.sv \
+	$(1)/top_reset_hold.sv $(1)/top_axi_slave.sv $(1)/top_regs.sv tb/merged_count_tb.sv
+
+# $(call wrap_test,NAME,FILES,TOP,RTL,SUFFIX)
+define wrap_test
+	@mkdir -p build/tests
+	@printf '%s\n' $(call $(2),$(4)) > build/tests/$(1)_$(5).f
+	@$(call simulate_test,build/tests/$(1)_$(5).f,$(3),build/tests/$(1)_$(5).log,+test=all)
+endef
+
+.PHONY: test-histogram-wrap test-histogram-wrap-a0 test-merged-count test-merged-count-a0
+test-histogram-wrap: $(C0_SOURCE)/patched.stamp
+	$(call wrap_test,histogram_wrap,HISTOGRAM_WRAP_FILES,histogram_wrap_tb,$(C0_SOURCE)/rtl,c0)
+test-histogram-wrap-a0:
+	$(call wrap_test,histogram_wrap,HISTOGRAM_WRAP_FILES,histogram_wrap_tb,rtl,a0)
+test-merged-count: $(C0_SOURCE)/patched.stamp $(SCAN_CELLS)
+	$(call wrap_test,merged_count,MERGED_COUNT_FILES,merged_count_tb,$(C0_SOURCE)/rtl,c0)
+test-merged-count-a0: $(SCAN_CELLS)
+	$(call wrap_test,merged_count,MERGED_COUNT_FILES,merged_count_tb,rtl,a0)

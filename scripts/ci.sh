@@ -116,14 +116,18 @@ step "B0 clock transition" make check-clock-slew-b0
 step "B0 ECO size" make check-eco-size-b0
 step "B0 equivalence" make equiv-b0
 
-# build C0 by the functional ECO on B0's top, prove it, and test the classifier's interval rule
+# build C0 by the functional ECO on B0's top, prove it, and test its three corrections
 step "C0 ECO" make gds-cxd_top_c0
 step "C0 equivalence" make equiv-c0
-step "C0 changes only the classifier's cone" make check-eco-cone-c0
+step "C0 changes only the cones that feed the classifier" make check-eco-cone-c0
 step "C0 cone check refuses an outside change" make check-eco-cone-bad
 step "model self-test with the C0 rule" make test-model-c0
 step "classifier interval test on C0" make test-classify
 step "classifier interval test on A0, a listed miss" listed_miss test-classify-a0 make test-classify-a0
+step "histogram clear at the epoch wrap on C0" make test-histogram-wrap
+step "histogram clear at the epoch wrap on A0, a listed miss" listed_miss test-histogram-wrap-a0 make test-histogram-wrap-a0
+step "CNT_MERGED low byte on C0" make test-merged-count
+step "CNT_MERGED low byte on A0, a listed miss" listed_miss test-merged-count-a0 make test-merged-count-a0
 
 # hold the placed design to the floorplan and scan targets
 step "floorplan check cxd_seg" make check-floorplan-cxd_seg
