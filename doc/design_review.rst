@@ -1,7 +1,7 @@
 Beryl-CXD design review
 =======================
 
-The plan was reviewed by reading, against the requirements alone, in independent passes over the whole plan, ordinary operation, limits and mode changes, and budgets. Each finding was worked through as a concrete case, and rows 16 to 21 come from a second reading done the same way. Rows 22 to 30 cover revision C0: row 22 is the fault that C0 corrects, and rows 23 to 30 come from a reading of the C0 rule and its ECO plan, done the same way before the RTL patch was written. The `Beryl-CXD plan <plan.rst>`__ and the `Beryl-CXD interface <interface.rst>`__ carry every fix below, and the testbench runs are those of the `testbench guide <../tb/README.rst>`__.
+The plan was reviewed by reading, against the requirements alone, in independent passes over the whole plan, ordinary operation, limits and mode changes, and budgets. Each finding was worked through as a concrete case, and rows 16 to 21 come from a second reading done the same way. Rows 22 to 37 cover revision C0. Rows 22 and 25 are the faults that C0 corrects, rows 23 to 30 come from a reading of the classifier's rule and its ECO plan, and rows 31 to 37 from a reading of the two further corrections and their ECO plan, each done the same way before its RTL patch was written. The `Beryl-CXD plan <plan.rst>`__ and the `Beryl-CXD interface <interface.rst>`__ carry every fix below, and the testbench runs are those of the `testbench guide <../tb/README.rst>`__.
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +135,8 @@ The plan was reviewed by reading, against the requirements alone, in independent
    * - 25
      - Two other wrap faults can lose or invent an alert after hours of normal running, and each has a fix without new registers outside the classifier: the histogram's epoch tag aliases after 2\ :sup:`20` epochs (10.2 h at the reset ``PRI_EPOCH``), and ``CNT_MERGED`` saturates after 2\ :sup:`32` merged pulses (11.9 h at 100,000 a second), which freezes the history write address.
      - moderate
-     - None in C0, whose changes are held to the classifier's cone. Both stand in the specification with their rates, and the integration notes give the workarounds.
-     - None. A later revision needs a wrap test of ``CNT_MERGED`` and an epoch-wrap test of the histogram.
+     - Revision C0 clears the histogram again at each epoch wrap and keeps the low byte of ``CNT_MERGED`` counting once the counter is full. Both paths feed the classifier through the candidate table, and neither needs a new register. A0 and B0 keep both faults, which the integration notes give as errata with workarounds.
+     - Unit testbenches ``histogram_wrap_tb`` (``make test-histogram-wrap``) and ``merged_count_tb`` (``make test-merged-count``), which fail on the A0 RTL. Model self-tests ``test_histogram_clear_at_the_epoch_wrap`` and ``test_merged_count_keeps_its_low_byte``. ``make equiv-c0``.
    * - 26
      - Refusing a merged width of 65,535 in every width range would have lost alerts that A0 raises for a pattern whose greatest width is 65,535 and whose pulse starts after *T*.
      - minor
@@ -162,3 +162,38 @@ The plan was reviewed by reading, against the requirements alone, in independent
      - minor
      - The plan lists the nets of the cone, and the structural check allows loads behind a repair buffer on those nets.
      - ``make check-eco-cone-c0`` and its refusal ``make check-eco-cone-bad``.
+   * - 31
+     - An update that read its bin before the wrap compared the tag with the new epoch 0. A bin last written in epoch 0 of the previous pass (count 100) then passed the test, the update wrote 101 and entered the interval into the candidate table, which the clear does not empty.
+     - serious
+     - A clear write waits until no update is in the pipeline, and an update that writes while ``clearing`` is set is discarded. ``check_valid`` stays low for it, so it writes 0 and reaches no candidate.
+     - ``histogram_wrap_tb`` run ``in_flight``, with the update's read 0, 1 and 2 cycles before the advance.
+   * - 32
+     - The forward of the last written count crossed the clear. After an update in flight wrote bin 40 and the clear set it to 0, the next difference to bin 40 took the forwarded count and wrote 2 instead of 1. A radar train at one interval makes this the usual case.
+     - serious
+     - ``clearing`` sets ``epoch_moved``, so the first update after a clear reads the bin from the RAM.
+     - ``histogram_wrap_tb`` run ``in_flight``, back-to-back differences to one bin after the clear.
+   * - 33
+     - The specification said that an update in flight at the wrap kept its count or lost it depending on the clear's progress, which a testbench cannot predict, and gave the clear as 256 cycles, which software reads and the updates in flight lengthen.
+     - moderate
+     - The specification states that such updates are discarded, that the clear starts at most four cycles after the advance, and that it takes 256 cycles plus one for each software read that it lets in.
+     - ``histogram_wrap_tb`` runs ``wrap`` and ``in_flight``.
+   * - 34
+     - A software read of the histogram that waits out the limit during a clear reads a bin that the clear has not reached, and a bin of tag 0 from the previous pass shows its old count.
+     - minor
+     - Stated in the specification's RAM access order. It affects only what software reads, not the candidate table.
+     - Text only.
+   * - 35
+     - The planned histogram test advanced the epoch in every cycle, which keeps forwarding off, and had no update in flight at the wrap, so it could not fail on rows 31 and 32.
+     - moderate
+     - The testbench adds a bin from the previous pass's epoch 0, updates in flight at the advance, a slower epoch at the wrap and back-to-back differences after the clear.
+     - ``histogram_wrap_tb`` run ``in_flight``, which fails on an RTL copy without the fixes of rows 31 and 32.
+   * - 36
+     - Several texts were out of date or stated a rule twice: the spans rows repeated the numbers of the histogram clear and of ``CNT_MERGED``, the plan kept the classifier-only cone and cell counts and a gate table that did not match the ECO script, the closing paragraph of the spans table read as if no window remained, and the step of ``CNT_MERGED`` from 0xFFFFFFFF to 0xFFFFFF00 was not given to software.
+     - minor
+     - Each rule stands once, the plan gives the ECO as scripted, the classifier's two windows are named as remaining, and the register text gives the step.
+     - Text only.
+   * - 37
+     - An update whose candidate check falls in the cycle after an advance marks its entry as current, although it was counted in the older epoch.
+     - none
+     - This is A0's behaviour at every advance, not only at the wrap, and it only delays the replacement of that entry by one epoch. No change.
+     - None.

@@ -308,18 +308,20 @@ A0 is the routed design, closed to the base targets. B0 is a hold and transition
 
 The LEF abstract, the pin order, the outline and the clock tree are the same in both revisions, so a chip floorplan made with A0's abstract stays valid for B0. The ECO found no hold or transition miss in the partition, so the partition's B0 layout is A0's unchanged. Its B0 Liberty views were written with the B0 constraints, so they are not the same files as A0's. At the top it added 402 hold buffers and resized 85 cells, on the paths to the outputs timed on ``core_clk`` (``evt_*``, ``dfs_*`` and ``smp_ready``), so the top's netlist, GDS, parasitics and Liberty views differ, because the added and resized cells change the wires and the port arcs. Take these four with the B0 constraints, all from ``build/handoff/B0/LEVEL``, and never time one revision's GDS with the other's Liberty.
 
-B0's figures come from run r12, beside A0's, and equal those of runs r09 and r10. The partition's B0 is A0's layout, so every figure of it is A0's, hold aside, which B0 checks with 10 ps of uncertainty (+4.5 ps at FF). The top's B0 meets setup by +10.3 ps at SS and hold by +6.2 ps at FF, with its hold buffers at 4.98% of its cell area and 2.79% of the design's, and its drop unchanged at 1.21% on VDD. Note that the top's mutant score is open in both revisions, so the design is not signed off (README, section What is closed and open).
+B0's figures come from run r14, beside A0's, and equal those of runs r09, r10 and r12. The partition's B0 is A0's layout, so every figure of it is A0's, hold aside, which B0 checks with 10 ps of uncertainty (+4.5 ps at FF). The top's B0 meets setup by +10.3 ps at SS and hold by +6.2 ps at FF, with its hold buffers at 4.98% of its cell area and 2.79% of the design's, and its drop unchanged at 1.21% on VDD. Note that the top's mutant score is open in A0 and B0, so the design is not signed off (README, section What is closed and open).
 
 Revision C0
 -----------
 
-C0 is a functional ECO on B0's routed top that corrects the classifier's interval rule (erratum below). It keeps B0's partition, floorplan, macros, flops, clock tree, ports, pins and pin order, and B0's targets (10 ps of hold uncertainty, 120 ps of data transition). It adds 41 logic cells beside twelve classifier registers (``two_state``, ``two_ahead`` and ``two_two_ahead``, each bit 2\ *p* + 1 of ``u_classify``) and buffers on their nets, and resizes and removes nothing (plan, section Revision C0). From the B0 top, C0 differs in these views:
+C0 is a functional ECO on B0's routed top that corrects the classifier's interval rule and two wrap faults of the interval search (erratum below). It keeps B0's partition, floorplan, macros, flops, clock tree, ports, pins and pin order, and B0's targets (10 ps of hold uncertainty, 120 ps of data transition). It adds 117 logic cells in front of registers of the classifier, the histogram clear and its RAM schedule and ``CNT_MERGED``, in front of two clock gate enables and the histogram SRAM's write data, and 36 buffers on their nets, and resizes and removes nothing (plan, section Revision C0). From the B0 top, C0 differs in these views:
 
 * ``final.gds``, ``final.v`` and ``final.spef`` of the top, since cells and wires were added;
 * the top's Liberty views, written again from the C0 layout, although no port arc passes the changed cells;
 * nothing in the top's LEF, pin order or constraints, and nothing of the partition.
 
-A chip floorplan and timing made with B0's top stay valid for C0 apart from the top's internal paths. Take C0's GDS, netlist, parasitics and Liberty together from ``build/handoff/C0``. C0's figures come from run r12: setup +10.3 ps at SS and hold +6.2 ps at FF, as B0's, flat timing with the partition +1.46 ps and +4.78 ps, a drop of 1.21% on VDD (1.78% with the partition), and hold buffers at 4.97% of the top's cell area. Its sign-off is open on the mutant score and on ``levels``, as B0's is.
+Software sees two changes. The histogram clears itself for 256 cycles or a little more at each wrap of the epoch, once every 2\ :sup:`20` epochs, and ``CNT_MERGED`` steps from 0xFFFFFFFF to 0xFFFFFF00 instead of saturating (interface specification, sections Histogram clear and Top registers).
+
+A chip floorplan and timing made with B0's top stay valid for C0 apart from the top's internal paths. Take C0's GDS, netlist, parasitics and Liberty together from ``build/handoff/C0``. C0's figures come from run r14: setup +10.8 ps at SS and hold +6.2 ps at FF, flat timing with the partition +1.51 ps and +4.78 ps, a drop of 1.21% on VDD (1.78% with the partition), and hold buffers at 4.97% of the top's cell area. Its sign-off is open on ``levels`` alone, from B0's partition.
 
 The layouts hold no spare cells. The C0 change fitted into empty sites of the routed B0 top, so it needs new base layers (every mask), not a metal-only change. A later functional change of any size will do the same.
 
@@ -334,10 +336,14 @@ Software can avoid the blind window by a core reset at least every 71 s, for exa
 * the histogram is cleared and the candidate table emptied, so a pattern that relies on candidates (``CAND_BYPASS`` clear) counts nothing until ``PRI_PEAK`` differences of one interval have come in again, and a radar already present is reported later by that much;
 * events, descriptors and alerts in flight are lost, and event timestamps restart at 0, so software must extend them across the reset.
 
-C0 removes the blind window. It leaves two short windows in every revision, a coincident one of at most 10.9 ms and one of at most 2.2 ms that continues an old count, each once every 143.2 s after a pattern's last count, and it does not change two faults outside the classifier:
+A0 and B0 have two more faults of the same kind, outside the classifier. Each feeds the classifier through the candidate table, so it can lose or invent a DFS alert after hours of normal running:
 
 * the histogram's epoch tag aliases after 2\ :sup:`20` epochs (10.2 h at the reset ``PRI_EPOCH``), which can bring back an old count and enter a candidate from one difference. A core reset clears the histogram, and a larger ``PRI_EPOCH`` lengthens the wrap at the cost of slower ageing;
-* ``CNT_MERGED`` saturates after 2\ :sup:`32` merged pulses and then freezes the history write address. Read it and clear it whenever it passes 2\ :sup:`31`. A clear costs the differences between the records before and after it.
+* ``CNT_MERGED`` saturates after 2\ :sup:`32` merged pulses (11.9 h at 100,000 a second) and then freezes the history write address. Read it and clear it whenever it passes 2\ :sup:`31`. A clear costs the differences between the records before and after it.
+
+A core reset every 60 s, as above, avoids both as well, since it clears the histogram and ``CNT_MERGED``.
+
+C0 corrects all three. It leaves two short windows of the classifier's rule in every revision, a coincident one of at most 10.9 ms and one of at most 2.2 ms that continues an old count, each once every 143.2 s after a pattern's last count.
 
 Pin order
 ---------

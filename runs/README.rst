@@ -123,3 +123,12 @@ One row for each run that decided something. Each has a short record beside this
      - 0
      - 0
      - 12,315 (seg), 7,083 / 7,111 / 7,117 (top)
+   * - `r13 <r13_c0_wrap_faults.rst>`_
+     - top, C0
+     - C0 ECO with the epoch-wrap clear and the ``CNT_MERGED`` low byte, and its sign-off run
+     - +10.8
+     - 0
+     - +6.2, 10 ps uncertainty
+     - 0
+     - 0
+     - 7,126

@@ -64,7 +64,7 @@ cxd_top_b0,wire_length_um,527687
 cxd_top_c0,bench_corr_lanes,20
 cxd_top_c0,bench_corr_refs_milli,7500
 cxd_top_c0,bench_cycles,146138
-cxd_top_c0,cell_area_um2,7116.96
+cxd_top_c0,cell_area_um2,7126.47
 cxd_top_c0,core_area_um2,49123.1
 cxd_top_c0,corr_throughput,1
 cxd_top_c0,die_area_um2,164362
@@ -72,8 +72,8 @@ cxd_top_c0,excepted_endpoints,80
 cxd_top_c0,exceptions,4
 cxd_top_c0,hold_slack_ns,0.006241
 cxd_top_c0,period_ns,0.6944
-cxd_top_c0,power_mw,190.266
-cxd_top_c0,setup_slack_ns,0.010317
-cxd_top_c0,synth_cells,27672
+cxd_top_c0,power_mw,190.268
+cxd_top_c0,setup_slack_ns,0.010797
+cxd_top_c0,synth_cells,27573
 cxd_top_c0,timed_endpoints,41328
-cxd_top_c0,wire_length_um,528184
+cxd_top_c0,wire_length_um,529542
