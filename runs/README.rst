@@ -132,3 +132,12 @@ One row for each run that decided something. Each has a short record beside this
      - 0
      - 0
      - 7,126
+   * - `r14 <r14_clean_signoff.rst>`_
+     - both, A0, B0 and C0
+     - clean ``make signoff``, C0 open only on the partition's ``tool:`` rows
+     - +25.6 (seg), +10.3 / +10.3 / +10.8 (top), A0 / B0 / C0
+     - 0
+     - +9.5 / +4.5 (seg), +11.2 / +6.2 / +6.2 (top), A0 / B0 / C0
+     - 0
+     - 0
+     - 12,315 (seg), 7,083 / 7,111 / 7,126 (top)

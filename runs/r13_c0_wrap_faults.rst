@@ -1,5 +1,5 @@
 r13: C0 gains the histogram clear at the epoch wrap and the CNT_MERGED low byte
-==============================================================================
+===============================================================================
 
 Run r12 left two wrap faults open in every revision, because C0 was held to the classifier's own cone: the histogram's epoch tag after 2\ :sup:`20` epochs, and ``CNT_MERGED`` as the history write address after 2\ :sup:`32` merged pulses. Both feed the classifier through the candidate table, so C0 now corrects them too (plan, section Revision C0), and its cone check takes the cones of every changed register and shows that each of them reaches a classifier register. These runs were made on the build of run r12, whose A0 and B0 layouts are those of runs r09 and r10.
 
