@@ -1,8 +1,8 @@
 # C0 revision
 
-# C0 is a functional ECO of the classifier on B0's routed top. Its RTL, model and model test are the
-# committed sources with eco/c0.patch applied, in a copy under build/c0, so that A0 and B0 build from the
-# unchanged files. The partition is B0's.
+# C0 is a functional ECO of the classifier and the interval search on B0's routed top. Its RTL, model and
+# model test are the committed sources with eco/c0.patch applied, in a copy under build/c0, so that A0 and B0
+# build from the unchanged files. The partition is B0's.
 C0_RTL := $(patsubst rtl/%,$(C0_SOURCE)/rtl/%,$(RTL))
 C0_TOP := $(BUILD)/cxd_top_c0
 C0_SYNTH := $(BUILD)/cxd_top_c0_synth

@@ -1,4 +1,4 @@
-# C0 classifier interval ECO
+# C0 functional ECO
 
 source flow/common.tcl
 source $::env(FLOW_ECO_HOOKS)
@@ -417,7 +417,7 @@ report_figures eco_edit
 
 # hold every cell and net but the new ones
 # Repairs may buffer only on the nets that the change touched and resize only the new cells, so that no path
-# outside the classifier's changed cone gains or changes a cell. The hold repair would otherwise pad
+# outside the changed cones gains or changes a cell. The hold repair would otherwise pad
 # endpoints elsewhere that meet hold narrowly.
 set changed_nets {}
 foreach inst [$block getInsts] {
