@@ -99,3 +99,25 @@ equiv-c0-bad: $(C0_SOURCE)/patched.stamp $(BUILD)/cxd_top_c0_synth/netlist.v $(B
 	0) echo "$@: FAIL, eqcheck passed the changed netlist"; exit 1 ;; \
 	*) echo "$@: FAIL, eqcheck refused the job or could not run (exit $$status)"; exit 1 ;; \
 	esac
+
+# D0: each level's routed netlist with its spares, the partition against its unchanged RTL with the hints of
+# A0's synthesis, and the top against C0's patched RTL with the hints of its synthesis. The spares' outputs
+# are open, so they add no compared point. The bad input is the D0 partition with one AND2 of the logic,
+# not a spare, turned into an OR2.
+.PHONY: equiv-d0 equiv-d0-bad equiv-cxd_seg_d0 equiv-cxd_top_d0
+equiv-d0: equiv-cxd_seg_d0 equiv-cxd_top_d0
+
+equiv-cxd_seg_d0: $(BUILD)/cxd_seg_d0/final.v
+	@work=$(call equiv_folder,cxd_seg_d0); \
+	$(call equiv_run,cxd_seg,$$work,-synthesis $(BUILD)/cxd_seg,cxd_seg_d0); \
+	$(call equiv_verdict,$@,cxd_seg,$$work)
+
+equiv-cxd_top_d0: $(C0_SOURCE)/patched.stamp $(BUILD)/cxd_top_c0_synth/netlist.v $(BUILD)/cxd_top_d0/final.v
+	@work=$(call equiv_folder,cxd_top_d0); \
+	$(call equiv_run,cxd_top,$$work,-synthesis $(BUILD)/cxd_top_c0_synth,cxd_top_d0,$(C0_RTL)); \
+	$(call equiv_verdict,$@,cxd_top,$$work)
+
+equiv-d0-bad: $(BUILD)/cxd_seg_d0/final.v
+	@work=$(call equiv_folder,bad_d0); \
+	$(call equiv_run,cxd_seg,$$work,-mutate -synthesis $(BUILD)/cxd_seg,cxd_seg_d0); \
+	$(call equiv_refuse,$@)
