@@ -1,7 +1,7 @@
 Beryl-CXD design review
 =======================
 
-The plan was reviewed by reading, against the requirements alone, in independent passes over the whole plan, ordinary operation, limits and mode changes, and budgets. Each finding was worked through as a concrete case, and rows 16 to 21 come from a second reading done the same way. Rows 22 to 37 cover revision C0. Rows 22 and 25 are the faults that C0 corrects, rows 23 to 30 come from a reading of the classifier's rule and its ECO plan, and rows 31 to 37 from a reading of the two further corrections and their ECO plan, each done the same way before its RTL patch was written. The `Beryl-CXD plan <plan.rst>`__ and the `Beryl-CXD interface <interface.rst>`__ carry every fix below, and the testbench runs are those of the `testbench guide <../tb/README.rst>`__.
+The plan was reviewed by reading, against the requirements alone, in independent passes over the whole plan, ordinary operation, limits and mode changes, and budgets. Each finding was worked through as a concrete case, and rows 16 to 21 come from a second reading done the same way. Rows 22 to 37 cover revision C0. Rows 22 and 25 are the faults that C0 corrects, rows 23 to 30 come from a reading of the classifier's rule and its ECO plan, and rows 31 to 37 from a reading of the two further corrections and their ECO plan, each done the same way before its RTL patch was written. Rows 38 to 47 come from a reading of the plan's section Spare cells (revision D0), done the same way before its stage was written. The `Beryl-CXD plan <plan.rst>`__ and the `Beryl-CXD interface <interface.rst>`__ carry every fix below, and the testbench runs are those of the `testbench guide <../tb/README.rst>`__.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,53 @@ The plan was reviewed by reading, against the requirements alone, in independent
      - none
      - This is A0's behaviour at every advance, not only at the wrap, and it only delays the replacement of that entry by one epoch. No change.
      - None.
+   * - 38
+     - The first group counts (61 in the partition, 111 at the top) came from a lattice that started 11 um inside the logic at its low edges. With those points 3,528 partition cells and 807 top cells lay farther than 17.5 um from any group (26.4 um at the worst), and a lattice that reaches every cell needs at least 72 and 127 groups, over the budgets of 64 and 120.
+     - serious
+     - The stage's lattice reaches one pitch past the core on every side, the reach is measured from every logic cell, and groups are added where a cell is still out of reach. The budgets follow the stage's result (84 and 137 groups).
+     - ``make check-spares``, D0 stage log (run r15).
+   * - 39
+     - The reach was derived with a 5.1 kOhm LVT driver, a 20 ps transition and a 69.4 ps budget. The cones that C0 changed are driven from the ``QN`` of RVT scan flops (6.6 kOhm at SS), whose transition after 17.5 um of wire is 61 to 68 ps, so a spare ``AND2x2`` 17.5 um away costs 77.7 ps and a ``NOR2x1`` 85 ps, over the budget. Within 69.4 ps the reach is about 12.8 um, which needs about 136 groups and takes the partition to 63.7% utilization.
+     - serious
+     - The plan derives the reach from these figures and states the budget that it implies, an eighth of the period (86.8 ps), which 95.8% of the top's and 92.8% of the partition's register inputs have. The ``OR3`` and ``OR5`` need up to 105 ps (92.5% and 90.3%).
+     - Plan section Spare cells, from the setup slack of every register input of C0's top and B0's partition at SS.
+   * - 40
+     - The share of a C0-sized fix counted spares by function alone. C0's eight ``CNT_MERGED`` gates are SLVT and have 11.5 to 14.6 ps of slack at their registers, and two classifier flags 64.6 and 65.5 ps, less than any spare costs. The counts were also wrong (C0 added 153 cells, 117 gates and 36 buffers).
+     - moderate
+     - The share counts a gate only where the slack through it covers the spare's cost, and the counts are C0's layout's.
+     - Plan section Spare cells, from C0's layout and the D0 top's groups (run r15).
+   * - 41
+     - The lattice's groups went into the empty rows of the SRAMs' pin channels, which the floorplan keeps for the SRAMs' wires with soft blockages. 17 of 72 partition groups and 7 of 127 at the top landed there.
+     - moderate
+     - The stage maps the free sites around every placement blockage as well, so the lattice's groups stay out of the channels. A further group stands in a channel only where logic that the flow placed there needs it (7 in the partition).
+     - D0 stage log (run r15).
+   * - 42
+     - A 2.5 um allowance between a group's centre and its point could not be met where the point lay past the rows' end, in an SRAM or in a partition at the top (17 partition and 23 top points), and a group's outer cells lie up to 1.7 um from its centre, so measured to each cell some logic was over 17.5 um.
+     - moderate
+     - The reach is measured to the farthest cell of the nearest group. A point with no logic within 3 um takes the centre of the logic that it covers, and further groups cover what is left.
+     - ``make check-spares``, which measures to every cell of a group.
+   * - 43
+     - The hold-buffer check counted only cells named ``hold``\ *N*, so the spare buffers were never counted, also after a metal-only hold fix had used them, and the check labelled a D0 result as a B0 preview.
+     - minor
+     - The check counts the spare buffers as hold buffers and knows D0.
+     - ``make check-hold-buffers-d0``.
+   * - 44
+     - The plan said that a spare flop would stand outside every scan chain. A spare scan flop could be stitched into a chain in the base layers.
+     - minor
+     - The reason is dropped. The frozen clock tree alone rules spare flops out.
+     - Text only.
+   * - 45
+     - The requirements ask that every cell serve the function, and the spares have no function of their own.
+     - minor
+     - They serve the function's later fixes, which they let be made in metal alone. They are named, listed in the hand-off and counted against their own budget.
+     - Hand-off spare lists, ``make check-eco-size-d0``.
+   * - 46
+     - The 64 lattice origins are only 32 distinct lattices, since a shift by one pitch in x and y maps the even-sum lattice onto itself.
+     - none
+     - Stated in the plan. The search still finds the best of them.
+     - Text only.
+   * - 47
+     - The reach bounds the distance from a driver to the group, not the wire from the spare to the loads, and assumes routes along the x plus y distance.
+     - minor
+     - The plan states both assumptions and what a longer route costs (about 1.2 ps per um).
+     - Text only.

@@ -780,6 +780,114 @@ The reference model takes the C0 rules in the same patch, and its self-test gain
 
 ``signoff/cxd_top_c0.toml`` keeps B0's limits (120 ps data transition, 10 ps hold uncertainty), names the patched RTL and its synthesis, and starts its ``[frozen]`` check from B0's ``final.def`` with the clock tree, ports, pins, pin order and outline kept. Its goals hold cells added and resized to 1% each of B0's placed cells (448).
 
+Spare cells
+-----------
+
+Revision D0 adds spare cells to the base layers of both levels, so that a later functional fix can be made in the metal layers alone. D0 has C0's function. Its partition is B0's routed partition and its top is C0's routed top, each with groups of spare gates placed in empty sites and nothing else changed. No start cell is moved, resized or removed, and the clock tree, the flops, the pins and the outline stay as they are. A0, B0 and C0 are kept as released.
+
+A group holds one set of the mix below with its own tie-high and tie-low cell. A fix takes a spare's inputs off the tie nets and joins them, and its output, to the nets that the fix changes, in M1 and above.
+
+Mix
+~~~
+
+The mix follows the fixes that this design has needed. C0's 117 gates were 49 ``AND2`` and one ``AND4`` (43%), 42 wide ORs (27 ``OR5``, 8 ``OR3``, 5 ``OR2`` and 2 ``OR4``), 12 ``OA31``, 8 NORs and 5 inverters, and its repairs added 36 buffers, 153 cells in all. B0's ECO added 402 buffers, all for hold or transition, 377 of them ``BUFx2`` in RVT.
+
+.. list-table:: One group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Sites
+     - Takes the place of
+   * - ``AND2x2_ASAP7_75t_L``
+     - 2
+     - 12
+     - ``AND2``, and ``AND4`` as three
+   * - ``OR3x1_ASAP7_75t_L``
+     - 1
+     - 6
+     - ``OR3``, and ``OR2`` with one input left on the tie-low net
+   * - ``OR5x1_ASAP7_75t_L``
+     - 1
+     - 8
+     - ``OR5``, and ``OR4`` the same way
+   * - ``OA21x2_ASAP7_75t_L``
+     - 1
+     - 7
+     - ``OA31`` with the ``OR3`` in front, a flag gated by a wide OR
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 1
+     - 6
+     - ``NOR2``, and ``NOR3`` with an ``OR`` in front
+   * - ``INVx1_ASAP7_75t_L``
+     - 1
+     - 3
+     - an inverter, the complement of a register output
+   * - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - 10
+     - a repair or hold buffer, B0's kind
+   * - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 1 each
+     - 6
+     - the group's constants
+
+A group is 11 cells in 58 sites (0.846 um\ :sup:`2`). An ``OR2`` is left out because the ``OR3`` serves for it, and that keeps the partition within its utilization band (section Budget). In each group the tie-high cell drives the ``B`` inputs of the two ``AND2`` and the tie-low cell the other 18 inputs, so every spare output is static (``AND2``, ORs, ``OA21`` and buffers at 0, ``NOR2`` and the inverter at 1). The outputs are left open. The cells are named ``spare_``\ *N*\ ``_``\ *function*, with *N* the group's number and *function* one of ``and2_0``, ``and2_1``, ``or3``, ``or5``, ``oa21``, ``nor2``, ``inverter``, ``buffer_0``, ``buffer_1``, ``tiehi`` and ``tielo``. The tie nets are ``spare_``\ *N*\ ``_high`` and ``spare_``\ *N*\ ``_low``. Every spare carries ``dont_touch``, so that no repair uses or removes it.
+
+The design gets no spare flop. Neither C0 nor B0 added a register, and a spare flop would have to become a sink of the clock tree. Clocked from the start, it would add a load to a leaf net of the frozen tree and toggle in every cycle. Left unclocked, it would join a leaf net only in the fix, which changes that leaf's load and skew and so the frozen tree itself. A fix that needs a register therefore takes a base-layer revision.
+
+Reach
+~~~~~
+
+A metal-only fix puts one spare gate between a driver and its loads, so the signal runs out to the group and back. The slowest driver in the cones that C0 changed is the ``QN`` of an RVT scan flop (``SDFHx1_ASAP7_75t_R``), about 6.6 kOhm at SS. The router's mean signal wire has 32.3 Ohm and 0.173 fF per um, so a wire of length *L* costs about 6.6 x 0.173 *L* + 0.5 x 0.0323 x 0.173 *L*\ :sup:`2` ps. At *L* = 17.5 um that is 20.9 ps, and the flop's transition at the spare is 61 to 68 ps. An ``AND2x2`` then takes 48.1 ps and drives the same length back in 8.7 ps, 77.7 ps in all, and a ``NOR2x1`` 85 ps. Every two-input spare, the inverter and the buffers thus fit in an eighth of the period (86.8 ps) at 17.5 um. The ``OR3`` and ``OR5`` are slower (57.5 ps and up to 81.5 ps alone) and need up to 105 ps.
+
+On C0's top and B0's partition at SS on extracted wires, 95.8% of the top's register inputs and 92.8% of the partition's have 86.8 ps of setup slack, and 92.5% and 90.3% have 105 ps. A tenth of the period (69.4 ps) would allow only about 12.8 um, which needs about 136 groups in the partition and takes its utilization to 63.7%, outside its band. The reach is therefore 17.5 um, for a fix that costs up to an eighth of the period. The estimate assumes that the loads lie about as far from the group as the driver does and that the routes follow the x plus y distance. A longer detour costs about 1.2 ps per um.
+
+Every logic cell must have a complete group within 17.5 um, measured along x plus y from the cell's centre to the centre of the farthest cell of that group. A logic cell is any placed cell but fill, taps, macros, partitions and the spares themselves.
+
+Groups
+~~~~~~
+
+Groups stand on a lattice of pitch 15 um in x and y whose points with an even sum of indices are used. In the x plus y measure, such a lattice leaves no point farther than 15 um from its nearest lattice point, with half the points of a square grid of the same reach, and a group's cells lie within about 2 um of its centre. The lattice reaches one pitch past the core on every side, and a point gets a group only where a logic cell lies within 15 um of it. Its origin is the one, among 64 offsets a quarter pitch apart (32 distinct lattices), that needs the fewest groups.
+
+A group's cells go into the empty sites of the rows nearest its point, the widest first. In nine groups of ten its cells lie within 2.3 um of its centre, and in every group within 6.5 um. The sites are found by query of the rows, the placed cells and macros, and the placement blockages. The soft blockages beside the SRAMs keep their pin channels for the SRAMs' wires, so the lattice's groups stay out of them. A point with no logic within 3 um lies in a macro, a halo or past the end of the rows, and its group goes to the centre of the logic that the point covers. Along the macros' edges that still leaves cells beyond the reach, so further groups are added one at a time, each where it brings the most of those cells within 15.5 um of its centre, until none is left. Such a group stands in a pin channel only where its point does, because the flow placed logic there. At the top the rows stop at the spine's edges and around the macros' halos, so no group enters a channel between the partitions.
+
+Budget
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area
+     - Share
+   * - ``cxd_seg``, each
+     - 84, 22 of them beside the lattice
+     - 924
+     - 71.0 um\ :sup:`2`
+     - utilization from 63.23% to 63.49%, planned 63% within 0.5 points
+   * - ``cxd_top``
+     - 137, 9 of them beside the lattice
+     - 1,507
+     - 115.9 um\ :sup:`2`
+     - 1.6% of the top's cell area, none in the channels
+
+The figures are those of the D0 stage on B0's partition and C0's top (run r15). The partition's spares fill its utilization band, so D0's goal allows exactly its 924 cells, and no further cell can be added to the partition's base layers. The top has no utilization target, and its goal allows 160 groups (1,760 cells). No start cell may be resized.
+
+The spare buffers count as hold buffers, since a metal-only hold fix would use them, and every spare counts in the cell area. The partition then has 317.3 um\ :sup:`2` of 12,386.4 um\ :sup:`2` in hold buffers (2.56%) and the top 374.1 um\ :sup:`2` of 7,242.3 um\ :sup:`2` (5.17%), against a limit of 7%. For the whole design the share is 2.89%.
+
+Share of a C0-sized fix
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 153 cells of C0 lie in the spine's centre, and 13 of the D0 top's groups stand within reach of one of them, with 117 spare gates. Matched by function and by place, each C0 cell taking the nearest group within 17.5 um that still has what it needs, the spares could take 50 of C0's cells (9 ``AND2``, 10 ``OR5``, 3 ``OR3``, 4 ``OR2``, one each of ``OR4``, ``OA31``, ``NOR2`` and ``NOR3``, 5 inverters and 15 buffers). Counted only where the slack through C0's own cell covers the spare's cost, which leaves out every ``OA31`` (two gates deep) and the ``CNT_MERGED`` gates, they could take 44, 29% of the fix. C0's cells crowd around the classifier's registers and the histogram SRAM's write data, where one group serves many cells, so most of such a fix would still need a base-layer revision. The spares serve small fixes of a few gates anywhere in the design, which is their purpose.
+
+Form
+~~~~
+
+``eco/d0.tcl`` runs on each level's routed database, the partition's from B0 and the top's from C0, with the B0 constraints. It removes the fill, locks every start cell, places the groups as above in legal sites of their rows, connects the tie nets, and routes them with the router's incremental routing through detailed routing. It then fills the rows again and writes its own database, netlist, parasitics, views and spare list, and the GDS is merged with the partition's D0 layout. The top's D0 instantiates the partition's D0 views. ``make check-spares`` checks every group's cells, masters and tie nets, that each output is open, and the reach from every logic cell on both levels' D0 layouts. A group that a fix has used fails it, so after such a fix the check reports what is left. ``make equiv-d0`` proves the partition's D0 netlist equal to its RTL and the top's to C0's patched RTL.
+
 Sizing
 ------
 
