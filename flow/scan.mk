@@ -47,6 +47,20 @@ check-scan: $(SCAN_CELLS) $(foreach level,cxd_seg cxd_top,$(BUILD)/$(level)/stit
 	if [ -n "$$failed" ]; then echo "check-scan: FAIL in$$failed"; exit 1; fi; \
 	echo "check-scan: PASS, every chain of both levels shifts as its chain order predicts"
 
+# D0 keeps A0's chains, so the chain orders of A0 drive the shift through both levels' routed D0 netlists,
+# spares and tie cells included.
+.PHONY: check-scan-d0
+check-scan-d0: $(SCAN_CELLS) $(foreach level,cxd_seg cxd_top,$(BUILD)/$(level)_d0/final.v $(BUILD)/$(level)/chains.txt)
+	@failed=""; \
+	echo "check-scan-d0: cxd_seg D0"; \
+	$(call scan_shift,cxd_seg,$(BUILD)/cxd_seg/chains.txt,$(SCAN_BUILD)/cxd_seg_d0,$(BUILD)/cxd_seg_d0/final.v) \
+		|| failed="$$failed cxd_seg"; \
+	echo "check-scan-d0: cxd_top D0"; \
+	$(call scan_shift,cxd_top,$(BUILD)/cxd_top/chains.txt,$(SCAN_BUILD)/cxd_top_d0,$(BUILD)/cxd_top_d0/final.v $(BUILD)/cxd_seg_d0/final.v) \
+		|| failed="$$failed cxd_top"; \
+	if [ -n "$$failed" ]; then echo "check-scan-d0: FAIL in$$failed"; exit 1; fi; \
+	echo "check-scan-d0: PASS, every chain of both D0 levels shifts as its chain order predicts"
+
 # The simulation must refuse the partition with the faults of tests/scan/faults.txt, in exactly the chains
 # that they touch.
 check-scan-bad: $(SCAN_CELLS) $(BUILD)/cxd_seg/stitch.v $(BUILD)/cxd_seg/chains.txt
@@ -71,6 +85,18 @@ check-xreset: $(SCAN_CELLS)
 		echo "check-xreset: PASS, every control output is known after its reset"; \
 	else \
 		echo "check-xreset: FAIL"; exit 1; \
+	fi
+
+# D0's function is C0's, so its four-state run takes C0's patched RTL.
+.PHONY: check-xreset-d0
+check-xreset-d0: $(SCAN_CELLS) $(C0_SOURCE)/patched.stamp
+	@mkdir -p $(SCAN_BUILD)/xreset_d0
+	@printf '%s\n' $(SCAN_CELLS) sim/*.sv $(C0_RTL) scripts/reset_xcheck_tb.sv > $(SCAN_BUILD)/xreset_d0/files.f
+	@echo "check-xreset-d0: cxd_top C0 RTL from all unknown"
+	@if $(call simulate,$(SCAN_BUILD)/xreset_d0/files.f,reset_xcheck_tb,$(SCAN_BUILD)/xreset_d0/sim.log); then \
+		echo "check-xreset-d0: PASS, every control output is known after its reset"; \
+	else \
+		echo "check-xreset-d0: FAIL"; exit 1; \
 	fi
 
 # The same simulation must refuse a copy of the RTL in which the port hold after reset has no reset.

@@ -4,6 +4,8 @@ set check_name eco
 source scripts/check_layout.tcl
 set added_limit 3.0
 set resized_limit 5.0
+set start_name [expr {[info exists ::env(CHECK_START_NAME)] ? $::env(CHECK_START_NAME) : "A0"}]
+set revised_name [expr {[info exists ::env(CHECK_REVISED_NAME)] ? $::env(CHECK_REVISED_NAME) : "B0"}]
 
 # Sort a cell further into clock, flop or data. A clock cell drives a clock net, which takes in the clock
 # gates and every buffer and inverter of the tree.
@@ -54,7 +56,7 @@ if {[info exists ::env(CHECK_INVENTORY_OUT)]} {
         puts $channel [list $name {*}$row]
     }
     close $channel
-    puts [format "eco: %s A0 %s, %d instances listed, %d fill and decap and %d tap cells left out" \
+    puts [format "eco: %s $start_name %s, %d instances listed, %d fill and decap and %d tap cells left out" \
         $level $layout [dict size $rows] [dict get $left_out fill] [dict get $left_out tap]]
     exit 0
 }
@@ -62,12 +64,12 @@ if {[info exists ::env(CHECK_INVENTORY_OUT)]} {
 # read the A0 inventory
 set base_file $::env(CHECK_BASE_INVENTORY)
 if {![file exists $base_file]} {
-    verdict FAIL "$level: no A0 inventory at $base_file"
+    verdict FAIL "$level: no $start_name inventory at $base_file"
 }
 set channel [open $base_file]
 gets $channel first
 if {[lindex $first 0] ne "left_out"} {
-    verdict FAIL "$level: unparsed A0 inventory $base_file"
+    verdict FAIL "$level: unparsed $start_name inventory $base_file"
 }
 set base {}
 while {[gets $channel line] >= 0} {
@@ -78,7 +80,7 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 if {![dict size $base]} {
-    verdict FAIL "$level: the A0 inventory $base_file lists no instance"
+    verdict FAIL "$level: the $start_name inventory $base_file lists no instance"
 }
 
 # apply a fault for the check's own test
@@ -89,13 +91,13 @@ if {[info exists ::env(CHECK_FAULT)]} {
 
 # compare the B0 layout with A0, name by name
 lassign [inventory $block] revised left_out
-puts [format "eco: %s B0 %s, %d instances, %d fill and decap and %d tap cells left out" \
+puts [format "eco: %s $revised_name %s, %d instances, %d fill and decap and %d tap cells left out" \
     $level $layout [dict size $revised] [dict get $left_out fill] [dict get $left_out tap]]
 set counts {}
 dict for {name row} $base {
     dict incr counts [lindex $row 0]
 }
-puts "eco: $level A0 [dict size $base] instances counted: [join [lmap {kind count} $counts { string cat "$count $kind" }] {, }]"
+puts "eco: $level $start_name [dict size $base] instances counted: [join [lmap {kind count} $counts { string cat "$count $kind" }] {, }]"
 
 set dbu [$block getDbUnitsPerMicron]
 set changes {}
@@ -155,15 +157,41 @@ lassign [changed {data clock flop sram partition} moved] moved
 lassign [changed {data clock flop sram partition} removed] removed
 set added_share [expr {100.0 * $added / $total}]
 set resized_share [expr {100.0 * $resized / $total}]
-puts [format "eco: %s added %d (%.2f%%, at most %.0f%%), resized %d (%.2f%%, at most %.0f%%), moved %d (farthest %.3f um%s), removed %d, of %d A0 instances" \
-    $level $added $added_share $added_limit $resized $resized_share $resized_limit $moved $farthest \
+if {[info exists ::env(CHECK_ADDED_CELLS)]} {
+    set bounds [list "at most $::env(CHECK_ADDED_CELLS)" "none allowed"]
+} else {
+    set bounds [list [format "at most %.0f%%" $added_limit] [format "at most %.0f%%" $resized_limit]]
+}
+puts [format "eco: %s added %d (%.2f%%, %s), resized %d (%.2f%%, %s), moved %d (farthest %.3f um%s), removed %d, of %d $start_name instances" \
+    $level $added $added_share [lindex $bounds 0] $resized $resized_share [lindex $bounds 1] $moved $farthest \
     [expr {$farthest_name eq "" ? "" : " at $farthest_name"}] $removed $total]
 
 set misses {}
-if {$added_share > $added_limit} {
+
+# D0 adds spare cells alone: a count of cells that all carry the spare prefix, and nothing resized or moved
+if {[info exists ::env(CHECK_ADDED_CELLS)]} {
+    set spare_prefix $::env(CHECK_ADDED_PREFIX)
+    lassign [changed {data clock flop sram partition} added] count names
+    set others [lsearch -all -inline -not -glob [dict get [dict merge {data,added {}} $changes] data,added] ${spare_prefix}*]
+    puts [format "eco: %s %d cells added, at most %d, %d of them without the prefix %s" \
+        $level $added $::env(CHECK_ADDED_CELLS) [llength $others] $spare_prefix]
+    if {$added > $::env(CHECK_ADDED_CELLS)} {
+        lappend misses "added $added cells over $::env(CHECK_ADDED_CELLS)"
+    }
+    if {[llength $others]} {
+        lappend misses "[llength $others] added cells without the prefix $spare_prefix ([join [lrange $others 0 2] {, }])"
+    }
+    if {$resized} {
+        lappend misses "resized $resized, none allowed"
+    }
+    if {$moved} {
+        lappend misses "moved $moved, none allowed"
+    }
+}
+if {![info exists ::env(CHECK_ADDED_CELLS)] && $added_share > $added_limit} {
     lappend misses [format "added %.2f%% over %.0f%%" $added_share $added_limit]
 }
-if {$resized_share > $resized_limit} {
+if {![info exists ::env(CHECK_ADDED_CELLS)] && $resized_share > $resized_limit} {
     lappend misses [format "resized %.2f%% over %.0f%%" $resized_share $resized_limit]
 }
 
@@ -189,9 +217,12 @@ foreach {kinds label} {clock "clock network" flop flops sram SRAMs partition par
     puts "eco: $level $label [join $figures {, }]"
 }
 
-set figure [format "%s added %d (%.2f%%), resized %d (%.2f%%), moved %d of %d A0 instances, fill and tap cells left out" \
+set figure [format "%s added %d (%.2f%%), resized %d (%.2f%%), moved %d of %d $start_name instances, fill and tap cells left out" \
     $level $added $added_share $resized $resized_share $moved $total]
 if {[llength $misses]} {
     verdict FAIL "$figure: [join $misses {; }]" [list eco_size_$level [join $misses {; }]]
+}
+if {[info exists ::env(CHECK_ADDED_CELLS)]} {
+    verdict PASS "$figure, at most $::env(CHECK_ADDED_CELLS) added, all named $::env(CHECK_ADDED_PREFIX), none resized or moved; clock network, flops, SRAMs and partitions unchanged"
 }
 verdict PASS "$figure, at most [format %.0f $added_limit]% added and [format %.0f $resized_limit]% resized; clock network, flops, SRAMs and partitions unchanged"

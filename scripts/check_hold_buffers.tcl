@@ -5,12 +5,12 @@ source scripts/check_layout.tcl
 
 # The limit is B0's, after the ECO, so on an A0 layout the figure is a preview of what the ECO starts from.
 set limit 7.0
-set preview [expr {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) in {B0 C0} ? "" : " (B0 preview)"}]
+set preview [expr {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) in {B0 C0 D0} ? "" : " (B0 preview)"}]
 set after [expr {$preview eq "" ? "" : " after the ECO"}]
 
 # Hold repair names each buffer that it inserts hold1, hold2 and so on, and later repairs keep the name when
-# they resize one.
-set hold_pattern {^hold[0-9]+$}
+# they resize one. D0's spare buffers count as hold buffers too, since a metal-only hold fix would use them.
+set hold_pattern {^(hold[0-9]+|spare_[0-9]+_buffer_[0-9]+)$}
 
 # sum the cell area, fill, decap, taps and macros left out
 set block [load_layout]

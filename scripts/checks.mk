@@ -17,12 +17,18 @@ CHECK_C0_TARGETS := check-clock-slew-c0 check-flat-timing-c0 check-vt-share-c0 c
 	check-hold-buffers-c0 check-clock-tree-c0 check-ir-sum-c0 check-eco-cone-c0
 CHECK_C0_BAD_TARGETS := check-eco-cone-bad
 
-.PHONY: checks checks-b0 checks-c0 $(CHECK_TARGETS) $(CHECK_BAD_TARGETS) $(CHECK_B0_TARGETS) $(CHECK_B0_BAD_TARGETS) \
-	$(CHECK_C0_TARGETS)
+# D0 checks: both levels with their spares, under B0's constraints
+CHECK_D0_TARGETS := check-clock-slew-d0 check-flat-timing-d0 check-vt-share-d0 check-utilization-d0 \
+	check-hold-buffers-d0 check-clock-tree-d0 check-ir-sum-d0 check-eco-size-d0 check-spares
+CHECK_D0_BAD_TARGETS := check-eco-size-d0-bad check-spares-bad
+
+.PHONY: checks checks-b0 checks-c0 checks-d0 $(CHECK_TARGETS) $(CHECK_BAD_TARGETS) $(CHECK_B0_TARGETS) \
+	$(CHECK_B0_BAD_TARGETS) $(CHECK_C0_TARGETS) $(CHECK_D0_TARGETS) $(CHECK_D0_BAD_TARGETS)
 
 # The checks read the layouts as they stand and never rebuild them, so that they can run beside the flow and
 # sign-off. They take half the flow's threads for the same reason.
-$(CHECK_TARGETS) $(CHECK_BAD_TARGETS) $(CHECK_B0_TARGETS) $(CHECK_B0_BAD_TARGETS) $(CHECK_C0_TARGETS): THREADS := 4
+$(CHECK_TARGETS) $(CHECK_BAD_TARGETS) $(CHECK_B0_TARGETS) $(CHECK_B0_BAD_TARGETS) $(CHECK_C0_TARGETS) \
+	$(CHECK_D0_TARGETS) $(CHECK_D0_BAD_TARGETS): THREADS := 4
 
 # Revision of the layouts. A0 stands in each level's own folder. B0 stands in LEVEL_b0, with its own
 # constraints, and its logs go to a folder of their own.
@@ -44,6 +50,13 @@ checks-c0 $(CHECK_C0_TARGETS) $(CHECK_C0_BAD_TARGETS): REVISION_SDC := .b0
 checks-c0 $(CHECK_C0_TARGETS) $(CHECK_C0_BAD_TARGETS): CHECK_DIR := $(CHECK_DIR)/c0
 checks-c0: CHECK_RUN := $(CHECK_C0_TARGETS) $(CHECK_C0_BAD_TARGETS)
 $(CHECK_C0_TARGETS): | $(BUILD)/cxd_seg_c0
+
+# D0 stands in LEVEL_d0 at both levels.
+checks-d0 $(CHECK_D0_TARGETS) $(CHECK_D0_BAD_TARGETS): REVISION := D0
+checks-d0 $(CHECK_D0_TARGETS) $(CHECK_D0_BAD_TARGETS): REVISION_FOLDER := _d0
+checks-d0 $(CHECK_D0_TARGETS) $(CHECK_D0_BAD_TARGETS): REVISION_SDC := .b0
+checks-d0 $(CHECK_D0_TARGETS) $(CHECK_D0_BAD_TARGETS): CHECK_DIR := $(CHECK_DIR)/d0
+checks-d0: CHECK_RUN := $(CHECK_D0_TARGETS) $(CHECK_D0_BAD_TARGETS)
 
 # Run one session of a check, show its figures as they come, keep its log and give its exit status.
 # $(call check_session,LOG,PREFIX,COMMAND)
@@ -74,7 +87,7 @@ echo "$(1): PASS, the check refused $(5), as it must"
 endef
 
 # every check of a revision and its bad inputs, with a table of results and the rows for the pending list
-checks checks-b0 checks-c0:
+checks checks-b0 checks-c0 checks-d0:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/results $(CHECK_DIR)/pending
 	@echo "$@: $(REVISION) layouts in $(BUILD)/LEVEL$(REVISION_FOLDER), logs in $(CHECK_DIR)"
@@ -101,7 +114,7 @@ checks checks-b0 checks-c0:
 CHECK_SLEW_CORNERS := SS TT FF
 CHECK_SLEW_LIMIT := 100
 CHECK_SLEW_RUN = FLOW_CLOCK_SLEW_LIMIT=$(CHECK_SLEW_LIMIT) CHECK_PARTITION_VIEWS=$(BUILD)/cxd_seg$(REVISION_FOLDER)/views
-check-clock-slew-b0 check-clock-slew-c0:
+check-clock-slew-b0 check-clock-slew-c0 check-clock-slew-d0:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
@@ -126,7 +139,7 @@ check-clock-slew-b0-bad:
 FLAT_SESSIONS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode) $(corner)))
 FLAT_RUN = FLOW_PARTITION=$(BUILD)/cxd_seg$(REVISION_FOLDER)/final.v \
 	$(call layout_check,cxd_top,scripts/check_flat_timing.tcl,$(BUILD)/cxd_top$(REVISION_FOLDER)/final.v)
-check-flat-timing check-flat-timing-b0 check-flat-timing-c0:
+check-flat-timing check-flat-timing-b0 check-flat-timing-c0 check-flat-timing-d0:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/flat_timing.*.figures $(CHECK_DIR)/flat_timing.pending
 	@status=0; \
@@ -157,7 +170,7 @@ check-flat-timing-bad check-flat-timing-b0-bad:
 # for each copy.
 # $(call level_check_rules,TARGET,PREFIX,SCRIPT)
 define level_check_rules
-$(1) $(1)-b0 $(1)-c0:
+$(1) $(1)-b0 $(1)-c0 $(1)-d0:
 	@mkdir -p $$(CHECK_DIR)
 	@rm -f $$(CHECK_DIR)/$(2).*.figures $$(CHECK_DIR)/$(2).pending
 	@status=0; \
@@ -194,7 +207,7 @@ check-hold-buffers-bad:
 		$(call layout_check,cxd_seg,scripts/check_hold_buffers.tcl,tests/checks/hold_buffers_bad.def),a quarter of the area in hold buffers,not under 7%)
 
 # clock skew and insertion delay of each level and mode at the slow and fast corners
-check-clock-tree check-clock-tree-b0 check-clock-tree-c0:
+check-clock-tree check-clock-tree-b0 check-clock-tree-c0 check-clock-tree-d0:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
@@ -218,7 +231,7 @@ check-clock-tree-bad:
 IR_PARTITION_FOLDER = cxd_seg$(if $(filter C0,$(REVISION)),_b0,$(REVISION_FOLDER))
 
 # static drop of partition and top together, on each rail, from both levels' whole sign-off runs
-check-ir-sum check-ir-sum-b0 check-ir-sum-c0:
+check-ir-sum check-ir-sum-b0 check-ir-sum-c0 check-ir-sum-d0:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/ir_sum.pending
 	@status=0; \
@@ -250,6 +263,47 @@ check-eco-size-b0:
 			$(call layout_check,$$level,scripts/check_eco_size.tcl,$(BUILD)/$${level}$(REVISION_FOLDER)/finish.odb)) || status=1; \
 	done; \
 	$(call check_result,$@,eco,$(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/eco.$(level).log))
+
+# Spare stage size of each D0 level against its start, B0's partition and C0's top: the plan's budget of
+# cells, every one a spare, and nothing resized, moved or removed
+D0_BASE_cxd_seg := cxd_seg_b0
+D0_BASE_cxd_top := cxd_top_c0
+D0_BASE_NAME_cxd_seg := B0
+D0_BASE_NAME_cxd_top := C0
+D0_ADDED_CELLS_cxd_seg := 924
+D0_ADDED_CELLS_cxd_top := 1760
+D0_SIZE = CHECK_START_NAME=$(D0_BASE_NAME_$(1)) CHECK_REVISED_NAME=D0 CHECK_ADDED_CELLS=$(D0_ADDED_CELLS_$(1)) \
+	CHECK_ADDED_PREFIX=spare_
+check-eco-size-d0:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/eco.*.start $(CHECK_DIR)/eco.pending
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),\
+	$(call check_session,$(CHECK_DIR)/eco.$(level).start.log,eco,CHECK_START_NAME=$(D0_BASE_NAME_$(level)) \
+		CHECK_INVENTORY_OUT=$(CHECK_DIR)/eco.$(level).start \
+		$(call layout_check,$(level),scripts/check_eco_size.tcl,$(BUILD)/$(D0_BASE_$(level))/finish.odb)) || status=1; \
+	$(call check_session,$(CHECK_DIR)/eco.$(level).log,eco,$(call D0_SIZE,$(level)) \
+		CHECK_BASE_INVENTORY=$(CHECK_DIR)/eco.$(level).start CHECK_PENDING=$(CHECK_DIR)/eco.pending \
+		$(call layout_check,$(level),scripts/check_eco_size.tcl,$(BUILD)/$(level)_d0/finish.odb)) || status=1;) \
+	$(call check_result,$@,eco,$(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/eco.$(level).log))
+
+# The check must refuse the D0 partition with a buffer added that is not a spare, a start cell resized and
+# another moved by one site.
+ECO_D0_BAD_FAULTS := "1 added cells without the prefix spare_" "resized 1, none allowed" "moved 1, none allowed"
+check-eco-size-d0-bad:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_START_NAME=B0 CHECK_INVENTORY_OUT=$(CHECK_DIR)/eco.bad.start \
+		$(call layout_check,cxd_seg,scripts/check_eco_size.tcl,$(BUILD)/cxd_seg_b0/finish.odb) > $(CHECK_DIR)/eco.bad.start.log 2>&1 || \
+		{ grep "^eco:" $(CHECK_DIR)/eco.bad.start.log; echo "$@: FAIL, no B0 inventory to compare with"; exit 1; }
+	@$(call refuse,$@,eco,$(CHECK_DIR)/eco.bad.log,$(call D0_SIZE,cxd_seg) CHECK_BASE_INVENTORY=$(CHECK_DIR)/eco.bad.start \
+		CHECK_FAULT=tests/checks/eco_size_d0_bad.tcl \
+		$(call layout_check,cxd_seg,scripts/check_eco_size.tcl,$(BUILD)/cxd_seg_d0/finish.odb),a stage that adds a buffer and resizes and moves start cells,added cells without the prefix)
+	@for fault in $(ECO_D0_BAD_FAULTS); do \
+		if ! grep "^eco: FAIL " $(CHECK_DIR)/eco.bad.log | grep -qF "$$fault"; then \
+			echo "$@: FAIL, the verdict does not name $$fault"; exit 1; \
+		fi; \
+		echo "$@: PASS, the verdict names $$fault"; \
+	done
 
 # The check must refuse the A0 partition against itself after an ECO that adds 4% and resizes 6% of the
 # instances, resizes the clock root and moves a flop.

@@ -129,6 +129,13 @@ step "histogram clear at the epoch wrap on A0, a listed miss" listed_miss test-h
 step "CNT_MERGED low byte on C0" make test-merged-count
 step "CNT_MERGED low byte on A0, a listed miss" listed_miss test-merged-count-a0 make test-merged-count-a0
 
+# build D0 with its spares on both levels, prove it and measure the groups
+step "D0 spares" make d0
+step "D0 spare groups, mix and reach" make check-spares
+step "D0 spare check refuses a missing group" make check-spares-bad
+step "D0 stage size" make check-eco-size-d0
+step "D0 equivalence" make equiv-d0
+
 # hold the placed design to the floorplan and scan targets
 step "floorplan check cxd_seg" make check-floorplan-cxd_seg
 step "floorplan check cxd_top" make check-floorplan-cxd_top
