@@ -323,7 +323,7 @@ Software sees two changes. The histogram clears itself for 256 cycles or a littl
 
 A chip floorplan and timing made with B0's top stay valid for C0 apart from the top's internal paths. Take C0's GDS, netlist, parasitics and Liberty together from ``build/handoff/C0``. C0's figures come from run r14: setup +10.8 ps at SS and hold +6.2 ps at FF, flat timing with the partition +1.51 ps and +4.78 ps, a drop of 1.21% on VDD (1.78% with the partition), and hold buffers at 4.97% of the top's cell area. Its sign-off is open on ``levels`` alone, from B0's partition.
 
-The layouts hold no spare cells. The C0 change fitted into empty sites of the routed B0 top, so it needs new base layers (every mask), not a metal-only change. A later functional change of any size will do the same.
+The layouts of A0, B0 and C0 hold no spare cells. The C0 change fitted into empty sites of the routed B0 top, so it needs new base layers (every mask), not a metal-only change. D0 adds spare cells for later changes (section Revision D0).
 
 Erratum of A0 and B0
 ~~~~~~~~~~~~~~~~~~~~
@@ -344,6 +344,37 @@ A0 and B0 have two more faults of the same kind, outside the classifier. Each fe
 A core reset every 60 s, as above, avoids both as well, since it clears the histogram and ``CNT_MERGED``.
 
 C0 corrects all three. It leaves two short windows of the classifier's rule in every revision, a coincident one of at most 10.9 ms and one of at most 2.2 ms that continues an old count, each once every 143.2 s after a pattern's last count.
+
+Revision D0
+-----------
+
+D0 is C0 with spare cells in the base layers of both levels. Its function, ports, pins, pin order, outline, constraints, clock trees and every start cell are those of C0's top and B0's partition. The spare stage adds groups of 11 cells (two ``AND2``, an ``OR3``, an ``OR5``, an ``OA21``, a ``NOR2``, an inverter, two buffers and a tie-high and a tie-low cell) in empty sites, 84 groups in each partition and 137 at the top, and moves, resizes and removes nothing (plan, section Spare cells). Every logic cell has a complete group within 17.5 um. From C0, D0 differs in these views:
+
+* ``final.gds``, ``final.v``, ``final.spef`` and the Liberty views of both levels, since cells and tie wires were added;
+* nothing in either LEF, pin order or constraints.
+
+Take D0's views together from ``build/handoff/D0``. Each level's folder also holds its spare list, ``cxd_seg.spares.csv`` or ``cxd_top.spares.csv``, with each spare's instance, cell, and the x and y of its origin in microns, in the level's own frame. A partition's spares lie at the same place in each of the four copies, turned with the copy (``u_seg0`` R0, ``u_seg1`` MY, ``u_seg2`` MX, ``u_seg3`` R180).
+
+A spare's inputs are tied, so it draws only leakage. The netlist carries the spares, and their outputs are open, so equivalence and timing see no change of the logic.
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+A fix on D0 changes the wiring and cuts from M1 upward and leaves every cell and the base layers below M1 as they are. To make one:
+
+1. Write the change as a netlist edit on the level's D0 database: disconnect the spare's inputs from ``spare_``\ *N*\ ``_low`` or ``spare_``\ *N*\ ``_high``, connect them and the spare's output to the nets that the fix changes, and disconnect the pins that the fix takes off their old nets. Take spares from the group nearest the changed logic, and keep a group's tie cells on the inputs that the fix leaves unused.
+2. Route only the changed nets with the router's incremental routing through detailed routing, with every cell locked, as ``eco/d0.tcl`` routes the tie nets. Fill stays as it is.
+3. Extract, time both modes at SS and FF, and sign off again. A fix within 17.5 um of its group costs up to 86.8 ps at SS with a two-input spare and up to 105 ps with the ``OR3`` or ``OR5``, so check the slack through the changed cells first.
+4. Compare the base layers with D0's GDS. Only M1 and above, and their vias, may differ.
+
+A fix that uses a group takes it out of ``make check-spares``, which then names it and checks the reach of what is left. A fix that needs a register, or more gates than the groups near the change hold, needs a base-layer revision. C0 itself, 153 cells around the classifier and the histogram SRAM, could have taken about 44 of its cells from the spares (plan, section Spare cells).
+
+D0 has no spare flop, because a new flop would have to join the frozen clock tree.
+
+Which revision to take
+~~~~~~~~~~~~~~~~~~~~~~
+
+Take D0. It has C0's function, which corrects the three faults of A0 and B0 (section Erratum of A0 and B0), B0's hold and transition targets, and spare cells for a later metal-only fix, at no further mask cost, since C0 already changes every base layer. Its figures are those of run r15 (README, table of targets). Take A0 or B0 only where a chip has been built with them, and then apply the erratum's workarounds.
 
 Pin order
 ---------
