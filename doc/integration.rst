@@ -251,7 +251,7 @@ These shares are A0's, and B0's whole runs (runs r09 and r10) measured the same 
 Hand-off views
 --------------
 
-``make handoff`` gathers each level's views of A0 into ``build/handoff/A0/LEVEL``, from the routed layouts in ``build/flow/LEVEL``, and those of B0 into ``build/handoff/B0/LEVEL``, from the ECO layouts in ``build/flow/LEVEL_b0``. The top's B0 views are written with the B0 partition's views. Those of C0 go to ``build/handoff/C0/LEVEL``: the top from ``build/flow/cxd_top_c0``, written with the B0 partition's views, and the partition, which is B0's, from ``build/flow/cxd_seg_b0``. Each folder holds:
+``make handoff`` gathers each level's views of A0 into ``build/handoff/A0/LEVEL``, from the routed layouts in ``build/flow/LEVEL``, and those of B0 into ``build/handoff/B0/LEVEL``, from the ECO layouts in ``build/flow/LEVEL_b0``. The top's B0 views are written with the B0 partition's views. Those of C0 go to ``build/handoff/C0/LEVEL``: the top from ``build/flow/cxd_top_c0``, written with the B0 partition's views, and the partition, which is B0's, from ``build/flow/cxd_seg_b0``. Those of D0 go to ``build/handoff/D0/LEVEL`` from ``build/flow/LEVEL_d0``, the top's written with the D0 partition's views, and each D0 folder adds the level's spare list (section Revision D0). Each folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +270,7 @@ Hand-off views
    * - ``final.spef``
      - This level's parasitics only. For flat timing, read the partition's once for each of ``u_seg0`` to ``u_seg3``, as ``make check-flat-timing`` does.
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``asap7_margins.sdc``
-     - The level's clocks, port budgets and margins in each mode. B0 and C0 add ``LEVEL.func.b0.sdc``, ``LEVEL.shift.b0.sdc`` and ``asap7_b0.sdc``, which read the A0 files of the same folder.
+     - The level's clocks, port budgets and margins in each mode. B0, C0 and D0 add ``LEVEL.func.b0.sdc``, ``LEVEL.shift.b0.sdc`` and ``asap7_b0.sdc``, which read the A0 files of the same folder.
    * - ``LEVEL.pins.csv``
      - Pin order (section Pin order).
 
