@@ -29,6 +29,21 @@ cxd_seg_b0,setup_slack_ns,0.025588
 cxd_seg_b0,synth_cells,56918
 cxd_seg_b0,timed_endpoints,79364
 cxd_seg_b0,wire_length_um,371079
+cxd_seg_d0,bench_corr_lanes,20
+cxd_seg_d0,bench_corr_refs_milli,7500
+cxd_seg_d0,bench_cycles,146138
+cxd_seg_d0,cell_area_um2,12386.4
+cxd_seg_d0,core_area_um2,27873.5
+cxd_seg_d0,die_area_um2,28284.9
+cxd_seg_d0,excepted_endpoints,0
+cxd_seg_d0,exceptions,2
+cxd_seg_d0,hold_slack_ns,0.00451
+cxd_seg_d0,period_ns,0.6944
+cxd_seg_d0,power_mw,39.62
+cxd_seg_d0,setup_slack_ns,0.025586
+cxd_seg_d0,synth_cells,56918
+cxd_seg_d0,timed_endpoints,79364
+cxd_seg_d0,wire_length_um,371627
 cxd_top,bench_corr_lanes,20
 cxd_top,bench_corr_refs_milli,7500
 cxd_top,bench_cycles,146138
@@ -77,3 +92,19 @@ cxd_top_c0,setup_slack_ns,0.010797
 cxd_top_c0,synth_cells,27573
 cxd_top_c0,timed_endpoints,41328
 cxd_top_c0,wire_length_um,529542
+cxd_top_d0,bench_corr_lanes,20
+cxd_top_d0,bench_corr_refs_milli,7500
+cxd_top_d0,bench_cycles,146138
+cxd_top_d0,cell_area_um2,7242.32
+cxd_top_d0,core_area_um2,49123.1
+cxd_top_d0,corr_throughput,1
+cxd_top_d0,die_area_um2,164362
+cxd_top_d0,excepted_endpoints,80
+cxd_top_d0,exceptions,4
+cxd_top_d0,hold_slack_ns,0.006241
+cxd_top_d0,period_ns,0.6944
+cxd_top_d0,power_mw,190.274
+cxd_top_d0,setup_slack_ns,0.010809
+cxd_top_d0,synth_cells,27573
+cxd_top_d0,timed_endpoints,41328
+cxd_top_d0,wire_length_um,530253
