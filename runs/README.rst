@@ -141,3 +141,12 @@ One row for each run that decided something. Each has a short record beside this
      - 0
      - 0
      - 12,315 (seg), 7,083 / 7,111 / 7,126 (top)
+   * - `r15 <r15_d0_spares.rst>`_
+     - both, D0, and A0 to C0 again
+     - D0 spare stage, then clean ``make signoff``: D0 SIGNOFF PASS at both levels
+     - +25.6 (seg), +10.8 (top), D0
+     - 0
+     - +4.5 (seg), +6.2 (top), D0, with 10 ps uncertainty
+     - 0
+     - 0
+     - 12,386 (seg), 7,242 (top), D0
