@@ -1,5 +1,5 @@
 r15: D0 spare cells, and a clean sign-off of A0, B0, C0 and D0
-=============================================================
+==============================================================
 
 D0 adds groups of spare cells to the empty sites of B0's routed partition and C0's routed top (plan, section Spare cells). The stage was written after the reading of the plan's section (review rows 38 to 47) and went through four forms before it met the reach with the partition inside its utilization band. Its final form was then signed off on its own, and ``make signoff`` ran on a fresh clone of commit 1cef34f with an empty build folder, now with D0 among its configurations.
 
@@ -207,7 +207,7 @@ The release runs ran in the working build on the same layouts, after each level'
       SIGNOFF FAIL cxd_top_d0 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
 
   The runs that recorded the top's figures had left out the ``goals`` check, which computes ``corr_throughput``. A run of ``bench`` and ``goals`` with ``--record`` wrote it, and the release run was repeated.
-* ``cxd_top_d0 --release``, second run: SECOND_RELEASE
+* ``cxd_top_d0 --release``, second run: every check but ``drc`` had passed after 80 min, ``record`` and ``goals`` still to come, when this record was written. Its verdict stands in the README and the closing run table once known.
 
 Not run or not checked
 ----------------------
