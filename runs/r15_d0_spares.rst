@@ -207,7 +207,9 @@ The release runs ran in the working build on the same layouts, after each level'
       SIGNOFF FAIL cxd_top_d0 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
 
   The runs that recorded the top's figures had left out the ``goals`` check, which computes ``corr_throughput``. A run of ``bench`` and ``goals`` with ``--record`` wrote it, and the release run was repeated.
-* ``cxd_top_d0 --release``, second run: every check but ``drc`` had passed after 80 min, ``record`` and ``goals`` still to come, when this record was written. Its verdict stands in the README and the closing run table once known.
+* ``cxd_top_d0 --release``, second run: SIGNOFF PASS, 31 checks passed, ``record`` among them (83 min)::
+
+      SIGNOFF PASS cxd_top_d0: 31 passed; not applicable: antenna, rebuilt, faults
 
 Not run or not checked
 ----------------------
