@@ -839,9 +839,11 @@ The design gets no spare flop. Neither C0 nor B0 added a register, and a spare f
 Reach
 ~~~~~
 
-A metal-only fix puts one spare gate between a driver and its loads, so the signal runs out to the group and back. The slowest driver in the cones that C0 changed is the ``QN`` of an RVT scan flop (``SDFHx1_ASAP7_75t_R``), about 6.6 kOhm at SS. The router's mean signal wire has 32.3 Ohm and 0.173 fF per um, so a wire of length *L* costs about 6.6 x 0.173 *L* + 0.5 x 0.0323 x 0.173 *L*\ :sup:`2` ps. At *L* = 17.5 um that is 20.9 ps, and the flop's transition at the spare is 61 to 68 ps. An ``AND2x2`` then takes 48.1 ps and drives the same length back in 8.7 ps, 77.7 ps in all, and a ``NOR2x1`` 85 ps. Every two-input spare, the inverter and the buffers thus fit in an eighth of the period (86.8 ps) at 17.5 um. The ``OR3`` and ``OR5`` are slower (57.5 ps and up to 81.5 ps alone) and need up to 105 ps.
+A metal-only fix puts one spare gate between a driver and its loads, so the signal runs out to the group and back. The slowest driver in the cones that C0 changed is the ``QN`` of an RVT scan flop (``SDFHx1_ASAP7_75t_R``). The router's mean signal wire has 32.3 Ohm and 0.173 fF per um. ``make spare-share`` computes the delays from the SS Liberty's tables and writes them to ``build/checks/d0/spare_share.txt``, for a spare that drives the wire back into one flop input, each the worst over input pins and edges. At *L* = 17.5 um the wire adds 27.2 to 29.6 ps to the flop's delay (an effective 8.5 to 9.4 kOhm), and the flop's transition at the spare is 61 to 74 ps. An ``AND2x2`` then takes 35.1 ps and drives the same length back in 9.2 ps, 73.8 ps in all, a ``NOR2x1`` 67.7 ps, an ``OA21x2`` 75.6 ps, the inverter 68.7 ps and a buffer 83.1 ps. Every spare but the ``OR5`` thus fits in an eighth of the period (86.8 ps) at 17.5 um, the ``OR3`` only just (86.2 ps). The ``OR5`` takes 54.0 ps alone and needs 103.7 ps.
 
-On C0's top and B0's partition at SS on extracted wires, 95.8% of the top's register inputs and 92.8% of the partition's have 86.8 ps of setup slack, and 92.5% and 90.3% have 105 ps. A tenth of the period (69.4 ps) would allow only about 12.8 um, which needs about 136 groups in the partition and takes its utilization to 63.7%, outside its band. The reach is therefore 17.5 um, for a fix that costs up to an eighth of the period. The estimate assumes that the loads lie about as far from the group as the driver does and that the routes follow the x plus y distance. A longer detour costs about 1.2 ps per um.
+These figures replace a first reading of the tables, which took 6.6 kOhm for the flop and so 20.9 ps for the wire, 61 to 68 ps for the transition, 48.1 ps and 8.7 ps (77.7 ps) for the ``AND2x2``, 85 ps for the ``NOR2x1``, and 57.5 ps and up to 81.5 ps alone for the ``OR3`` and ``OR5``, up to 105 ps in all. The 6.6 kOhm is the flop's slope at loads of 3 to 12 fF. From a bare pin to the pin and wire (about 3.5 fF) it averages 8.5 to 9.4 kOhm, so the wire costs 6 to 9 ps more than read. The gates are faster than read, however, and each total that was read comes out lower, so an eighth of the period still holds at 17.5 um.
+
+On C0's top and B0's partition at SS on extracted wires, 95.8% of the top's register inputs and 92.8% of the partition's have 86.8 ps of setup slack, and 92.5% and 90.3% have 105 ps. By the first reading, a tenth of the period (69.4 ps) would allow only about 12.8 um (about 12 um for a buffer by the script's delays), which needs about 136 groups in the partition and takes its utilization to 63.7%, outside its band. The reach is therefore 17.5 um, for a fix that costs up to an eighth of the period. The estimate assumes that the loads lie about as far from the group as the driver does and that the routes follow the x plus y distance. A longer detour costs about 1.4 ps per um.
 
 Every logic cell must have a complete group within 17.5 um, measured along x plus y from the cell's centre to the centre of the farthest cell of that group. A logic cell is any placed cell but fill, taps, macros, partitions and the spares themselves.
 
@@ -881,7 +883,7 @@ The spare buffers count as hold buffers, since a metal-only hold fix would use t
 Share of a C0-sized fix
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The 153 cells of C0 lie in the spine's centre, and 13 of the D0 top's groups stand within reach of one of them, with 117 spare gates. Matched by function and by place, each C0 cell taking the nearest group within 17.5 um that still has what it needs, the spares could take 50 of C0's cells (9 ``AND2``, 10 ``OR5``, 3 ``OR3``, 4 ``OR2``, one each of ``OR4``, ``OA31``, ``NOR2`` and ``NOR3``, 5 inverters and 15 buffers). Counted only where the slack through C0's own cell covers the spare's cost, which leaves out every ``OA31`` (two gates deep) and the ``CNT_MERGED`` gates, they could take 44, 29% of the fix. C0's cells crowd around the classifier's registers and the histogram SRAM's write data, where one group serves many cells, so most of such a fix would still need a base-layer revision. The spares serve small fixes of a few gates anywhere in the design, which is their purpose.
+The 153 cells of C0 lie in the spine's centre, and 13 of the D0 top's groups stand within reach of one of them, with 117 spare gates. Matched by function and by place, each C0 cell taking the nearest group within 17.5 um that still has what it needs, the spares could take 50 of C0's cells (9 ``AND2``, 9 ``OR5``, 4 ``OR3``, 3 ``OR2``, 2 ``OR4``, one each of ``OA31``, ``NOR2`` and ``NOR3``, 5 inverters and 15 buffers). A one-gate fix costs its spare's total above, and a fix two gates deep costs 116.7 ps as an ``OA31`` (``OR3`` then ``OA21``), 110.4 ps as a ``NOR3`` and 102.7 ps as an ``AND4``. Counted only where the slack through C0's own cell covers that cost, which leaves out 24 cells, among them the ``CNT_MERGED`` gates (11 to 14 ps of slack) and 8 of the 12 ``OA31``, they could take 46, 30% of the fix. ``make spare-share`` gives these counts in ``build/checks/d0/spare_share.txt``. The first count, with the costs read by hand and 153 ps for every fix two gates deep, took 44 (29%) and no ``OA31``. C0's cells crowd around the classifier's registers and the histogram SRAM's write data, where one group serves many cells, so most of such a fix would still need a base-layer revision. The spares serve small fixes of a few gates anywhere in the design, which is their purpose.
 
 Form
 ~~~~

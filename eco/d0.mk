@@ -82,3 +82,20 @@ check-spares-bad: $(BUILD)/cxd_seg_d0/final.def $(BUILD)/cxd_seg_d0/views/cxd_se
 	else \
 		echo "$@: FAIL, the check stopped without naming the distance"; exit 1; \
 	fi
+
+# Share of a C0-sized fix that the D0 top's spares could take, and the spare delays behind the reach. It is a
+# report, and reads the layouts as they stand without rebuilding them.
+SHARE_DIR := build/checks/d0
+.PHONY: spare-share
+spare-share: THREADS := 4
+spare-share:
+	@mkdir -p $(SHARE_DIR)
+	@rm -f $(SHARE_DIR)/spare_share.txt $(SHARE_DIR)/c0_cells.txt
+	@$(call check_session,$(SHARE_DIR)/spare_share.timer.log,share,FLOW_PARTITION_VIEWS=$(BUILD)/cxd_seg_b0/views \
+		SHARE_START_DEF=$(BUILD)/cxd_top_b0/final.def SHARE_CELLS=$(SHARE_DIR)/c0_cells.txt \
+		CHECK_SDC=constraints/cxd_top.func.b0.sdc \
+		$(call layout_check,cxd_top,scripts/spare_share.tcl,$(BUILD)/cxd_top_c0/final.def)) || \
+		{ tail -5 $(SHARE_DIR)/spare_share.timer.log; echo "$@: FAIL, C0's cells not timed"; exit 1; }
+	@/usr/bin/python3 scripts/spare_share.py --cells $(SHARE_DIR)/c0_cells.txt --def $(BUILD)/cxd_top_d0/final.def \
+		--lef $(SPARE_LEF) --out $(SHARE_DIR)/spare_share.txt || { echo "$@: FAIL"; exit 1; }
+	@cat $(SHARE_DIR)/spare_share.txt
