@@ -367,7 +367,7 @@ A fix on D0 changes the wiring and cuts from M1 upward and leaves every cell and
 3. Extract, time both modes at SS and FF, and sign off again. A fix within 17.5 um of its group costs up to 86.8 ps at SS with a two-input spare and up to 105 ps with the ``OR3`` or ``OR5``, so check the slack through the changed cells first.
 4. Compare the base layers with D0's GDS. Only M1 and above, and their vias, may differ.
 
-A fix that uses a group takes it out of ``make check-spares``, which then names it and checks the reach of what is left. A fix that needs a register, or more gates than the groups near the change hold, needs a base-layer revision. C0 itself, 153 cells around the classifier and the histogram SRAM, could have taken about 44 of its cells from the spares (plan, section Spare cells).
+A fix that uses a group takes it out of ``make check-spares``, which then names it and checks the reach of what is left. A fix that needs a register, or more gates than the groups near the change hold, needs a base-layer revision. C0 itself, 153 cells around the classifier and the histogram SRAM, could have taken about 46 of its cells from the spares, where the slack covers each spare's cost (plan, section Spare cells, and the report of ``make spare-share``).
 
 D0 has no spare flop, because a new flop would have to join the frozen clock tree.
 
