@@ -246,7 +246,7 @@ The requirements allow a static drop of 3% per rail from the chip's supply to th
      - 1.43%
      - 1.57% (11.0 mV)
 
-These shares are A0's, and B0's whole runs (runs r09 and r10) measured the same drop at both levels. Note that the levels' limits alone would take the whole 3%, so the chip's share rests on the measured drop, not on a limit. The drop is static, with the workload run's power at TT, and its SRAM part is an estimate (section Estimates).
+These shares are A0's, and B0's whole runs (runs r09 and r10) measured the same drop at both levels. Plan with 0.70% for the partition on both rails in every revision. The drop analysis places its rail nodes at the cells' power pins, fill included, and with the partition's fill taken out it reads 4.92 mV (0.70%) in A0, B0 and D0 alike, against 4.00 mV with A0's fill (run r16). The block's sum is then about 1.91% on ``VDD`` and 1.56% on ``VSS``, which leaves the chip 1.09% and 1.44%. Note that the levels' limits alone would take the whole 3%, so the chip's share rests on the measured drop, not on a limit. The drop is static, with the workload run's power at TT, and its SRAM part is an estimate (section Estimates).
 
 Hand-off views
 --------------
