@@ -6,7 +6,7 @@ This run looked at two figures of release 1.2 that earlier runs had left unexpla
 Proofs of the top's survivors
 -----------------------------
 
-The sign-off command replaces a mutant that a proof shows to change no output, and sets aside one that shows only when a clock gate's test pin rises. Both analyses stop at a time-out. The top with its partitions' RTL is about 255,000 synthesized cells, and in runs r07 to r15 only one top mutant (number 11, a stuck decimation phase test that a combinational proof settles) was ever proved equivalent.
+The sign-off command replaces a mutant that a proof shows to change no output, and sets aside one that shows only when a clock gate's test pin rises. Both analyses stop at a time-out. The top with its partitions' RTL is about 255,000 synthesized cells, and in runs r07 to r15 only three top mutants were ever replaced as equivalent, number 11 of the draw of 30 and numbers 101 and 107 of the control draw, each a stuck phase or valid test in a partition whose analyses ended in well under a second.
 
 The last top mutant run before this one, in the clean run r15 (``build/signoff/cxd_top/mutants``), gave these lines of ``mutants.csv`` for the six survivors::
 
