@@ -150,3 +150,21 @@ One row for each run that decided something. Each has a short record beside this
      - 0
      - 0
      - 12,386 (seg), 7,242 (top), D0
+   * - `r16 <r16_mutant_proofs.rst>`_
+     - top mutants, partition D0 drop
+     - proofs of the top's survivors at 180 times their time-out (none decided); the drop analysis run on changed fill
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r17 <r17_release_1_3.rst>`_
+     - both, A0 to D0
+     - clean ``make signoff`` and release runs of every configuration: layouts and verdicts as r15
+     - +25.6 (seg), +10.8 (top), D0
+     - 0
+     - +4.5 (seg), +6.2 (top), D0, with 10 ps uncertainty
+     - 0
+     - 0
+     - 12,386 (seg), 7,242 (top), D0
