@@ -374,7 +374,7 @@ D0 has no spare flop, because a new flop would have to join the frozen clock tre
 Which revision to take
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Take D0. It has C0's function, which corrects the three faults of A0 and B0 (section Erratum of A0 and B0), B0's hold and transition targets, and spare cells for a later metal-only fix, at no further mask cost, since C0 already changes every base layer. Its figures are those of run r15 (README, table of targets). Take A0 or B0 only where a chip has been built with them, and then apply the erratum's workarounds.
+Take D0. It has C0's function, which corrects the three faults of A0 and B0 (section Erratum of A0 and B0), B0's hold and transition targets, and spare cells for a later metal-only fix, at no further mask cost, since C0 already changes every base layer. It is the only revision signed off at both levels, and its figures are those of runs r15 and r17, which built the same layouts (README, table of targets). A0, B0 and C0 stay open on the top's mutant score at A0 and B0 and on the partition's B0 ``tool:`` rows, which C0 inherits. Take A0 or B0 only where a chip has been built with them, and then apply the erratum's workarounds.
 
 Pin order
 ---------
