@@ -68,13 +68,23 @@ Each configuration ran once with ``--release -j 4`` in the working build, on r15
               fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent); see .../mutants/mutants.csv [open: ...]
       SIGNOFF FAIL cxd_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
 
-* ``cxd_top_b0 --release``: the first run was killed by the kernel's out-of-memory handler as its mutant check started, while the clean run's two top runs, the A0 top's release run and D0's partition release run shared the machine. It was started again, and the second run stopped on a full disk, where the machine's build folders had filled it while four runs wrote their reports (``power`` and ``ir`` ended with ``no space left on device``). The D0 top's release run, which ran beside it, lost its ``drc`` check the same way. Space was freed and both were started a third and a second time. The third run was still running when this record was written.
+* ``cxd_top_b0 --release``: the first run was killed by the kernel's out-of-memory handler as its mutant check started, while the clean run's two top runs, the A0 top's release run and D0's partition release run shared the machine. It was started again, and the second run stopped on a full disk, where the machine's build folders had filled it while four runs wrote their reports (``power`` and ``ir`` ended with ``no space left on device``). The D0 top's release run, which ran beside it, lost its ``drc`` check the same way. Space was freed and both were started again. The third run of B0's top gave SIGNOFF FAIL on the two open items (85 min)::
+
+      FAIL  mutants      1 of 2 items passed, 4496 s
+              fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent); see .../mutants/mutants.csv [open: ...]
+      FAIL  levels       0 of 1 items passed, 0 s
+              fail cxd_seg: build/signoff/cxd_seg_b0/report.json says OPEN [open: listed at the block's level]
+      SIGNOFF FAIL cxd_top_b0 (not signed off): 29 passed; failed: mutants, levels; not applicable: antenna, rebuilt, faults
 * ``cxd_top_c0 --release``, C0's first release run: SIGNOFF FAIL on ``levels`` alone, which reads the partition's B0 report, and 30 checks passed, the mutants (26 of 30) among them (82 min)::
 
       FAIL  levels       0 of 1 items passed, 0 s
               fail cxd_seg: build/signoff/cxd_seg_b0/report.json says OPEN [open: ...]
       SIGNOFF FAIL cxd_top_c0 (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
-* ``cxd_top_d0 --release``: the first run lost its ``drc`` check to the full disk (above), and the second was still running when this record was written. In run r15 it gave SIGNOFF PASS with 31 checks passed.
+* ``cxd_top_d0 --release``: the first run lost its ``drc`` check to the full disk (above). The second gave SIGNOFF PASS, 31 checks passed, ``lock``, ``record`` and ``drc`` among them (85 min)::
+
+      SIGNOFF PASS cxd_top_d0: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every revision has now had a release run on release 1.3's layouts. D0 passes at both levels, and A0, B0 and C0 fail on exactly the items that their ordinary runs leave open, none else. In run r15 it gave SIGNOFF PASS with 31 checks passed.
 
 Not run or not checked
 ----------------------
