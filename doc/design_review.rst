@@ -1,7 +1,7 @@
 Beryl-CXD design review
 =======================
 
-The plan was reviewed by reading, against the requirements alone, in independent passes over the whole plan, ordinary operation, limits and mode changes, and budgets. Each finding was worked through as a concrete case, and rows 16 to 21 come from a second reading done the same way. Rows 22 to 37 cover revision C0. Rows 22 and 25 are the faults that C0 corrects, rows 23 to 30 come from a reading of the classifier's rule and its ECO plan, and rows 31 to 37 from a reading of the two further corrections and their ECO plan, each done the same way before its RTL patch was written. Rows 38 to 47 come from a reading of the plan's section Spare cells (revision D0), done the same way before its stage was written. The `Beryl-CXD plan <plan.rst>`__ and the `Beryl-CXD interface <interface.rst>`__ carry every fix below, and the testbench runs are those of the `testbench guide <../tb/README.rst>`__.
+The plan was reviewed by reading, against the requirements alone, in independent passes over the whole plan, ordinary operation, limits and mode changes, and budgets. Each finding was worked through as a concrete case, and rows 16 to 21 come from a second reading done the same way. Rows 22 to 37 cover revision C0. Rows 22 and 25 are the faults that C0 corrects, rows 23 to 30 come from a reading of the classifier's rule and its ECO plan, and rows 31 to 37 from a reading of the two further corrections and their ECO plan, each done the same way before its RTL patch was written. Rows 38 to 47 come from a reading of the plan's section Spare cells (revision D0), done the same way before its stage was written. Rows 48 to 52 come from a reading of the section Revision E0, done the same way after a first form of its stage had run and before the stage was final. The `Beryl-CXD plan <plan.rst>`__ and the `Beryl-CXD interface <interface.rst>`__ carry every fix below, and the testbench runs are those of the `testbench guide <../tb/README.rst>`__.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +247,28 @@ The plan was reviewed by reading, against the requirements alone, in independent
      - minor
      - The plan states both assumptions and what a longer route costs (about 1.2 ps per um).
      - Text only.
+   * - 48
+     - The setup guard rests on D0's differences between the flow's timer and sign-off, but the swaps change drive strengths and slews, and thousands of endpoints end at the guard. The guard leaves 0.8 ps (partition) and 0.7 ps (top) over the largest difference, so a rise of 5 to 9% in it fails sign-off. The path that sets the top's guard (a ``thru_clk`` path across the die) had over 100 ps of slack in D0 and can be spent down to the guard.
+     - serious
+     - The difference is measured again on E0's own layouts (``make timer-difference-e0``) and must stay within each level's guard. Sign-off's setup at SS judges E0 in the end.
+     - ``make timer-difference-e0`` and E0's sign-off runs.
+   * - 49
+     - A swapped cell that drives a side input of another cell changes that cell's output slew for paths through its other inputs, which the check at the swapped cell's own pins never sees. On a boundary cone this reaches a path with +1.11 ps of flat setup, and the last pass can't repair a path that holds no swapped cell.
+     - moderate
+     - The stage also watches the outputs of the cells that a swap drives, and keeps D0's master on every cell that drives a side input of a boundary cone (1 in the partition, 1,725 at the top). The last pass repeats until no path below the guard holds a swapped cell, and the stage fails if setup ends below both the guard and D0's figure.
+     - E0 stage logs; ``make check-flat-timing-e0``.
+   * - 50
+     - Hold is not guarded, though a slower flavour's lower input capacitance speeds its driver (the partition's flow hold at FF fell from 4.78 to 4.65 ps), the flow reads hold up to 8 ps more optimistic than sign-off, and scan-shift hold is not timed by the stage. No hold buffer can be added afterwards.
+     - moderate
+     - No fix in the stage. The change is a fraction of a picosecond per swap, since it comes from the input load alone (0.02 fF for ``INVx1``). Sign-off times hold at SS and FF in both modes with 10 ps uncertainty, and flat timing across the levels checks hold too. A miss would take the swapped loads of the failing path back by hand.
+     - E0's sign-off runs and ``make check-flat-timing-e0``.
+   * - 51
+     - Nothing measured or protected total power, and a slower cell's weaker output slows the input slew of its loads, which raises their internal power. On a net that toggles every other cycle a few percent of a small cell's internal energy cancels a swap's leakage saving.
+     - moderate
+     - Both E0 configurations hold ``power_mw`` at D0's figure, and ``make leakage-e0`` fails where a level's total power rises.
+     - E0's sign-off runs; ``make leakage-e0``.
+   * - 52
+     - The swap count in the goal could count actions (a cell swapped twice, or swapped and taken back) rather than cells whose master differs from D0, and "logic" kept could be read as masters kept.
+     - minor
+     - The swap list holds one row for each cell whose master differs from D0, with both masters, and ``make check-eco-size-e0`` compares it with the difference of the two layouts. The frozen check compares logic by connectivity and function, where a swap is a size change.
+     - ``make check-eco-size-e0`` and its bad input.

@@ -890,6 +890,138 @@ Form
 
 ``eco/d0.tcl`` runs on each level's routed database, the partition's from B0 and the top's from C0, with the B0 constraints. It removes the fill, locks every start cell, places the groups as above in legal sites of their rows, connects the tie nets, and routes them with the router's incremental routing through detailed routing. It then fills the rows again and writes its own database, netlist, parasitics, views and spare list, and the GDS is merged with the partition's D0 layout. The top's D0 instantiates the partition's D0 views. ``make check-spares`` checks every group's cells, masters and tie nets, that each output is open, and the reach from every logic cell on both levels' D0 layouts. A group that a fix has used fails it, so after such a fix the check reports what is left. ``make equiv-d0`` proves the partition's D0 netlist equal to its RTL and the top's to C0's patched RTL.
 
+Revision E0
+-----------
+
+Revision E0 recovers leakage on D0 at both levels before the base layers go out. D0 was closed with RVT flops, an LVT clock tree, logic in all three flavours and SLVT where speed was short, and most of its paths carry slack. E0 swaps cells to the slower flavour of the same cell and drive (SLVT to LVT or RVT, LVT to RVT) wherever the slack allows. Every cell keeps its place, every wire and via stays as routed, and the clock trees and the spare groups keep D0's masters. E0 has C0's function, and D0 and every earlier revision stay as released.
+
+Leakage of D0
+~~~~~~~~~~~~~
+
+Sign-off reports leakage at its power corner (TT) as ``leakage_power_mw``, and that figure takes in the SRAMs (0.1289 mW each in their typical-only views). Their leakage can't change in E0, so the SRAMs stand apart below and the targets count standard cells only. ``make leakage-d0`` gives the tables below from sign-off's ``power/instances.tsv`` at TT and from the kit's SS Liberty (0.63 V, 100 C) at SS, where each cell's leakage is the mean over its input states. Sign-off weights the states by the workload's activity, which gives 0.87 (partition) and 0.91 (top) of the state mean at TT.
+
+.. list-table:: Standard-cell leakage of D0 by cell class, uW at TT / SS
+   :header-rows: 1
+
+   * - Class
+     - ``cxd_seg``, each
+     - ``cxd_top``
+     - Block (top and four partitions)
+   * - Logic
+     - 70.5 / 579.6
+     - 164.1 / 1,143.9
+     - 446.1 / 3,462.3
+   * - Flops
+     - 8.8 / 91.5
+     - 5.5 / 54.5
+     - 40.8 / 420.7
+   * - Clock tree and clock gates
+     - 12.0 / 134.0
+     - 4.6 / 55.7
+     - 52.4 / 591.6
+   * - Hold buffers
+     - 0.5 / 8.5
+     - 1.8 / 17.1
+     - 3.9 / 51.2
+   * - Spares
+     - 0.9 / 6.7
+     - 1.4 / 10.9
+     - 4.9 / 37.5
+   * - Tie, tap and fill
+     - 0.0 / 0.0
+     - 0.0 / 0.0
+     - 0.0 / 0.0
+   * - Standard cells
+     - 92.7 / 820.3
+     - 177.4 / 1,282.1
+     - 548.2 / 4,563.3
+   * - SRAMs (TT only)
+     - 515.6
+     - 386.7
+     - 2,449.1
+
+.. list-table:: Standard-cell leakage of D0 by flavour, cells and uW at TT / SS
+   :header-rows: 1
+
+   * - Flavour
+     - ``cxd_seg``, each
+     - ``cxd_top``
+   * - RVT
+     - 51,088, 9.4 / 131.4
+     - 30,212, 5.5 / 78.6
+   * - LVT
+     - 13,561, 25.4 / 278.3
+     - 7,205, 12.4 / 133.6
+   * - SLVT
+     - 5,187, 57.9 / 410.6
+     - 9,047, 159.4 / 1,069.9
+
+The flops are RVT already and the clock tree is LVT. SLVT makes up 7.4% of the partition's cells and 19.5% of the top's, but 62% and 90% of their leakage at TT, because an SLVT cell leaks about ten times its LVT twin and a hundred times its RVT twin. The leakage that E0 can reach is that of the SLVT and LVT logic and hold buffers.
+
+What is swapped
+~~~~~~~~~~~~~~~
+
+A cell is swapped only to a master of the same cell and drive in a slower flavour. The three flavours' LEF macros of every such cell have the same size, pins, pin shapes and obstructions, and differ only in their threshold implant layer. ``make check-flavour-lef`` shows this for every cell of the kit, and it fails on a copy of the LEF with one pin moved by one grid step (``make check-flavour-lef-bad``). The stage therefore changes no placement and no wire.
+
+These cells keep D0's masters:
+
+- Clock tree buffers and inverters, clock gates and every cell with a pin on a clock net. The trees are frozen, and their insertion delays feed the flat timing and the port budgets.
+- Flops and lockup latches, which are the trees' sinks. Almost all are RVT already.
+- The spare groups and their tie cells. The reach of 17.5 um (section Spare cells) rests on their delays, and ``make check-spares`` keeps checking them.
+- Cells between a port or a partition pin and the first register behind it (section Boundary paths).
+- Cells with no timed path in the functional mode, chiefly the buffer trees of ``scan_en`` and ``test_mode``, since no slack can judge their swap.
+
+Swap order and guard
+~~~~~~~~~~~~~~~~~~~~
+
+``eco/e0.tcl`` reads D0's routed database with the B0 constraints (21 ps setup uncertainty, 5% OCV) and D0's extracted parasitics, at SS alone. In each round it measures, for every candidate, the setup slack that its next slower master costs at the cell's own output, ranks the candidates by leakage saved (TT) per picosecond of that cost, and then takes them in that order. A swap stays only while the worst setup slack stays at or above the guard at the cell's outputs, at the drivers of its inputs (which see its input load) and at the outputs of the cells that it drives (whose slew it changes for their other inputs too), and while the slew at each of its loads stays within 108 ps. Rounds repeat until none gains, so an SLVT cell can go to LVT in one round and to RVT in a later one. A last pass finds every path that ends below the guard and takes the swapped cells on it back one flavour at a time, until no such path holds a swapped cell. The stage then fails if setup at SS ends below both the guard and D0's own figure. The timer runs on one thread, so the stage repeats exactly.
+
+The guard is the largest amount by which the flow's timer read more setup slack than sign-off at any endpoint of D0's routed layouts (``make timer-difference``, both at SS):
+
+.. list-table:: Flow's timer against sign-off on D0, setup at SS
+   :header-rows: 1
+
+   * - Level
+     - Endpoints
+     - Flow minus sign-off, median
+     - Largest, within 100 ps of failing
+     - Largest, any endpoint
+     - Guard
+   * - ``cxd_seg``
+     - 39,510
+     - -2.1 ps
+     - +5.4 ps
+     - +9.2 ps
+     - 10 ps
+   * - ``cxd_top``
+     - 19,967
+     - -2.7 ps
+     - +6.9 ps
+     - +14.3 ps, a ``thru_clk`` path across the die
+     - 15 ps
+
+The guard takes the largest difference at any endpoint, not only at those near failing in D0, since the swaps bring many more endpoints near the guard. With it, a path that the flow leaves at the guard reads at least 0.8 ps at sign-off on the partition and 0.7 ps at the top. For hold the flow read at most 8.2 ps (SS) and 7.2 ps (FF) more than sign-off on the partition and 13.1 and 8.0 ps at the top, but a swap only slows a data path, so hold needs no guard of its own (section Hold). The slew limit of 108 ps keeps the 10% of the 120 ps limit that the B0 ECO kept.
+
+Boundary paths
+~~~~~~~~~~~~~~
+
+Flat timing across the levels has +1.11 ps of setup at SS in D0, and neither level alone sees the other half of a path across the boundary. The stage therefore swaps no cell in the cone between a port or a partition pin and the first register behind it, at either level, and no cell that drives a side input of a cone cell, since that changes the cone cell's output slew for the boundary path too. On the partition that leaves out 4,493 cells, 186 of them LVT or SLVT, and on the top 10,765 cells (1,725 of them beside the cones), 2,258 of them LVT or SLVT. The clock trees are unchanged, so the boundary paths of E0 keep D0's delays except where a swapped cell loads a boundary net, and ``make check-flat-timing-e0`` checks every path across the levels at SS and FF after both levels are done.
+
+Hold
+~~~~
+
+A slower cell lengthens the data paths through it, so hold on those paths gains. Its input pins, however, load its driver about 3% less (0.579 fF against 0.599 fF for ``INVx1`` at SS), so a hold path that passes that driver on to another load gets a little faster. On the partition the flow's hold at FF went from 4.78 ps in D0 to 4.65 ps in E0 by that alone. The stage does not guard hold, since the change is a fraction of a picosecond and sign-off judges hold at both corners. A swap could also harm hold through the clock, by a changed load on a tree net or a changed sink. No cell with a pin on a clock net is swapped and no flop changes, so every tree net keeps its loads and every clock arrival stays D0's. E0's figures at SS and FF are taken from its own extracted layout after the stage and from sign-off.
+
+Targets
+~~~~~~~
+
+E0 must meet, at each level and for the block, standard-cell leakage at TT of at most 60% of D0's, and total power no higher than D0's, together with every target that D0 meets under D0's constraints: setup at SS with 21 ps of uncertainty, hold at SS and FF with 10 ps, 120 ps data and 100 ps clock transition, the port budgets, flat timing across the levels, static drop within each level's share, the SLVT and hold-buffer shares, the spares' reach and the die area. ``signoff/cxd_seg_e0.toml`` and ``signoff/cxd_top_e0.toml`` compare E0 with D0's ``final.def`` with the logic, clock tree, ports, pins, pin order, outline and placement kept and every routing and via layer listed, so that a changed wire fails. Their goals hold cells added, removed and rerouted nets at 0, cells resized at the stage's swap count, and ``leakage_power_mw`` at the SRAMs' leakage plus 60% of D0's standard cells (0.5712 mW for the partition, 0.4931 mW for the top).
+
+Views and form
+~~~~~~~~~~~~~~
+
+The partition is done first, since the top's E0 times the partition's E0 views. Each level's stage writes its own database, DEF, netlist, parasitics, GDS from the new masters, layout picture, the swap list (``swaps.csv``) and the list of masters that it used, and the partition's timing views for SS, TT and FF, one session per corner. ``make e0`` builds both levels and ``make eco-LEVEL_e0`` one.
+
 Sizing
 ------
 
