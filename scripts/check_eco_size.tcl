@@ -159,6 +159,8 @@ set added_share [expr {100.0 * $added / $total}]
 set resized_share [expr {100.0 * $resized / $total}]
 if {[info exists ::env(CHECK_ADDED_CELLS)]} {
     set bounds [list "at most $::env(CHECK_ADDED_CELLS)" "none allowed"]
+} elseif {[info exists ::env(CHECK_SWAPS)]} {
+    set bounds [list "none allowed" "listed swaps only"]
 } else {
     set bounds [list [format "at most %.0f%%" $added_limit] [format "at most %.0f%%" $resized_limit]]
 }
@@ -188,10 +190,78 @@ if {[info exists ::env(CHECK_ADDED_CELLS)]} {
         lappend misses "moved $moved, none allowed"
     }
 }
-if {![info exists ::env(CHECK_ADDED_CELLS)] && $added_share > $added_limit} {
+# E0 swaps flavours alone: exactly the cells of the stage's swap list, each from its D0 master to a slower
+# flavour of the same cell and drive, and nothing added, moved or removed
+if {[info exists ::env(CHECK_SWAPS)]} {
+    set channel [open $::env(CHECK_SWAPS)]
+    gets $channel header
+    if {$header ne "instance,d0_master,e0_master"} {
+        verdict FAIL "$level: unparsed swap list $::env(CHECK_SWAPS)"
+    }
+    set listed {}
+    while {[gets $channel line] >= 0} {
+        set fields [split $line ,]
+        if {[llength $fields] != 3} {
+            verdict FAIL "$level: unparsed line of $::env(CHECK_SWAPS): '$line'"
+        }
+        dict set listed [lindex $fields 0] [lrange $fields 1 2]
+    }
+    close $channel
+    set speed {SL 0 L 1 R 2}
+    set wrong {}
+    dict for {name row} $revised {
+        if {![dict exists $base $name]} {
+            continue
+        }
+        set from [lindex [dict get $base $name] 1]
+        set to [lindex $row 1]
+        if {$from eq $to} {
+            if {[dict exists $listed $name]} {
+                lappend wrong "$name listed but unchanged"
+            }
+            continue
+        }
+        if {![dict exists $listed $name]} {
+            lappend wrong "$name resized from $from to $to but not listed"
+            continue
+        }
+        if {[dict get $listed $name] ne [list $from $to]} {
+            lappend wrong "$name resized from $from to $to, listed as [join [dict get $listed $name] { to }]"
+            continue
+        }
+        if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $from -> base_from flavour_from] || \
+            ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $to -> base_to flavour_to] || $base_from ne $base_to || \
+            [dict get $speed $flavour_to] <= [dict get $speed $flavour_from]} {
+            lappend wrong "$name from $from to $to is not a slower flavour of the same cell"
+            continue
+        }
+        if {[string match spare_* $name] || [regexp {^TIE} $from]} {
+            lappend wrong "$name is a spare or tie cell"
+        }
+    }
+    dict for {name row} $listed {
+        if {![dict exists $revised $name]} {
+            lappend wrong "$name listed but not in the layout"
+        }
+    }
+    puts [format "eco: %s %d cells swapped, %d listed, %d faults" $level $resized [dict size $listed] [llength $wrong]]
+    if {[llength $wrong]} {
+        lappend misses "[llength $wrong] cells not swapped as listed ([join [lrange $wrong 0 2] {; }])"
+    }
+    if {$added} {
+        lappend misses "added $added, none allowed"
+    }
+    if {$moved} {
+        lappend misses "moved $moved, none allowed"
+    }
+    if {$removed} {
+        lappend misses "removed $removed, none allowed"
+    }
+}
+if {![info exists ::env(CHECK_ADDED_CELLS)] && ![info exists ::env(CHECK_SWAPS)] && $added_share > $added_limit} {
     lappend misses [format "added %.2f%% over %.0f%%" $added_share $added_limit]
 }
-if {![info exists ::env(CHECK_ADDED_CELLS)] && $resized_share > $resized_limit} {
+if {![info exists ::env(CHECK_ADDED_CELLS)] && ![info exists ::env(CHECK_SWAPS)] && $resized_share > $resized_limit} {
     lappend misses [format "resized %.2f%% over %.0f%%" $resized_share $resized_limit]
 }
 
@@ -221,6 +291,9 @@ set figure [format "%s added %d (%.2f%%), resized %d (%.2f%%), moved %d of %d $s
     $level $added $added_share $resized $resized_share $moved $total]
 if {[llength $misses]} {
     verdict FAIL "$figure: [join $misses {; }]" [list eco_size_$level [join $misses {; }]]
+}
+if {[info exists ::env(CHECK_SWAPS)]} {
+    verdict PASS "$figure, every resized cell a listed swap to a slower flavour of the same cell; clock network, flops, SRAMs and partitions unchanged"
 }
 if {[info exists ::env(CHECK_ADDED_CELLS)]} {
     verdict PASS "$figure, at most $::env(CHECK_ADDED_CELLS) added, all named $::env(CHECK_ADDED_PREFIX), none resized or moved; clock network, flops, SRAMs and partitions unchanged"
