@@ -128,6 +128,8 @@ gds: $(foreach level,$(LEVELS),gds-$(level))
 include eco/b0.mk
 include eco/c0.mk
 include eco/d0.mk
+include eco/e0.mk
+include scripts/leakage.mk
 
 # Hand-off of each revision and level: GDS, LEF, Liberty by corner, netlist, parasitics, constraints by mode
 # and pin order. The kit has one set of extraction rules, so one SPEF serves every corner.
@@ -136,15 +138,17 @@ HANDOFF_SDC_A0 = constraints/$(1).func.sdc constraints/$(1).shift.sdc constraint
 HANDOFF_SDC_B0 = $(HANDOFF_SDC_A0) constraints/$(1).func.b0.sdc constraints/$(1).shift.b0.sdc constraints/asap7_b0.sdc
 HANDOFF_SDC_C0 = $(HANDOFF_SDC_B0)
 HANDOFF_SDC_D0 = $(HANDOFF_SDC_B0)
+HANDOFF_SDC_E0 = $(HANDOFF_SDC_B0)
 # C0 is B0's partition under the C0 top.
 HANDOFF_FOLDER_A0 = $(1)
 HANDOFF_FOLDER_B0 = $(1)_b0
 HANDOFF_FOLDER_C0 = $(if $(filter cxd_seg,$(1)),cxd_seg_b0,cxd_top_c0)
 HANDOFF_FOLDER_D0 = $(1)_d0
+HANDOFF_FOLDER_E0 = $(1)_e0
 .PHONY: handoff
-handoff: gds b0 c0 d0 $(VIEWS_cxd_seg) $(VIEWS_cxd_top) $(VIEWS_cxd_seg_b0) $(VIEWS_cxd_top_b0) $(VIEWS_cxd_top_c0) \
-	$(VIEWS_cxd_seg_d0) $(VIEWS_cxd_top_d0)
-	@$(foreach revision,A0 B0 C0 D0,$(foreach level,$(LEVELS), \
+handoff: gds b0 c0 d0 e0 $(VIEWS_cxd_seg) $(VIEWS_cxd_top) $(VIEWS_cxd_seg_b0) $(VIEWS_cxd_top_b0) $(VIEWS_cxd_top_c0) \
+	$(VIEWS_cxd_seg_d0) $(VIEWS_cxd_top_d0) $(VIEWS_cxd_seg_e0) $(VIEWS_cxd_top_e0)
+	@$(foreach revision,A0 B0 C0 D0 E0,$(foreach level,$(LEVELS), \
 		source=$(BUILD)/$(call HANDOFF_FOLDER_$(revision),$(level)); out=$(HANDOFF)/$(revision)/$(level); \
 		rm -rf $$out; mkdir -p $$out; \
 		cp $$source/final.gds $$source/final.v $$source/final.spef $$out/ || exit 1; \
@@ -152,6 +156,8 @@ handoff: gds b0 c0 d0 $(VIEWS_cxd_seg) $(VIEWS_cxd_top) $(VIEWS_cxd_seg_b0) $(VI
 		cp $(call HANDOFF_SDC_$(revision),$(level)) $$out/ || exit 1; \
 		/usr/bin/python3 scripts/pin_order.py $$source/views/$(level).lef > $$out/$(level).pins.csv || exit 1; \
 		$(if $(filter D0,$(revision)),cp $$source/spares.csv $$out/$(level).spares.csv || exit 1;) \
+		$(if $(filter E0,$(revision)),cp $(BUILD)/$(level)_d0/spares.csv $$out/$(level).spares.csv || exit 1;) \
+		$(if $(filter E0,$(revision)),cp $$source/swaps.csv $$out/$(level).swaps.csv || exit 1;) \
 		echo "handoff: $(revision) $(level) in $$out, $$(ls $$out | wc -l) files, $$(($$(wc -l < $$out/$(level).pins.csv) - 1)) pins";))
 
 # layout pictures for the documents, drawn by OpenROAD
@@ -196,28 +202,29 @@ check-clock-slew-bad: $(BUILD)/cxd_seg/finish.odb
 		echo "check-clock-slew-bad: the check refused the weakened clock tree, as it must"; \
 	fi
 
-# Whole sign-off of A0, B0, C0 and D0 at each level, ECOs included. The partitions go first, since each top
-# checks its partition's run, and they run side by side: a partition run takes about 10 GB and a top run 13 to
-# 18 GB, so the tops run two at a time, C0's and D0's after A0's and B0's. The tops run even when a partition
+# Whole sign-off of A0, B0, C0, D0 and E0 at each level, ECOs included. The partitions go first, since each
+# top checks its partition's run, and they run side by side: a partition run takes about 10 GB and a top run 13
+# to 18 GB, so the tops run three and two at a time. The tops run even when a partition
 # fails. The project's own checks follow, each with its bad
 # input, and each runs even where an earlier one failed. Any verdict but PASS fails the target. SIGNOFF_RECORD
 # names the configurations whose figures a run writes into runs/signoff.csv.
 SIGNOFF_JOBS := 4
 SIGNOFF_FLAGS :=
 SIGNOFF_RECORD :=
-SIGNOFF_GROUPS := "cxd_seg cxd_seg_b0 cxd_seg_d0" "cxd_top cxd_top_b0" "cxd_top_c0 cxd_top_d0"
+SIGNOFF_GROUPS := "cxd_seg cxd_seg_b0 cxd_seg_d0 cxd_seg_e0" "cxd_top cxd_top_b0 cxd_top_c0" "cxd_top_d0 cxd_top_e0"
 SIGNOFF_CHECKS := check-clock-slew check-clock-slew-bad checks checks-b0 check-scan check-scan-bad check-xreset \
 	check-xreset-bad check-floorplan-cxd_seg check-floorplan-cxd_top check-floorplan-bad check-flow-cxd_seg \
 	check-flow-cxd_top check-flow-bad equiv equiv-bad equiv-b0 equiv-b0-bad checks-c0 equiv-c0 equiv-c0-bad \
 	test-classify test-classify-a0 test-histogram-wrap test-histogram-wrap-a0 test-merged-count test-merged-count-a0 \
-	checks-d0 equiv-d0 equiv-d0-bad check-scan-d0 check-xreset-d0
+	checks-d0 equiv-d0 equiv-d0-bad check-scan-d0 check-xreset-d0 leakage-d0 timer-difference checks-e0 equiv-e0 equiv-e0-bad \
+	check-scan-e0 check-xreset-e0
 .PHONY: signoff signoff-runs signoff-checks
 signoff:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/summary
 	@status=0; \
 	start=$$(date +%s); \
-	if $(MAKE) --no-print-directory gds b0 c0 d0; then result=PASS; else result=FAIL; status=1; fi; \
+	if $(MAKE) --no-print-directory gds b0 c0 d0 e0; then result=PASS; else result=FAIL; status=1; fi; \
 	echo "layouts $$result $$(( $$(date +%s) - start ))" >> build/signoff/summary; \
 	$(MAKE) --no-print-directory signoff-runs || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \

@@ -61,6 +61,19 @@ check-scan-d0: $(SCAN_CELLS) $(foreach level,cxd_seg cxd_top,$(BUILD)/$(level)_d
 	if [ -n "$$failed" ]; then echo "check-scan-d0: FAIL in$$failed"; exit 1; fi; \
 	echo "check-scan-d0: PASS, every chain of both D0 levels shifts as its chain order predicts"
 
+# E0 keeps D0's cells and chains and swaps flavours only, so the same shift runs through both E0 netlists.
+.PHONY: check-scan-e0
+check-scan-e0: $(SCAN_CELLS) $(foreach level,cxd_seg cxd_top,$(BUILD)/$(level)_e0/final.v $(BUILD)/$(level)/chains.txt)
+	@failed=""; \
+	echo "check-scan-e0: cxd_seg E0"; \
+	$(call scan_shift,cxd_seg,$(BUILD)/cxd_seg/chains.txt,$(SCAN_BUILD)/cxd_seg_e0,$(BUILD)/cxd_seg_e0/final.v) \
+		|| failed="$$failed cxd_seg"; \
+	echo "check-scan-e0: cxd_top E0"; \
+	$(call scan_shift,cxd_top,$(BUILD)/cxd_top/chains.txt,$(SCAN_BUILD)/cxd_top_e0,$(BUILD)/cxd_top_e0/final.v $(BUILD)/cxd_seg_e0/final.v) \
+		|| failed="$$failed cxd_top"; \
+	if [ -n "$$failed" ]; then echo "check-scan-e0: FAIL in$$failed"; exit 1; fi; \
+	echo "check-scan-e0: PASS, every chain of both E0 levels shifts as its chain order predicts"
+
 # The simulation must refuse the partition with the faults of tests/scan/faults.txt, in exactly the chains
 # that they touch.
 check-scan-bad: $(SCAN_CELLS) $(BUILD)/cxd_seg/stitch.v $(BUILD)/cxd_seg/chains.txt
@@ -116,3 +129,8 @@ check-xreset-bad: $(SCAN_CELLS)
 	else \
 		echo "check-xreset-bad: FAIL, the simulation did not run to its verdict"; exit 1; \
 	fi
+
+# E0's function and RTL are C0's, as D0's are, so its four-state run is D0's.
+.PHONY: check-xreset-e0
+check-xreset-e0: check-xreset-d0
+	@echo "check-xreset-e0: PASS, E0 takes C0's RTL, whose four-state run check-xreset-d0 passed"

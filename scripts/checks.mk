@@ -22,13 +22,20 @@ CHECK_D0_TARGETS := check-clock-slew-d0 check-flat-timing-d0 check-vt-share-d0 c
 	check-hold-buffers-d0 check-clock-tree-d0 check-ir-sum-d0 check-eco-size-d0 check-spares
 CHECK_D0_BAD_TARGETS := check-eco-size-d0-bad check-spares-bad
 
-.PHONY: checks checks-b0 checks-c0 checks-d0 $(CHECK_TARGETS) $(CHECK_BAD_TARGETS) $(CHECK_B0_TARGETS) \
-	$(CHECK_B0_BAD_TARGETS) $(CHECK_C0_TARGETS) $(CHECK_D0_TARGETS) $(CHECK_D0_BAD_TARGETS)
+# E0 checks: both levels with their swaps, under B0's constraints, and their leakage against D0's
+CHECK_E0_TARGETS := check-clock-slew-e0 check-flat-timing-e0 check-vt-share-e0 check-utilization-e0 \
+	check-hold-buffers-e0 check-clock-tree-e0 check-ir-sum-e0 check-eco-size-e0 check-spares-e0 \
+	check-flavour-lef-e0 leakage-e0 timer-difference-e0
+CHECK_E0_BAD_TARGETS := check-eco-size-e0-bad check-flavour-lef-bad timer-difference-bad
+
+.PHONY: checks checks-b0 checks-c0 checks-d0 checks-e0 $(CHECK_TARGETS) $(CHECK_BAD_TARGETS) $(CHECK_B0_TARGETS) \
+	$(CHECK_B0_BAD_TARGETS) $(CHECK_C0_TARGETS) $(CHECK_D0_TARGETS) $(CHECK_D0_BAD_TARGETS) $(CHECK_E0_TARGETS) \
+	$(CHECK_E0_BAD_TARGETS)
 
 # The checks read the layouts as they stand and never rebuild them, so that they can run beside the flow and
 # sign-off. They take half the flow's threads for the same reason.
 $(CHECK_TARGETS) $(CHECK_BAD_TARGETS) $(CHECK_B0_TARGETS) $(CHECK_B0_BAD_TARGETS) $(CHECK_C0_TARGETS) \
-	$(CHECK_D0_TARGETS) $(CHECK_D0_BAD_TARGETS): THREADS := 4
+	$(CHECK_D0_TARGETS) $(CHECK_D0_BAD_TARGETS) $(CHECK_E0_TARGETS) $(CHECK_E0_BAD_TARGETS): THREADS := 4
 
 # Revision of the layouts. A0 stands in each level's own folder. B0 stands in LEVEL_b0, with its own
 # constraints, and its logs go to a folder of their own.
@@ -57,6 +64,13 @@ checks-d0 $(CHECK_D0_TARGETS) $(CHECK_D0_BAD_TARGETS): REVISION_FOLDER := _d0
 checks-d0 $(CHECK_D0_TARGETS) $(CHECK_D0_BAD_TARGETS): REVISION_SDC := .b0
 checks-d0 $(CHECK_D0_TARGETS) $(CHECK_D0_BAD_TARGETS): CHECK_DIR := $(CHECK_DIR)/d0
 checks-d0: CHECK_RUN := $(CHECK_D0_TARGETS) $(CHECK_D0_BAD_TARGETS)
+
+# E0 stands in LEVEL_e0 at both levels.
+checks-e0 $(CHECK_E0_TARGETS) $(CHECK_E0_BAD_TARGETS): REVISION := E0
+checks-e0 $(CHECK_E0_TARGETS) $(CHECK_E0_BAD_TARGETS): REVISION_FOLDER := _e0
+checks-e0 $(CHECK_E0_TARGETS) $(CHECK_E0_BAD_TARGETS): REVISION_SDC := .b0
+checks-e0 $(CHECK_E0_TARGETS) $(CHECK_E0_BAD_TARGETS): CHECK_DIR := $(CHECK_DIR)/e0
+checks-e0: CHECK_RUN := $(CHECK_E0_TARGETS) $(CHECK_E0_BAD_TARGETS)
 
 # Run one session of a check, show its figures as they come, keep its log and give its exit status.
 # $(call check_session,LOG,PREFIX,COMMAND)
@@ -87,7 +101,7 @@ echo "$(1): PASS, the check refused $(5), as it must"
 endef
 
 # every check of a revision and its bad inputs, with a table of results and the rows for the pending list
-checks checks-b0 checks-c0 checks-d0:
+checks checks-b0 checks-c0 checks-d0 checks-e0:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/results $(CHECK_DIR)/pending
 	@echo "$@: $(REVISION) layouts in $(BUILD)/LEVEL$(REVISION_FOLDER), logs in $(CHECK_DIR)"
@@ -114,7 +128,7 @@ checks checks-b0 checks-c0 checks-d0:
 CHECK_SLEW_CORNERS := SS TT FF
 CHECK_SLEW_LIMIT := 100
 CHECK_SLEW_RUN = FLOW_CLOCK_SLEW_LIMIT=$(CHECK_SLEW_LIMIT) CHECK_PARTITION_VIEWS=$(BUILD)/cxd_seg$(REVISION_FOLDER)/views
-check-clock-slew-b0 check-clock-slew-c0 check-clock-slew-d0:
+check-clock-slew-b0 check-clock-slew-c0 check-clock-slew-d0 check-clock-slew-e0:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
@@ -139,7 +153,7 @@ check-clock-slew-b0-bad:
 FLAT_SESSIONS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode) $(corner)))
 FLAT_RUN = FLOW_PARTITION=$(BUILD)/cxd_seg$(REVISION_FOLDER)/final.v \
 	$(call layout_check,cxd_top,scripts/check_flat_timing.tcl,$(BUILD)/cxd_top$(REVISION_FOLDER)/final.v)
-check-flat-timing check-flat-timing-b0 check-flat-timing-c0 check-flat-timing-d0:
+check-flat-timing check-flat-timing-b0 check-flat-timing-c0 check-flat-timing-d0 check-flat-timing-e0:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/flat_timing.*.figures $(CHECK_DIR)/flat_timing.pending
 	@status=0; \
@@ -170,7 +184,7 @@ check-flat-timing-bad check-flat-timing-b0-bad:
 # for each copy.
 # $(call level_check_rules,TARGET,PREFIX,SCRIPT)
 define level_check_rules
-$(1) $(1)-b0 $(1)-c0 $(1)-d0:
+$(1) $(1)-b0 $(1)-c0 $(1)-d0 $(1)-e0:
 	@mkdir -p $$(CHECK_DIR)
 	@rm -f $$(CHECK_DIR)/$(2).*.figures $$(CHECK_DIR)/$(2).pending
 	@status=0; \
@@ -207,7 +221,7 @@ check-hold-buffers-bad:
 		$(call layout_check,cxd_seg,scripts/check_hold_buffers.tcl,tests/checks/hold_buffers_bad.def),a quarter of the area in hold buffers,not under 7%)
 
 # clock skew and insertion delay of each level and mode at the slow and fast corners
-check-clock-tree check-clock-tree-b0 check-clock-tree-c0 check-clock-tree-d0:
+check-clock-tree check-clock-tree-b0 check-clock-tree-c0 check-clock-tree-d0 check-clock-tree-e0:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
@@ -231,7 +245,7 @@ check-clock-tree-bad:
 IR_PARTITION_FOLDER = cxd_seg$(if $(filter C0,$(REVISION)),_b0,$(REVISION_FOLDER))
 
 # static drop of partition and top together, on each rail, from both levels' whole sign-off runs
-check-ir-sum check-ir-sum-b0 check-ir-sum-c0 check-ir-sum-d0:
+check-ir-sum check-ir-sum-b0 check-ir-sum-c0 check-ir-sum-d0 check-ir-sum-e0:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/ir_sum.pending
 	@status=0; \
@@ -317,6 +331,41 @@ check-eco-size-bad:
 		CHECK_FAULT=tests/checks/eco_size_bad.tcl \
 		$(call layout_check,cxd_seg,scripts/check_eco_size.tcl,$(BUILD)/cxd_seg/finish.odb),an ECO that adds 4%,added 4.00% over 3%)
 	@for fault in $(ECO_BAD_FAULTS); do \
+		if ! grep "^eco: FAIL " $(CHECK_DIR)/eco.bad.log | grep -qF "$$fault"; then \
+			echo "$@: FAIL, the verdict does not name $$fault"; exit 1; \
+		fi; \
+		echo "$@: PASS, the verdict names $$fault"; \
+	done
+
+# Swap stage size of each E0 level against D0: every resized cell in the stage's swap list, each a slower
+# flavour of the same cell, and nothing added, moved or removed
+E0_SIZE = CHECK_START_NAME=D0 CHECK_REVISED_NAME=E0 CHECK_SWAPS=$(BUILD)/$(1)_e0/swaps.csv
+check-eco-size-e0:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/eco.*.start $(CHECK_DIR)/eco.pending
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),\
+	$(call check_session,$(CHECK_DIR)/eco.$(level).start.log,eco,CHECK_START_NAME=D0 \
+		CHECK_INVENTORY_OUT=$(CHECK_DIR)/eco.$(level).start \
+		$(call layout_check,$(level),scripts/check_eco_size.tcl,$(BUILD)/$(level)_d0/finish.odb)) || status=1; \
+	$(call check_session,$(CHECK_DIR)/eco.$(level).log,eco,$(call E0_SIZE,$(level)) \
+		CHECK_BASE_INVENTORY=$(CHECK_DIR)/eco.$(level).start CHECK_PENDING=$(CHECK_DIR)/eco.pending \
+		$(call layout_check,$(level),scripts/check_eco_size.tcl,$(BUILD)/$(level)_e0/finish.odb)) || status=1;) \
+	$(call check_result,$@,eco,$(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/eco.$(level).log))
+
+# The check must refuse the E0 partition with a spare swapped, a listed cell put back to its D0 master and
+# another cell moved by one site.
+ECO_E0_BAD_FAULTS := "spare_0_inverter resized from INVx1_ASAP7_75t_L to INVx1_ASAP7_75t_R but not listed" \
+	"listed but unchanged" "moved 1, none allowed"
+check-eco-size-e0-bad:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_START_NAME=D0 CHECK_INVENTORY_OUT=$(CHECK_DIR)/eco.bad.start \
+		$(call layout_check,cxd_seg,scripts/check_eco_size.tcl,$(BUILD)/cxd_seg_d0/finish.odb) > $(CHECK_DIR)/eco.bad.start.log 2>&1 || \
+		{ grep "^eco:" $(CHECK_DIR)/eco.bad.start.log; echo "$@: FAIL, no D0 inventory to compare with"; exit 1; }
+	@$(call refuse,$@,eco,$(CHECK_DIR)/eco.bad.log,$(call E0_SIZE,cxd_seg) CHECK_BASE_INVENTORY=$(CHECK_DIR)/eco.bad.start \
+		CHECK_FAULT=tests/checks/eco_size_e0_bad.tcl \
+		$(call layout_check,cxd_seg,scripts/check_eco_size.tcl,$(BUILD)/cxd_seg_e0/finish.odb),a stage that swaps a spare and moves a cell,cells not swapped as listed)
+	@for fault in $(ECO_E0_BAD_FAULTS); do \
 		if ! grep "^eco: FAIL " $(CHECK_DIR)/eco.bad.log | grep -qF "$$fault"; then \
 			echo "$@: FAIL, the verdict does not name $$fault"; exit 1; \
 		fi; \

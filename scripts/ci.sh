@@ -136,6 +136,15 @@ step "D0 spare check refuses a missing group" make check-spares-bad
 step "D0 stage size" make check-eco-size-d0
 step "D0 equivalence" make equiv-d0
 
+# build E0 with its threshold swaps on both levels, prove it and check the swaps
+step "E0 swaps" make eco-e0
+step "E0 stage size" make check-eco-size-e0
+step "E0 stage size check refuses a wrong swap" make check-eco-size-e0-bad
+step "E0 masters keep their footprints" make check-flavour-lef-e0
+step "footprint check refuses a moved pin" make check-flavour-lef-bad
+step "E0 spare groups and reach" make check-spares-e0
+step "E0 equivalence" make equiv-e0
+
 # hold the placed design to the floorplan and scan targets
 step "floorplan check cxd_seg" make check-floorplan-cxd_seg
 step "floorplan check cxd_top" make check-floorplan-cxd_top
