@@ -121,3 +121,24 @@ equiv-d0-bad: $(BUILD)/cxd_seg_d0/final.v
 	@work=$(call equiv_folder,bad_d0); \
 	$(call equiv_run,cxd_seg,$$work,-mutate -synthesis $(BUILD)/cxd_seg,cxd_seg_d0); \
 	$(call equiv_refuse,$@)
+
+# E0: each level's netlist after the threshold swaps, against the same RTL and hints as D0. A swap changes
+# no function, so the proofs are D0's. The bad input is the E0 partition with one AND2 of the logic turned
+# into an OR2.
+.PHONY: equiv-e0 equiv-e0-bad equiv-cxd_seg_e0 equiv-cxd_top_e0
+equiv-e0: equiv-cxd_seg_e0 equiv-cxd_top_e0
+
+equiv-cxd_seg_e0: $(BUILD)/cxd_seg_e0/final.v
+	@work=$(call equiv_folder,cxd_seg_e0); \
+	$(call equiv_run,cxd_seg,$$work,-synthesis $(BUILD)/cxd_seg,cxd_seg_e0); \
+	$(call equiv_verdict,$@,cxd_seg,$$work)
+
+equiv-cxd_top_e0: $(C0_SOURCE)/patched.stamp $(BUILD)/cxd_top_c0_synth/netlist.v $(BUILD)/cxd_top_e0/final.v
+	@work=$(call equiv_folder,cxd_top_e0); \
+	$(call equiv_run,cxd_top,$$work,-synthesis $(BUILD)/cxd_top_c0_synth,cxd_top_e0,$(C0_RTL)); \
+	$(call equiv_verdict,$@,cxd_top,$$work)
+
+equiv-e0-bad: $(BUILD)/cxd_seg_e0/final.v
+	@work=$(call equiv_folder,bad_e0); \
+	$(call equiv_run,cxd_seg,$$work,-mutate -synthesis $(BUILD)/cxd_seg,cxd_seg_e0); \
+	$(call equiv_refuse,$@)
