@@ -204,14 +204,14 @@ check-clock-slew-bad: $(BUILD)/cxd_seg/finish.odb
 
 # Whole sign-off of A0, B0, C0, D0 and E0 at each level, ECOs included. The partitions go first, since each
 # top checks its partition's run, and they run side by side: a partition run takes about 10 GB and a top run 13
-# to 18 GB, so the tops run three and two at a time. The tops run even when a partition
+# to 18 GB, so the tops run two and then three at a time, D0's and E0's first. The tops run even when a partition
 # fails. The project's own checks follow, each with its bad
 # input, and each runs even where an earlier one failed. Any verdict but PASS fails the target. SIGNOFF_RECORD
 # names the configurations whose figures a run writes into runs/signoff.csv.
 SIGNOFF_JOBS := 4
 SIGNOFF_FLAGS :=
 SIGNOFF_RECORD :=
-SIGNOFF_GROUPS := "cxd_seg cxd_seg_b0 cxd_seg_d0 cxd_seg_e0" "cxd_top cxd_top_b0 cxd_top_c0" "cxd_top_d0 cxd_top_e0"
+SIGNOFF_GROUPS := "cxd_seg cxd_seg_b0 cxd_seg_d0 cxd_seg_e0" "cxd_top_d0 cxd_top_e0" "cxd_top cxd_top_b0 cxd_top_c0"
 SIGNOFF_CHECKS := check-clock-slew check-clock-slew-bad checks checks-b0 check-scan check-scan-bad check-xreset \
 	check-xreset-bad check-floorplan-cxd_seg check-floorplan-cxd_top check-floorplan-bad check-flow-cxd_seg \
 	check-flow-cxd_top check-flow-bad equiv equiv-bad equiv-b0 equiv-b0-bad checks-c0 equiv-c0 equiv-c0-bad \
