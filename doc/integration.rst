@@ -251,7 +251,7 @@ These shares are A0's, and B0's whole runs (runs r09 and r10) measured the same 
 Hand-off views
 --------------
 
-``make handoff`` gathers each level's views of A0 into ``build/handoff/A0/LEVEL``, from the routed layouts in ``build/flow/LEVEL``, and those of B0 into ``build/handoff/B0/LEVEL``, from the ECO layouts in ``build/flow/LEVEL_b0``. The top's B0 views are written with the B0 partition's views. Those of C0 go to ``build/handoff/C0/LEVEL``: the top from ``build/flow/cxd_top_c0``, written with the B0 partition's views, and the partition, which is B0's, from ``build/flow/cxd_seg_b0``. Those of D0 go to ``build/handoff/D0/LEVEL`` from ``build/flow/LEVEL_d0``, the top's written with the D0 partition's views, and each D0 folder adds the level's spare list (section Revision D0). Each folder holds:
+``make handoff`` gathers each level's views of A0 into ``build/handoff/A0/LEVEL``, from the routed layouts in ``build/flow/LEVEL``, and those of B0 into ``build/handoff/B0/LEVEL``, from the ECO layouts in ``build/flow/LEVEL_b0``. The top's B0 views are written with the B0 partition's views. Those of C0 go to ``build/handoff/C0/LEVEL``: the top from ``build/flow/cxd_top_c0``, written with the B0 partition's views, and the partition, which is B0's, from ``build/flow/cxd_seg_b0``. Those of D0 go to ``build/handoff/D0/LEVEL`` from ``build/flow/LEVEL_d0``, the top's written with the D0 partition's views, and each D0 folder adds the level's spare list (section Revision D0). Those of E0 go to ``build/handoff/E0/LEVEL`` from ``build/flow/LEVEL_e0``, the top's written with the E0 partition's views, and each E0 folder adds the spare list, which is D0's, and the swap list (section Revision E0). Each folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +270,7 @@ Hand-off views
    * - ``final.spef``
      - This level's parasitics only. For flat timing, read the partition's once for each of ``u_seg0`` to ``u_seg3``, as ``make check-flat-timing`` does.
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``asap7_margins.sdc``
-     - The level's clocks, port budgets and margins in each mode. B0, C0 and D0 add ``LEVEL.func.b0.sdc``, ``LEVEL.shift.b0.sdc`` and ``asap7_b0.sdc``, which read the A0 files of the same folder.
+     - The level's clocks, port budgets and margins in each mode. B0, C0, D0 and E0 add ``LEVEL.func.b0.sdc``, ``LEVEL.shift.b0.sdc`` and ``asap7_b0.sdc``, which read the A0 files of the same folder.
    * - ``LEVEL.pins.csv``
      - Pin order (section Pin order).
 
@@ -370,6 +370,19 @@ A fix on D0 changes the wiring and cuts from M1 upward and leaves every cell and
 A fix that uses a group takes it out of ``make check-spares``, which then names it and checks the reach of what is left. A fix that needs a register, or more gates than the groups near the change hold, needs a base-layer revision. C0 itself, 153 cells around the classifier and the histogram SRAM, could have taken about 46 of its cells from the spares, where the slack covers each spare's cost (plan, section Spare cells, and the report of ``make spare-share``).
 
 D0 has no spare flop, because a new flop would have to join the frozen clock tree.
+
+Revision E0
+-----------
+
+E0 is D0 with cells swapped to a slower threshold flavour of the same cell and drive (SLVT to LVT or RVT, LVT to RVT) wherever the slack allowed, to cut leakage (plan, section Revision E0). Every cell keeps its place, and every wire and via is D0's. The clock trees, flops, spares, tie cells and the cells between a port or partition pin and its first register keep D0's masters. Its function, ports, pins, pin order, outline, constraints and clock trees are D0's. The stage swapped 9,560 cells in the partition and 10,126 at the top. From D0, E0 differs in these views:
+
+* ``final.gds``, in the cells that the swapped instances refer to. The kit's layouts of the 84 cells that E0 swaps differ between flavours only in the two threshold implant layers (GDS layers 97 and 98, read for run r18), so the base layers change there alone;
+* ``final.v``, in the masters of the swapped cells, and the Liberty views of both levels, whose delays and leakage follow the new masters;
+* nothing in either LEF, pin order, constraints or parasitics. ``final.spef`` is extracted again and carries D0's wires.
+
+Take E0's views together from ``build/handoff/E0``. Each level's folder holds the spare list, which is D0's, and the swap list, ``cxd_seg.swaps.csv`` or ``cxd_top.swaps.csv``, with each swapped instance and its D0 and E0 masters.
+
+A metal-only fix on E0 follows section Metal-only fix with the same spare lists. The spares keep D0's masters, so their delays and the reach of 17.5 um are unchanged. E0's paths carry less slack than D0's, since the swaps spent it down to a guard of 10 ps in the partition and 15 ps at the top, so read the slack through the changed cells on E0's own views before choosing a spare.
 
 Which revision to take
 ~~~~~~~~~~~~~~~~~~~~~~
