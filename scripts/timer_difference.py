@@ -46,12 +46,14 @@ def main():
             count = len(optimism)
             median = optimism[count // 2]
             high = optimism[min(count - 1, int(0.999 * count))]
-            print(f"{corner} {check}: {count} endpoints below {args.window:.0f} ps at sign-off, "
+            scope = "endpoints" if args.window >= 1e6 else f"endpoints below {args.window:.0f} ps at sign-off"
+            print(f"{corner} {check}: {count} {scope}, "
                   f"flow minus sign-off median {median:+.2f} ps, 99.9% {high:+.2f} ps, "
                   f"max {optimism[-1]:+.2f} ps at {worst[2]} (sign-off {worst[0]:.2f}, flow {worst[1]:.2f}), "
                   f"min {optimism[0]:+.2f} ps")
-            if args.guard is not None and corner == "SS" and check == "setup" and optimism[-1] > args.guard:
-                misses.append(f"setup at SS: the flow reads {optimism[-1]:+.2f} ps more than sign-off at "
+            if args.guard is not None and corner == "SS" and check.endswith("setup") \
+                    and optimism[-1] > args.guard:
+                misses.append(f"{check} at SS: the flow reads {optimism[-1]:+.2f} ps more than sign-off at "
                               f"{worst[2]}, over the guard of {args.guard:.1f} ps")
     if args.guard is not None:
         if misses:
