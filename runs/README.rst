@@ -168,3 +168,12 @@ One row for each run that decided something. Each has a short record beside this
      - 0
      - 0
      - 12,386 (seg), 7,242 (top), D0
+   * - `r18 <r18_e0_stage.rst>`_
+     - both, E0
+     - E0 swap stage on D0's routed layouts (flow figures; sign-off in r19)
+     - +10.0 (seg), +11.3 (top), flow
+     - 0
+     - +4.65 (seg), +6.33 (top), flow
+     - 0
+     - 0
+     - 12,386 (seg), 7,242 (top), unchanged
