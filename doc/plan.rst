@@ -994,13 +994,13 @@ The guard is the largest amount by which the flow's timer read more setup slack 
      - +9.2 ps
      - 10 ps
    * - ``cxd_top``
-     - 19,967
+     - 20,175
      - -2.7 ps
      - +6.9 ps
      - +14.3 ps, a ``thru_clk`` path across the die
      - 15 ps
 
-The guard takes the largest difference at any endpoint, not only at those near failing in D0, since the swaps bring many more endpoints near the guard. With it, a path that the flow leaves at the guard reads at least 0.8 ps at sign-off on the partition and 0.7 ps at the top. For hold the flow read at most 8.2 ps (SS) and 7.2 ps (FF) more than sign-off on the partition and 13.1 and 8.0 ps at the top, but a swap only slows a data path, so hold needs no guard of its own (section Hold). The slew limit of 108 ps keeps the 10% of the 120 ps limit that the B0 ECO kept.
+The guard takes the largest difference at any endpoint, not only at those near failing in D0, since the swaps bring many more endpoints near the guard. With it, a path that the flow leaves at the guard reads at least 0.8 ps at sign-off on the partition and 0.7 ps at the top. For hold, within 100 ps of failing, the flow read at most 8.2 ps (SS) and 7.2 ps (FF) more than sign-off on the partition and 13.1 and 8.0 ps at the top. A swap slows the data paths through it and reaches others only through a slightly lower input load, so the stage has no hold guard (section Hold). The slew limit of 108 ps keeps the 10% of the 120 ps limit that the B0 ECO kept.
 
 Boundary paths
 ~~~~~~~~~~~~~~
@@ -1015,7 +1015,60 @@ A slower cell lengthens the data paths through it, so hold on those paths gains.
 Targets
 ~~~~~~~
 
-E0 must meet, at each level and for the block, standard-cell leakage at TT of at most 60% of D0's, and total power no higher than D0's, together with every target that D0 meets under D0's constraints: setup at SS with 21 ps of uncertainty, hold at SS and FF with 10 ps, 120 ps data and 100 ps clock transition, the port budgets, flat timing across the levels, static drop within each level's share, the SLVT and hold-buffer shares, the spares' reach and the die area. ``signoff/cxd_seg_e0.toml`` and ``signoff/cxd_top_e0.toml`` compare E0 with D0's ``final.def`` with the logic, clock tree, ports, pins, pin order, outline and placement kept and every routing and via layer listed, so that a changed wire fails. Their goals hold cells added, removed and rerouted nets at 0, cells resized at the stage's swap count, and ``leakage_power_mw`` at the SRAMs' leakage plus 60% of D0's standard cells (0.5712 mW for the partition, 0.4931 mW for the top).
+E0 must meet, at each level and for the block, standard-cell leakage at TT of at most 60% of D0's, and total power no higher than D0's, together with every target that D0 meets under D0's constraints: setup at SS with 21 ps of uncertainty, hold at SS and FF with 10 ps, 120 ps data and 100 ps clock transition, the port budgets, flat timing across the levels, static drop within each level's share, the SLVT and hold-buffer shares, the spares' reach and the die area. ``signoff/cxd_seg_e0.toml`` and ``signoff/cxd_top_e0.toml`` compare E0 with D0's ``final.def`` with the logic, clock tree, ports, pins, pin order, outline and placement kept and every routing and via layer listed, so that a changed wire fails. Their goals hold cells added, removed and rerouted nets at 0, cells resized at the stage's swap count, ``leakage_power_mw`` at the SRAMs' leakage plus 60% of D0's standard cells (0.5712 mW for the partition, 0.4931 mW for the top), and ``power_mw`` at D0's figure (39.62 and 190.27 mW).
+
+Result
+~~~~~~
+
+The stage swapped 9,560 cells in the partition (2,948 SLVT to LVT, 945 SLVT to RVT, 5,667 LVT to RVT) and 10,126 at the top (2,133, 4,975 and 3,018), and took back 48 and 6 swaps in its last pass. Sign-off of E0 (run r19) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cxd_seg`` D0
+     - ``cxd_seg`` E0
+     - ``cxd_top`` D0
+     - ``cxd_top`` E0
+   * - Standard-cell leakage at TT
+     - 92.7 uW
+     - 47.5 uW (51.2%)
+     - 177.4 uW
+     - 51.0 uW (28.8%)
+   * - Standard-cell leakage at SS
+     - 820.3 uW
+     - 496.4 uW (60.5%)
+     - 1,282.1 uW
+     - 426.0 uW (33.2%)
+   * - ``leakage_power_mw``, SRAMs in
+     - 0.6083 mW
+     - 0.5631 mW
+     - 0.5641 mW
+     - 0.4377 mW
+   * - Total power at TT
+     - 39.62 mW
+     - 39.54 mW
+     - 190.27 mW
+     - 189.72 mW
+   * - Setup at SS
+     - +25.6 ps
+     - +10.0 ps
+     - +10.8 ps
+     - +2.7 ps
+   * - Hold at FF / SS
+     - +4.5 / +15.6 ps
+     - +4.4 / +15.3 ps
+     - +6.2 / +22.2 ps
+     - +6.2 / +21.9 ps
+   * - SLVT share of cells
+     - 7.4%
+     - 1.9%
+     - 19.5%
+     - 4.2%
+
+The block's standard cells leak 44.0% of D0's at TT (240.9 against 548.2 uW) and 52.9% at SS, so the 60% target is met at each level and for the block with room. At SS the ratio is higher than at TT, because there an SLVT cell leaks about six times its LVT twin and an LVT cell about seven times its RVT twin, against ten and ten at TT. What remains at TT is the clock tree (12.0 and 4.6 uW, LVT and frozen), the flops (8.8 and 5.5 uW, RVT already), and SLVT and LVT logic on paths without the slack for a slower flavour.
+
+The top's setup at sign-off, +2.7 ps, is 12.3 ps below the flow's guard, within the 14.3 ps that the guard was derived from but closer to it than D0's paths came. ``make timer-difference-e0`` measures the difference on E0's own layouts (run r19).
 
 Views and form
 ~~~~~~~~~~~~~~
