@@ -251,7 +251,7 @@ The plan was reviewed by reading, against the requirements alone, in independent
      - The setup guard rests on D0's differences between the flow's timer and sign-off, but the swaps change drive strengths and slews, and thousands of endpoints end at the guard. The guard leaves 0.8 ps (partition) and 0.7 ps (top) over the largest difference, so a rise of 5 to 9% in it fails sign-off. The path that sets the top's guard (a ``thru_clk`` path across the die) had over 100 ps of slack in D0 and can be spent down to the guard.
      - serious
      - The difference is measured again on E0's own layouts (``make timer-difference-e0``) and must stay within each level's guard. Sign-off's setup at SS judges E0 in the end.
-     - ``make timer-difference-e0`` and E0's sign-off runs.
+     - ``make timer-difference-e0``, which fails at the top in run r19 (17.6 ps over the 15 ps guard, while sign-off reads +2.7 ps) and stands in ``signoff/pending``, and E0's sign-off runs.
    * - 49
      - A swapped cell that drives a side input of another cell changes that cell's output slew for paths through its other inputs, which the check at the swapped cell's own pins never sees. On a boundary cone this reaches a path with +1.11 ps of flat setup, and the last pass can't repair a path that holds no swapped cell.
      - moderate

@@ -382,12 +382,16 @@ E0 is D0 with cells swapped to a slower threshold flavour of the same cell and d
 
 Take E0's views together from ``build/handoff/E0``. Each level's folder holds the spare list, which is D0's, and the swap list, ``cxd_seg.swaps.csv`` or ``cxd_top.swaps.csv``, with each swapped instance and its D0 and E0 masters.
 
-A metal-only fix on E0 follows section Metal-only fix with the same spare lists. The spares keep D0's masters, so their delays and the reach of 17.5 um are unchanged. E0's paths carry less slack than D0's, since the swaps spent it down to a guard of 10 ps in the partition and 15 ps at the top, so read the slack through the changed cells on E0's own views before choosing a spare.
+A metal-only fix on E0 follows section Metal-only fix with the same spare lists. The spares keep D0's masters, so their delays and the reach of 17.5 um are unchanged. E0's paths carry less slack than D0's, since the swaps spent it down to a guard of 10 ps in the partition and 15 ps at the top, so read the slack through the changed cells on E0's own views, with sign-off's timing, before choosing a spare.
 
 Which revision to take
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Take D0. It has C0's function, which corrects the three faults of A0 and B0 (section Erratum of A0 and B0), B0's hold and transition targets, and spare cells for a later metal-only fix, at no further mask cost, since C0 already changes every base layer. It is the only revision signed off at both levels, and its figures are those of runs r15 and r17, which built the same layouts (README, table of targets). A0, B0 and C0 stay open on the top's mutant score at A0 and B0 and on the partition's B0 ``tool:`` rows, which C0 inherits. Take A0 or B0 only where a chip has been built with them, and then apply the erratum's workarounds.
+Take D0 for now. It has C0's function, which corrects the three faults of A0 and B0 (section Erratum of A0 and B0), B0's hold and transition targets, and spare cells for a later metal-only fix, at no further mask cost, since C0 already changes every base layer. It is signed off at both levels, with its release runs passing (runs r17 and r19, README, table of targets).
+
+E0 is D0 with its standard-cell leakage cut to 44% (51% in each partition, 29% at the top) and every target met in sign-off at both levels, with the same masks changed. Its setup slack is smaller (+10.0 ps in the partition and +2.7 ps at the top, against +25.6 and +10.8 ps in D0), so a later metal-only fix has less to spend. One of the project's own checks of E0 is open: at the top the flow's timer reads up to 17.6 ps more setup slack than sign-off, over the 15 ps guard that the swap stage kept, on the pass-through bus's repeaters across the die. Sign-off's figure is the one that counts, and it passes, but until the guard covers E0's own layout, E0 is not signed off. A chip whose power budget needs E0's leakage can take it on sign-off's figures. Time any later fix on E0 with sign-off's timing, not the flow's.
+
+A0, B0 and C0 stay open on the top's mutant score at A0 and B0 and on the partition's B0 ``tool:`` rows, which C0 inherits. Take A0 or B0 only where a chip has been built with them, and then apply the erratum's workarounds.
 
 Pin order
 ---------

@@ -177,3 +177,12 @@ One row for each run that decided something. Each has a short record beside this
      - 0
      - 0
      - 12,386 (seg), 7,242 (top), unchanged
+   * - `r19 <r19_release_1_4.rst>`_
+     - both, A0 to E0
+     - clean ``make signoff`` of all five revisions and E0's release runs: E0 PASS at both levels, ``timer-difference-e0`` open at the top
+     - +10.0 (seg), +2.7 (top), E0
+     - 0
+     - +4.4 (seg), +6.2 (top), E0, with 10 ps uncertainty
+     - 0
+     - 0
+     - 12,386 (seg), 7,242 (top), E0

@@ -44,6 +44,21 @@ cxd_seg_d0,setup_slack_ns,0.025586
 cxd_seg_d0,synth_cells,56918
 cxd_seg_d0,timed_endpoints,79364
 cxd_seg_d0,wire_length_um,371627
+cxd_seg_e0,bench_corr_lanes,20
+cxd_seg_e0,bench_corr_refs_milli,7500
+cxd_seg_e0,bench_cycles,146138
+cxd_seg_e0,cell_area_um2,12386.4
+cxd_seg_e0,core_area_um2,27873.5
+cxd_seg_e0,die_area_um2,28284.9
+cxd_seg_e0,excepted_endpoints,0
+cxd_seg_e0,exceptions,2
+cxd_seg_e0,hold_slack_ns,0.004373
+cxd_seg_e0,period_ns,0.6944
+cxd_seg_e0,power_mw,39.5421
+cxd_seg_e0,setup_slack_ns,0.009991
+cxd_seg_e0,synth_cells,56918
+cxd_seg_e0,timed_endpoints,79364
+cxd_seg_e0,wire_length_um,371627
 cxd_top,bench_corr_lanes,20
 cxd_top,bench_corr_refs_milli,7500
 cxd_top,bench_cycles,146138
@@ -108,3 +123,19 @@ cxd_top_d0,setup_slack_ns,0.010809
 cxd_top_d0,synth_cells,27573
 cxd_top_d0,timed_endpoints,41328
 cxd_top_d0,wire_length_um,530253
+cxd_top_e0,bench_corr_lanes,20
+cxd_top_e0,bench_corr_refs_milli,7500
+cxd_top_e0,bench_cycles,146138
+cxd_top_e0,cell_area_um2,7242.32
+cxd_top_e0,core_area_um2,49123.1
+cxd_top_e0,corr_throughput,1
+cxd_top_e0,die_area_um2,164362
+cxd_top_e0,excepted_endpoints,80
+cxd_top_e0,exceptions,4
+cxd_top_e0,hold_slack_ns,0.006241
+cxd_top_e0,period_ns,0.6944
+cxd_top_e0,power_mw,189.721
+cxd_top_e0,setup_slack_ns,0.002732
+cxd_top_e0,synth_cells,27573
+cxd_top_e0,timed_endpoints,41328
+cxd_top_e0,wire_length_um,530253
