@@ -1068,7 +1068,7 @@ The stage swapped 9,560 cells in the partition (2,948 SLVT to LVT, 945 SLVT to R
 
 The block's standard cells leak 44.0% of D0's at TT (240.9 against 548.2 uW) and 52.9% at SS, so the 60% target is met at each level and for the block with room. At SS the ratio is higher than at TT, because there an SLVT cell leaks about six times its LVT twin and an LVT cell about seven times its RVT twin, against ten and ten at TT. What remains at TT is the clock tree (12.0 and 4.6 uW, LVT and frozen), the flops (8.8 and 5.5 uW, RVT already), and SLVT and LVT logic on paths without the slack for a slower flavour.
 
-The top's setup at sign-off, +2.7 ps, lies on a chain of repeaters of the pass-through bus across the die, eleven of which the stage swapped (five from SLVT to RVT, four from SLVT to LVT and two from LVT to RVT). ``make timer-difference-e0`` measured the difference on E0's own layouts (run r19): the partition stays within its guard (9.16 ps against 10 ps), but at the top the flow reads 17.6 ps more slack on that path than sign-off, over the 15 ps guard. Weaker drivers on long wires widen the gap between the flow's wire delays and sign-off's, which D0's layout did not show. Sign-off passes, but the guard did not cover E0's own layout, so the item is open in ``signoff/pending``. A larger fixed guard only chases that gap, since it grows with each repeater swapped on a long wire (with 18 ps the stage still swapped all eleven). The next attempt keeps D0's masters on the repeaters of the pass-through bus's long wires, or takes back the swaps on any path whose difference on E0 passes the guard.
+The top's setup at sign-off, +2.7 ps, lies on a chain of repeaters of the pass-through bus across the die, eleven of which the stage swapped (five from SLVT to RVT, four from SLVT to LVT and two from LVT to RVT). ``make timer-difference-e0`` measured the difference on E0's own layouts (run r19): the partition stays within its guard (9.16 ps against 10 ps), but at the top the flow reads 17.6 ps more slack on that path than sign-off, over the 15 ps guard. Weaker drivers on long wires widen the gap between the flow's wire delays and sign-off's, which D0's layout did not show. Sign-off passes, but the guard did not cover E0's own layout, so the item is open in ``signoff/pending``. A larger fixed guard only chases that gap, since it grows with each repeater swapped on a long wire (with 18 ps the stage still swapped all eleven). The next attempt keeps D0's masters on the 2,871 cells between the pass-through bus's two stages. Tried on the top (run r19), it reads +10.8 ps at sign-off, D0's own figure, with the largest difference back at 14.27 ps, and leaves the top's standard cells at an estimated 51.4% of D0's.
 
 Views and form
 ~~~~~~~~~~~~~~

@@ -96,7 +96,15 @@ The top's setup, +2.7 ps, is the most that the guard came to matter. The flow le
     SS setup: 20175 endpoints, flow minus sign-off median -2.71 ps, 99.9% +8.29 ps, max +17.61 ps at u_thru.out_data[213]$_DFF_P_/D (sign-off 2.73, flow 20.34), min -47.86 ps
     difference: FAIL setup at SS: the flow reads +17.61 ps more than sign-off at u_thru.out_data[213]$_DFF_P_/D, over the guard of 15.0 ps
 
-The endpoint is the top's worst path in sign-off, a chain of eleven repeaters of the pass-through bus from stage A at the west edge to stage B at the east edge. The stage swapped all eleven (five from SLVT to RVT, four from SLVT to LVT and two from LVT to RVT), each while the flow read the path at 15 ps or more. With the weaker drivers on the long wires, the flow's delays part from sign-off's by 17.6 ps, against 14.3 ps on the same kind of path in D0. Sign-off's setup still reads +2.7 ps, so E0 meets its target, but the guard did not cover E0's own layout, which review row 48 asked of it. The item stands in ``signoff/pending`` as ``timer-difference-e0``, with its first attempt. The next is a top guard from E0's own difference (18 ps) or a guard of its own for the ``thru_clk`` paths across the die, followed by the top's stage, sign-off and a clean run. It was not made in this run, since the sign-off of a top and a clean run take longer than the time left. A trial of the top's stage with an 18 ps guard, not kept, swapped 10,030 cells (an estimated 29.3% of D0's standard-cell leakage against 28.8%) and still all eleven repeaters of that path, which D0 left with ample slack. A larger fixed guard thus chases a difference that grows with each repeater swapped on a long wire, and the next attempt should rather keep D0's masters on the repeaters that drive the pass-through bus's long wires, or time each level's result against sign-off and take back the swaps on any path whose difference passes the guard.
+The endpoint is the top's worst path in sign-off, a chain of eleven repeaters of the pass-through bus from stage A at the west edge to stage B at the east edge. The stage swapped all eleven (five from SLVT to RVT, four from SLVT to LVT and two from LVT to RVT), each while the flow read the path at 15 ps or more. With the weaker drivers on the long wires, the flow's delays part from sign-off's by 17.6 ps, against 14.3 ps on the same kind of path in D0. Sign-off's setup still reads +2.7 ps, so E0 meets its target, but the guard did not cover E0's own layout, which review row 48 asked of it. The item stands in ``signoff/pending`` as ``timer-difference-e0``, with its first attempt. The next is a top guard from E0's own difference (18 ps) or a guard of its own for the ``thru_clk`` paths across the die, followed by the top's stage, sign-off and a clean run. It was not made in this run, since the sign-off of a top and a clean run take longer than the time left. A trial of the top's stage with an 18 ps guard, not kept, swapped 10,030 cells (an estimated 29.3% of D0's standard-cell leakage against 28.8%) and still all eleven repeaters of that path, which D0 left with ample slack. A larger fixed guard thus chases a difference that grows with each repeater swapped on a long wire.
+
+A second form of the top's stage, also tried and not kept, marks the fan-in of every ``u_thru.out_*`` register back to stage A like a boundary cone, so that the 2,871 cells between the bus's two stages keep D0's masters. It swapped 7,954 cells (an estimated 51.4% of D0's standard-cell leakage at the top, which puts the block near 51%). Sign-off's timing alone on that layout (``--only slack``, with the E0 partition) read::
+
+    figures: period_ns=0.6944 setup_slack_ns=0.010809 hold_slack_ns=0.006241
+    SS setup: 20175 endpoints, flow minus sign-off median -2.70 ps, 99.9% +6.75 ps, max +14.27 ps at u_thru.out_data[72]$_DFF_P_/D (sign-off 154.14, flow 168.41), min -47.86 ps
+    difference: PASS, setup at SS within the guard of 15.0 ps at every endpoint
+
+Its setup and hold equal D0's, and the largest difference is D0's 14.27 ps again, within the guard. It is the next attempt, and it still needs the top's full sign-off, its release run and a clean ``make signoff``, which did not fit into this run.
 
 Release runs
 ------------
