@@ -112,7 +112,9 @@ Release runs
 Both E0 configurations ran with ``--release`` in the working build, whose E0 layouts are the clone's, after the clean run had recorded their figures (copied into ``runs/signoff.csv``):
 
 * Partition E0: SIGNOFF PASS, 30 checks passed, ``lock`` and ``record`` among them (17 of 17 recorded figures within their tolerance). Not applicable: ``antenna``, ``rebuilt``, ``levels``, ``faults``.
-* Top E0: the release run stopped by the out-of-memory killer (above) ran again from 16:53 and had not ended when this record was written.
+* Top E0: SIGNOFF PASS, 31 checks passed, ``lock``, ``levels`` (the E0 partition's PASS) and ``record`` (18 of 18 figures) among them. Not applicable: ``antenna``, ``rebuilt``, ``faults``. Its first start was stopped by the out-of-memory killer (above), and the second ran alone after the clean run's tops.
+
+E0 thus passes its release runs at both levels. Its one open item is the project's ``timer-difference-e0`` at the top, which the sign-off command does not judge.
 
 Project checks
 --------------
