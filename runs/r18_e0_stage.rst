@@ -1,5 +1,5 @@
 r18: E0 threshold swaps on D0, from the setup guard to the final stage
-=====================================================================
+======================================================================
 
 Revision E0 recovers leakage on D0 by swapping cells to a slower flavour of the same cell and drive (plan, section Revision E0). This run derived the stage's setup guard, built the stage in three forms on the working build's D0 layouts (those of runs r15 and r17) and checked the last one. Sign-off of E0 is run r19.
 
