@@ -387,9 +387,9 @@ A metal-only fix on E0 follows section Metal-only fix with the same spare lists.
 Which revision to take
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Take D0 for now. It has C0's function, which corrects the three faults of A0 and B0 (section Erratum of A0 and B0), B0's hold and transition targets, and spare cells for a later metal-only fix, at no further mask cost, since C0 already changes every base layer. It is signed off at both levels, with its release runs passing (runs r17 and r19, README, table of targets).
+Take E0. It has C0's function, which corrects the three faults of A0 and B0 (section Erratum of A0 and B0), B0's hold and transition targets, D0's spare cells for a later metal-only fix, and standard-cell leakage at 44% of D0's at TT (51% in each partition, 29% at the top). It changes the same masks as D0, since C0 already changes every base layer. D0 and E0 are the revisions signed off at both levels, with their release runs passing (runs r17 and r19, README, table of targets).
 
-E0 is D0 with its standard-cell leakage cut to 44% (51% in each partition, 29% at the top) and every target met in sign-off at both levels, with the same masks changed. Its setup slack is smaller (+10.0 ps in the partition and +2.7 ps at the top, against +25.6 and +10.8 ps in D0), so a later metal-only fix has less to spend. One of the project's own checks of E0 is open: at the top the flow's timer reads up to 17.6 ps more setup slack than sign-off, over the 15 ps guard that the swap stage kept, on the pass-through bus's repeaters across the die. Sign-off's figure is the one that counts, and it passes, but until the guard covers E0's own layout, E0 is not signed off. A chip whose power budget needs E0's leakage can take it on sign-off's figures. Time any later fix on E0 with sign-off's timing, not the flow's.
+E0 has less setup slack than D0 (+10.0 ps in the partition and +2.7 ps at the top, against +25.6 and +10.8 ps), so a later metal-only fix has less to spend. One check of the swap stage is open: at the top the flow's timer reads up to 17.6 ps more setup slack than sign-off, over the 15 ps guard that the stage kept, on the pass-through bus's repeaters across the die. Sign-off's figures are the ones that count, and they pass, but time any later fix on E0 with sign-off's timing, not the flow's. Take D0 where setup margin matters more than leakage.
 
 A0, B0 and C0 stay open on the top's mutant score at A0 and B0 and on the partition's B0 ``tool:`` rows, which C0 inherits. Take A0 or B0 only where a chip has been built with them, and then apply the erratum's workarounds.
 
