@@ -82,7 +82,7 @@ The three reset ports are active low and asynchronous to the block. Each is sync
      - 8 ``thru_clk`` cycles
      - Clears the control bits of both pass-through stages. Data bits have no reset.
 
-While a domain is in reset, and for 8 cycles after its synchronizer releases, its ports accept no transfer (``smp_ready``, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low, ``evt_valid`` and ``dfs_valid`` low). The interface, section Clocks and resets, is the normative text.
+While a domain is in reset, and at the first 12 edges of its clock that sample its reset port high (3 in the synchronizer, 8 of hold, 1 in the ready register), its ports accept no transfer (``smp_ready``, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low, ``evt_valid`` and ``dfs_valid`` low). The interface, section Clocks and resets, is the normative text.
 
 Port budgets
 ------------

@@ -40,7 +40,7 @@ Each clock has an active-low reset port. Every reset is synchronized in its own 
      - What a reset of this domain alone does
    * - ``core_rst_n``
      - 32 ``core_clk`` cycles
-     - Resets every partition and all top ``core_clk`` logic, including every configuration register (top and partition), counter, queue and FIFO. RAM contents are kept, but the histogram is cleared (see `Histogram clear`_). An AXI access that is waiting on the ``core_clk`` side ends with SLVERR. ``cfg_clk`` keeps running.
+     - Resets every partition and all top ``core_clk`` logic, including every configuration register (top and partition), counter, queue and FIFO. RAM contents are kept, but the histogram is cleared (see `Histogram clear`_). An AXI access that is waiting on the ``core_clk`` side ends with SLVERR. An access that reaches the ``core_clk`` side while it is in reset also ends with SLVERR. Such a write may still have been performed, which only the reference RAM shows. ``cfg_clk`` keeps running.
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles (16 ``core_clk`` cycles)
      - Resets the AXI4-Lite slave only. An access in progress is abandoned without a response. The ``core_clk`` side completes and discards any request that it holds, and the slave accepts no new address until that is done. Configuration registers keep their values.
@@ -48,7 +48,7 @@ Each clock has an active-low reset port. Every reset is synchronized in its own 
      - 8 ``thru_clk`` cycles
      - Clears the control bits of both pass-through stages. Data bits have no reset.
 
-While a domain is in reset, and for 8 cycles after its synchronizer releases, no port of that domain accepts a transfer: ``smp_ready``, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low, and ``evt_valid`` and ``dfs_valid`` are low. A transfer offered in any later cycle is accepted by the usual rules.
+While a domain is in reset, and at the first 12 edges of its clock that sample its reset port high (3 in the synchronizer, 8 of hold, 1 in the ready register), no port of that domain accepts a transfer: ``smp_ready``, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low, and ``evt_valid`` and ``dfs_valid`` are low. A transfer offered in any later cycle is accepted by the usual rules.
 
 Modes
 -----
@@ -140,7 +140,7 @@ Top-level ports
 Sample input
 ~~~~~~~~~~~~
 
-Each segment is an ordinary valid/ready interface. A sample is transferred at a rising ``core_clk`` edge at which both ``smp_valid[k]`` and ``smp_ready[k]`` are high. The channelizer interleaves the four subchannels of a segment in the order 0, 1, 2, 3 and sends at most one sample of a segment in any 12 consecutive cycles. A sample that comes sooner is held off by ``smp_ready``, which never drops in normal operation. The subchannel tag is checked against the expected order. A sample whose tag is not the expected one is still processed under its own tag, the expected tag then follows it, and the partition's tag error counter and flag are set.
+Each segment is an ordinary valid/ready interface. A sample is transferred at a rising ``core_clk`` edge at which both ``smp_valid[k]`` and ``smp_ready[k]`` are high. The channelizer interleaves the four subchannels of a segment in the order 0, 1, 2, 3 and sends at most one sample of a segment in any 12 consecutive cycles. A sample that comes sooner waits in the segment's queue of 13 samples, and ``smp_ready`` is low while that queue is full. The subchannel tag is checked against the expected order. A sample whose tag is not the expected one is still processed under its own tag, the expected tag then follows it, and the partition's tag error counter and flag are set.
 
 Events and alerts
 ~~~~~~~~~~~~~~~~~
@@ -206,7 +206,7 @@ DFS alert word
 AXI4-Lite
 ~~~~~~~~~
 
-The slave handles one access at a time. A write needs both the address and the data channel, and W may be accepted before AW. Once AW or W is held, no AR is accepted, and a held AR blocks AW and W. When a write address and a read address are both offered in the same cycle while the slave is idle, the write is served first. Only full-word writes are performed: a write with ``wstrb`` other than 0xF changes nothing and is answered SLVERR. ``awprot`` and ``arprot`` are not present. An address in 0xA000 to 0xFFFF is answered SLVERR (reads return 0). These two SLVERR cases are answered by the slave itself, so they complete during a core reset. Writes to read-only or unused addresses inside the map, and to the read-only RAM windows, change nothing and are answered OKAY. Bits [1:0] of an address are ignored.
+The slave handles one access at a time. A write needs both the address and the data channel, and W may be accepted before AW. Once AW or W is held, no AR is accepted, and a held AR blocks AW and W. When a write address and a read address are both offered in the same cycle while the slave is idle, the slave may take both, and the write is served first. Only full-word writes are performed: a write with ``wstrb`` other than 0xF changes nothing and is answered SLVERR. ``awprot`` and ``arprot`` are not present. An address in 0xA000 to 0xFFFF is answered SLVERR (reads return 0). These two SLVERR cases are answered by the slave itself, so they complete during a core reset. Writes to read-only or unused addresses inside the map, and to the read-only RAM windows, change nothing and are answered OKAY. Bits [1:0] of an address are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,7 @@ The reference model follows these rules exactly, and the testbench compares even
 Timebase
 ~~~~~~~~
 
-``ts_count`` counts sample periods of 48 ``core_clk`` cycles from core reset and wraps at 2\ :sup:`32`. It reaches every partition with the same delay. A raw sample is stamped with the ``ts_count`` seen by its partition in the cycle it leaves the intake queue.
+``ts_count`` counts sample periods of 48 ``core_clk`` cycles from core reset and wraps at 2\ :sup:`32`. It reaches every partition with the same delay. A raw sample is stamped with the ``ts_count`` seen by its partition in the cycle it leaves the intake queue. A sample taken at core edge *t*, at least 12 cycles after the previous sample of its segment, is stamped floor((*t* - *t*\ :sub:`0`) / 48), where *t*\ :sub:`0` is the first ``core_clk`` edge that samples ``core_rst_n`` high.
 
 Intake and envelope
 ~~~~~~~~~~~~~~~~~~~
@@ -335,7 +335,7 @@ A job's output *m* is a peak when ``|y[m]|^2 > CORR_THR * P[m]``. Each job raise
 Pulse detector
 ~~~~~~~~~~~~~~
 
-Each subchannel's envelope drives a detector with hysteresis. While idle, a sample with ``env >= PULSE_HI`` starts a pulse, and its timestamp is the start. While in a pulse, the peak is the largest envelope seen, and a sample with ``env < PULSE_LO`` ends it. The width is the end sample's timestamp minus the start, saturated at 65535. A pulse of width at least ``PULSE_MINW`` gives a descriptor. The sample that ends a pulse counts towards its peak, and a sample that starts a pulse cannot end it.
+Each subchannel's envelope drives a detector with hysteresis. While idle, a sample with ``env >= PULSE_HI`` starts a pulse, and its timestamp is the start. While in a pulse, the peak is the largest envelope seen, and a sample with ``env < PULSE_LO`` ends it. The width is the end sample's timestamp minus the start, saturated at 65535. A pulse of width at least ``PULSE_MINW`` gives a descriptor. The sample that starts a pulse counts towards its peak. The sample that ends a pulse counts towards its peak, and a sample that starts a pulse cannot end it.
 
 .. list-table:: Pulse descriptor
    :header-rows: 1
@@ -353,7 +353,7 @@ Each subchannel's envelope drives a detector with hysteresis. While idle, a samp
    * - [1:0]
      - subchannel
 
-A descriptor is written to the pulse history RAM and sent on ``desc_``. A pulse also gives a PULSE event if those are enabled.
+A descriptor is written to the pulse history RAM and sent on ``desc_``. A pulse also gives a PULSE event if those are enabled. A pulse narrower than ``PULSE_MINW`` gives no PULSE event either.
 
 Event queue
 ~~~~~~~~~~~
@@ -363,11 +363,11 @@ Each detection source (STF, SYNC, PULSE) has a one-word holding register. One wo
 Merge
 ~~~~~
 
-The top takes descriptors from the four partitions' receiving queues by round robin, one per cycle. A merged pulse holds the subchannel mask, the earliest start *S*, the latest end *E* (start plus width of each descriptor), and the highest peak. Its width is *E* - *S*. A descriptor with subchannel *c* and interval [*s*, *e*] is folded into an open merged pulse when subchannel *c* - 1 or *c* + 1 is in its mask and [*s*, *e*] overlaps or touches [*S*, *E*]. If it matches several open merged pulses, they are joined into one with it. Otherwise it opens a new one. There are four open merged pulses. A merged pulse closes when ``ts_count`` passes *E* + ``MERGE_GAP``, or, if a descriptor needs a new one and all four are open, the one with the earliest *E* closes first. A closed merged pulse is written to the merged pulse history and, if enabled, gives a MERGED event.
+The top takes descriptors from the four partitions' receiving queues by round robin, one per cycle. The round robin starts at partition 0 after a core reset. In each cycle it serves the first partition from its pointer on whose receiving queue holds a descriptor, and the pointer moves to the partition after it. A merged pulse holds the subchannel mask, the earliest start *S*, the latest end *E* (start plus width of each descriptor), and the highest peak. Its width is *E* - *S*. A descriptor with subchannel *c* and interval [*s*, *e*] is folded into an open merged pulse when subchannel *c* - 1 or *c* + 1 is in its mask and [*s*, *e*] overlaps or touches [*S*, *E*]. If it matches several open merged pulses, they are joined into one with it. Otherwise it opens a new one. There are four open merged pulses. A merged pulse closes when ``ts_count`` passes *E* + ``MERGE_GAP``, or, if a descriptor needs a new one and all four are open, the one with the earliest *E* closes first. A closed merged pulse is written to the merged pulse history and, if enabled, gives a MERGED event.
 
 Every descriptor is passed to the classifier with the merged values so far, in the cycle after it was folded.
 
-Subchannel *c* of segment *g* is global subchannel 4*g* + *c*, so subchannel 3 of one segment is next to subchannel 0 of the next. Timestamps are ordered by the sign of their 32-bit difference, so comparisons survive the wrap. A join keeps the lowest slot. A close by need takes the lowest slot among equal earliest ends, and a descriptor that needs a new merged pulse takes a slot that closes by gap in the same cycle instead. At most one merged pulse closes by gap in a cycle, lowest slot first, so the history order of merged pulses that expire together is free. While ``CTRL`` [0] is 0, descriptors are still taken and counted, and each opens a merged pulse of its own.
+Subchannel *c* of segment *g* is global subchannel 4*g* + *c*, so subchannel 3 of one segment is next to subchannel 0 of the next. Timestamps are ordered by the sign of their 32-bit difference, so comparisons survive the wrap. A join keeps the lowest slot. A close by need takes the lowest slot among equal earliest ends, and a descriptor that needs a new merged pulse takes a slot that closes by gap in the same cycle instead. A merged pulse into which a descriptor folds does not close by gap in that cycle. At most one merged pulse closes by gap in a cycle, lowest slot first, so the history order of merged pulses that expire together is free. While ``CTRL`` [0] is 0, descriptors are still taken and counted, and each opens a merged pulse of its own.
 
 Classifier
 ~~~~~~~~~~
@@ -378,7 +378,7 @@ Four patterns are programmed with a width range, an interval range and a pulse c
 * if ``PRI_MIN`` <= *d* <= ``PRI_MAX`` and *d* is within ``PRI_TOL`` of a valid candidate interval (or ``CAND_BYPASS`` is set), *n* increments;
 * otherwise *n* becomes 1.
 
-In the last two cases *T* becomes *S* and the merged pulse is marked as counted for *p*. When *n* reaches the pattern's count, a DFS alert is raised and *n* returns to 0. A join keeps the marks of all joined merged pulses, including those set by the descriptor of the cycle before. *T* is 0 after reset. *n* is 8 bits and wraps, so a pattern whose count is 0 raises no alert until *n* wraps. *W* is compared before saturation. When one descriptor passes several patterns, each raises its own alert, lowest pattern first.
+In the last two cases *T* becomes *S* and the merged pulse is marked as counted for *p*. When *n* reaches the pattern's count, a DFS alert is raised and *n* returns to 0. A join keeps the marks of all joined merged pulses, including those set by the descriptor of the cycle before. *T* is 0 after reset. Writes to a pattern's registers leave its *T* and *n* as they are. *n* is 8 bits and wraps, so a pattern whose count is 0 raises no alert until *n* wraps. *W* is compared before saturation. When one descriptor passes several patterns, each raises its own alert, lowest pattern first.
 
 This is the rule of revision C0. A *d* of 2\ :sup:`32` - 2\ :sup:`18` or more is a start at most 2\ :sup:`18` sample periods (8.7 ms) before *T*. It is coincident because a later merged pulse can start before a counted one, but not by more than 65,536 sample periods. A descriptor whose width is below 65,535 reaches the classifier at most one sample period after its end *e* was stamped (24 cycles), and ``ts_count`` was already at or past *T* when *T* was counted. Its merged pulse ends at *E* >= *e* and starts at *S* = *E* - *W*, and it passes only with *W* <= 65,534, so *S* lies at most 65,536 sample periods before *T*. ``MERGE_GAP`` does not enter, since it keeps a merged pulse open but does not move its end. The window of 2\ :sup:`18` holds this bound four times over. A partition saturates its width at 65,535, so a merged pulse of that width can start any time before *T*. For it every *d* of 2\ :sup:`31` or more stays coincident, as in A0 and B0. Every other *d* is an interval after *T*, so a passing pulse after a quiet spell longer than ``PRI_MAX`` starts a new count (*n* = 1, *T* = *S*), at any time after reset, except in the windows listed below.
 
@@ -397,7 +397,7 @@ A closed merged pulse is written to the merged pulse history, and its start is q
 
 Earlier records are those written since the last core reset or since ``CNT_MERGED`` was last cleared, taken nearest first. A record with no earlier record queues nothing. The start in progress counts as one of the 4 in the queue, and ``CNT_DIFF_DROP`` counts the differences that were not yet formed.
 
-Each bin holds a 12-bit count that saturates at 4095 and a 20-bit epoch tag. A bin whose tag differs from the current epoch counts as 0. The epoch advances every ``PRI_EPOCH`` sample periods (never if 0). A bin update reads the bin and writes it in the next cycle. When an update's count reaches ``PRI_PEAK``, the bin's interval (bin << ``PRI_SHIFT``) enters the 4-entry candidate table, replacing an entry of the same interval, else an invalid or older-epoch entry, else the entry with the lowest count (lowest index among equals). Every update whose count is at least ``PRI_PEAK`` refreshes its entry with the new count. The interval is ``bin << PRI_SHIFT`` truncated to 16 bits. An entry of an older epoch stays valid for matching, and the epoch counter wraps at 2\ :sup:`20`. In C0 each wrap clears the histogram again, as `Histogram clear`_ describes.
+Each bin holds a 12-bit count that saturates at 4095 and a 20-bit epoch tag. A bin whose tag differs from the current epoch counts as 0. The epoch advances at the first sample period end at which at least ``PRI_EPOCH`` periods have been counted since the last advance, so a new value applies to the epoch in progress. Periods are not counted while ``PRI_EPOCH`` is 0. A bin update reads the bin and writes it in the next cycle. Every update whose count is at least ``PRI_PEAK`` enters the bin's interval with that count into the 4-entry candidate table, replacing an entry of the same interval, else an invalid or older-epoch entry, else the entry with the lowest count (lowest index among equals). The interval is ``bin << PRI_SHIFT`` truncated to 16 bits. An entry of an older epoch stays valid for matching, and the epoch counter wraps at 2\ :sup:`20`. In C0 each wrap clears the histogram again, as `Histogram clear`_ describes.
 
 Histogram clear
 ^^^^^^^^^^^^^^^
@@ -456,7 +456,7 @@ The other comparisons (``PULSE_MINW``, the candidate windows of ``PRI_TOL``, the
 Top registers
 -------------
 
-Offsets are from 0x0000. RW registers reset to the value given. Counters are 32 bits, saturate at 0xFFFFFFFF and are cleared by a write of any value. In C0, ``CNT_MERGED`` is the exception: its low byte is the next write address of the merged history, so when the counter would pass 0xFFFFFFFF its upper 24 bits stay set and its low byte carries on from 0x00. It then reads 0xFFFFFF00 to 0xFFFFFFFF and no longer gives the number of merged pulses, and software that takes differences of it must allow for the step from 0xFFFFFFFF to 0xFFFFFF00. In a cycle in which a write and a hardware event meet on the same register, the write is applied first and then the event: a counter becomes the amount counted in that cycle (1 for most counters, up to 4 for ``CNT_ALERT``, ``CNT_ALERT_OVF`` and ``CNT_DIFF_DROP``), and a W1C flag stays set if it was set in that cycle.
+Offsets are from 0x0000. RW registers reset to the value given. Counters are 32 bits, saturate at 0xFFFFFFFF and are cleared by a write of any value. In C0, ``CNT_MERGED`` is the exception: its low byte is the next write address of the merged history, so when the counter would pass 0xFFFFFFFF its upper 24 bits stay set and its low byte carries on from 0x00. It then reads 0xFFFFFF00 to 0xFFFFFFFF and no longer gives the number of merged pulses, and software that takes differences of it must allow for the step from 0xFFFFFFFF to 0xFFFFFF00. In a cycle in which a write and a hardware event meet on the same register, the write is applied first and then the event: a counter becomes the amount counted in that cycle (1 for most counters, up to 4 for ``CNT_ALERT`` and ``CNT_ALERT_OVF``, and up to 16 for ``CNT_DIFF_DROP``, which counts a dropped start's remaining differences at once), and a W1C flag stays set if it was set in that cycle.
 
 .. list-table::
    :header-rows: 1
