@@ -6,6 +6,7 @@ include tools/eco.mk
 LEVELS := cxd_seg cxd_top
 BUILD := build/flow
 C0_SOURCE := build/c0
+F0_SOURCE := build/f0
 STAGES := floorplan taps grid scan place cts route finish
 RTL := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 FLOW_COMMON := flow/common.tcl flow/asap7.tcl tools/tools.mk tools/layout_hooks.tcl
@@ -129,6 +130,7 @@ include eco/b0.mk
 include eco/c0.mk
 include eco/d0.mk
 include eco/e0.mk
+include eco/f0.mk
 include scripts/leakage.mk
 
 # Hand-off of each revision and level: GDS, LEF, Liberty by corner, netlist, parasitics, constraints by mode
@@ -145,10 +147,13 @@ HANDOFF_FOLDER_B0 = $(1)_b0
 HANDOFF_FOLDER_C0 = $(if $(filter cxd_seg,$(1)),cxd_seg_b0,cxd_top_c0)
 HANDOFF_FOLDER_D0 = $(1)_d0
 HANDOFF_FOLDER_E0 = $(1)_e0
+# F0 is E0's partition under the F0 top.
+HANDOFF_SDC_F0 = $(HANDOFF_SDC_B0)
+HANDOFF_FOLDER_F0 = $(if $(filter cxd_seg,$(1)),cxd_seg_e0,cxd_top_f0)
 .PHONY: handoff
-handoff: gds b0 c0 d0 e0 $(VIEWS_cxd_seg) $(VIEWS_cxd_top) $(VIEWS_cxd_seg_b0) $(VIEWS_cxd_top_b0) $(VIEWS_cxd_top_c0) \
-	$(VIEWS_cxd_seg_d0) $(VIEWS_cxd_top_d0) $(VIEWS_cxd_seg_e0) $(VIEWS_cxd_top_e0)
-	@$(foreach revision,A0 B0 C0 D0 E0,$(foreach level,$(LEVELS), \
+handoff: gds b0 c0 d0 e0 f0 $(VIEWS_cxd_seg) $(VIEWS_cxd_top) $(VIEWS_cxd_seg_b0) $(VIEWS_cxd_top_b0) $(VIEWS_cxd_top_c0) \
+	$(VIEWS_cxd_seg_d0) $(VIEWS_cxd_top_d0) $(VIEWS_cxd_seg_e0) $(VIEWS_cxd_top_e0) $(VIEWS_cxd_top_f0)
+	@$(foreach revision,A0 B0 C0 D0 E0 F0,$(foreach level,$(LEVELS), \
 		source=$(BUILD)/$(call HANDOFF_FOLDER_$(revision),$(level)); out=$(HANDOFF)/$(revision)/$(level); \
 		rm -rf $$out; mkdir -p $$out; \
 		cp $$source/final.gds $$source/final.v $$source/final.spef $$out/ || exit 1; \
@@ -158,6 +163,8 @@ handoff: gds b0 c0 d0 e0 $(VIEWS_cxd_seg) $(VIEWS_cxd_top) $(VIEWS_cxd_seg_b0) $
 		$(if $(filter D0,$(revision)),cp $$source/spares.csv $$out/$(level).spares.csv || exit 1;) \
 		$(if $(filter E0,$(revision)),cp $(BUILD)/$(level)_d0/spares.csv $$out/$(level).spares.csv || exit 1;) \
 		$(if $(filter E0,$(revision)),cp $$source/swaps.csv $$out/$(level).swaps.csv || exit 1;) \
+		$(if $(filter F0,$(revision)),$(if $(filter cxd_seg,$(level)),cp $(BUILD)/cxd_seg_d0/spares.csv $$out/cxd_seg.spares.csv || exit 1;)) \
+		$(if $(filter F0,$(revision)),$(if $(filter cxd_seg,$(level)),cp $$source/swaps.csv $$out/cxd_seg.swaps.csv || exit 1;)) \
 		echo "handoff: $(revision) $(level) in $$out, $$(ls $$out | wc -l) files, $$(($$(wc -l < $$out/$(level).pins.csv) - 1)) pins";))
 
 # layout pictures for the documents, drawn by OpenROAD
@@ -202,29 +209,30 @@ check-clock-slew-bad: $(BUILD)/cxd_seg/finish.odb
 		echo "check-clock-slew-bad: the check refused the weakened clock tree, as it must"; \
 	fi
 
-# Whole sign-off of A0, B0, C0, D0 and E0 at each level, ECOs included. The partitions go first, since each
+# Whole sign-off of A0 to F0 at each level, ECOs included. The partitions go first, since each
 # top checks its partition's run, and they run side by side: a partition run takes about 10 GB and a top run 13
-# to 18 GB, so the tops run two and then three at a time, D0's and E0's first. The tops run even when a partition
+# to 18 GB, so the tops run three at a time, E0's, F0's and D0's first. The tops run even when a partition
 # fails. The project's own checks follow, each with its bad
 # input, and each runs even where an earlier one failed. Any verdict but PASS fails the target. SIGNOFF_RECORD
 # names the configurations whose figures a run writes into runs/signoff.csv.
 SIGNOFF_JOBS := 4
 SIGNOFF_FLAGS :=
 SIGNOFF_RECORD :=
-SIGNOFF_GROUPS := "cxd_seg cxd_seg_b0 cxd_seg_d0 cxd_seg_e0" "cxd_top_d0 cxd_top_e0" "cxd_top cxd_top_b0 cxd_top_c0"
+SIGNOFF_GROUPS := "cxd_seg cxd_seg_b0 cxd_seg_d0 cxd_seg_e0" "cxd_top_e0 cxd_top_f0 cxd_top_d0" "cxd_top cxd_top_b0 cxd_top_c0"
 SIGNOFF_CHECKS := check-clock-slew check-clock-slew-bad checks checks-b0 check-scan check-scan-bad check-xreset \
 	check-xreset-bad check-floorplan-cxd_seg check-floorplan-cxd_top check-floorplan-bad check-flow-cxd_seg \
 	check-flow-cxd_top check-flow-bad equiv equiv-bad equiv-b0 equiv-b0-bad checks-c0 equiv-c0 equiv-c0-bad \
 	test-classify test-classify-a0 test-histogram-wrap test-histogram-wrap-a0 test-merged-count test-merged-count-a0 \
 	checks-d0 equiv-d0 equiv-d0-bad check-scan-d0 check-xreset-d0 leakage-d0 timer-difference checks-e0 equiv-e0 equiv-e0-bad \
-	check-scan-e0 check-xreset-e0
+	check-scan-e0 check-xreset-e0 checks-f0 equiv-f0 equiv-f0-bad check-scan-f0 check-xreset-f0 test-model-f0 \
+	test-classify-f0 test-merge-order test-merge-order-c0 test-axi-order test-axi-order-c0 test-merged-clear test-merged-clear-c0
 .PHONY: signoff signoff-runs signoff-checks
 signoff:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/summary
 	@status=0; \
 	start=$$(date +%s); \
-	if $(MAKE) --no-print-directory gds b0 c0 d0 e0; then result=PASS; else result=FAIL; status=1; fi; \
+	if $(MAKE) --no-print-directory gds b0 c0 d0 e0 f0; then result=PASS; else result=FAIL; status=1; fi; \
 	echo "layouts $$result $$(( $$(date +%s) - start ))" >> build/signoff/summary; \
 	$(MAKE) --no-print-directory signoff-runs || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \

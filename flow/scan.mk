@@ -74,6 +74,17 @@ check-scan-e0: $(SCAN_CELLS) $(foreach level,cxd_seg cxd_top,$(BUILD)/$(level)_e
 	if [ -n "$$failed" ]; then echo "check-scan-e0: FAIL in$$failed"; exit 1; fi; \
 	echo "check-scan-e0: PASS, every chain of both E0 levels shifts as its chain order predicts"
 
+# F0 lays its top out again with chains of its own, around E0's partition, so the F0 top's chain order drives
+# the shift through the routed F0 top and E0 partition netlists.
+.PHONY: check-scan-f0
+check-scan-f0: $(SCAN_CELLS) $(BUILD)/cxd_top_f0/final.v $(BUILD)/cxd_top_f0/chains.txt $(BUILD)/cxd_seg_e0/final.v
+	@echo "check-scan-f0: cxd_top F0 with the E0 partition"
+	@if $(call scan_shift,cxd_top,$(BUILD)/cxd_top_f0/chains.txt,$(SCAN_BUILD)/cxd_top_f0,$(BUILD)/cxd_top_f0/final.v $(BUILD)/cxd_seg_e0/final.v); then \
+		echo "check-scan-f0: PASS, every chain of the F0 top and its partitions shifts as its chain order predicts"; \
+	else \
+		echo "check-scan-f0: FAIL in cxd_top"; exit 1; \
+	fi
+
 # The simulation must refuse the partition with the faults of tests/scan/faults.txt, in exactly the chains
 # that they touch.
 check-scan-bad: $(SCAN_CELLS) $(BUILD)/cxd_seg/stitch.v $(BUILD)/cxd_seg/chains.txt
@@ -110,6 +121,17 @@ check-xreset-d0: $(SCAN_CELLS) $(C0_SOURCE)/patched.stamp
 		echo "check-xreset-d0: PASS, every control output is known after its reset"; \
 	else \
 		echo "check-xreset-d0: FAIL"; exit 1; \
+	fi
+
+.PHONY: check-xreset-f0
+check-xreset-f0: $(SCAN_CELLS) $(F0_SOURCE)/patched.stamp
+	@mkdir -p $(SCAN_BUILD)/xreset_f0
+	@printf '%s\n' $(SCAN_CELLS) sim/*.sv $(F0_RTL) scripts/reset_xcheck_tb.sv > $(SCAN_BUILD)/xreset_f0/files.f
+	@echo "check-xreset-f0: cxd_top F0 RTL from all unknown"
+	@if $(call simulate,$(SCAN_BUILD)/xreset_f0/files.f,reset_xcheck_tb,$(SCAN_BUILD)/xreset_f0/sim.log); then \
+		echo "check-xreset-f0: PASS, every control output is known after its reset"; \
+	else \
+		echo "check-xreset-f0: FAIL"; exit 1; \
 	fi
 
 # The same simulation must refuse a copy of the RTL in which the port hold after reset has no reset.

@@ -3,6 +3,7 @@
 set check_name flow
 source scripts/check_layout.tcl
 set sdc_dir [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "constraints"}]
+set sdc_suffix [expr {[info exists ::env(CHECK_SDC_SUFFIX)] ? $::env(CHECK_SDC_SUFFIX) : ""}]
 set open_list [expr {[info exists ::env(CHECK_OPEN_LIST)] ? $::env(CHECK_OPEN_LIST) : "signoff/pending"}]
 set failed {}
 set passed 0
@@ -393,7 +394,7 @@ proc base_name {endpoint} {
 
 # constraints and endpoints in each mode
 foreach mode {func shift} {
-    set sdc $sdc_dir/$level.$mode.sdc
+    set sdc $sdc_dir/$level.$mode$sdc_suffix.sdc
     guarded "constraints $mode" {
         if {![file exists $sdc]} {
             error "no $sdc"

@@ -5,7 +5,7 @@ source scripts/check_layout.tcl
 
 # The limit is B0's, after the ECO, so on an A0 layout the figure is a preview of what the ECO starts from.
 set limit 7.0
-set preview [expr {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) in {B0 C0 D0 E0} ? "" : " (B0 preview)"}]
+set preview [expr {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) in {B0 C0 D0 E0 F0} ? "" : " (B0 preview)"}]
 set after [expr {$preview eq "" ? "" : " after the ECO"}]
 
 # Hold repair names each buffer that it inserts hold1, hold2 and so on, and later repairs keep the name when

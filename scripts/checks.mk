@@ -28,14 +28,18 @@ CHECK_E0_TARGETS := check-clock-slew-e0 check-flat-timing-e0 check-vt-share-e0 c
 	check-flavour-lef-e0 leakage-e0 timer-difference-e0
 CHECK_E0_BAD_TARGETS := check-eco-size-e0-bad check-flavour-lef-bad timer-difference-bad
 
-.PHONY: checks checks-b0 checks-c0 checks-d0 checks-e0 $(CHECK_TARGETS) $(CHECK_BAD_TARGETS) $(CHECK_B0_TARGETS) \
+# F0 checks: the F0 top with E0's partition, under B0's constraints
+CHECK_F0_TARGETS := check-clock-slew-f0 check-flat-timing-f0 check-vt-share-f0 check-utilization-f0 \
+	check-hold-buffers-f0 check-clock-tree-f0 check-ir-sum-f0
+
+.PHONY: checks checks-b0 checks-c0 checks-d0 checks-e0 checks-f0 $(CHECK_F0_TARGETS) $(CHECK_TARGETS) $(CHECK_BAD_TARGETS) $(CHECK_B0_TARGETS) \
 	$(CHECK_B0_BAD_TARGETS) $(CHECK_C0_TARGETS) $(CHECK_D0_TARGETS) $(CHECK_D0_BAD_TARGETS) $(CHECK_E0_TARGETS) \
 	$(CHECK_E0_BAD_TARGETS)
 
 # The checks read the layouts as they stand and never rebuild them, so that they can run beside the flow and
 # sign-off. They take half the flow's threads for the same reason.
 $(CHECK_TARGETS) $(CHECK_BAD_TARGETS) $(CHECK_B0_TARGETS) $(CHECK_B0_BAD_TARGETS) $(CHECK_C0_TARGETS) \
-	$(CHECK_D0_TARGETS) $(CHECK_D0_BAD_TARGETS) $(CHECK_E0_TARGETS) $(CHECK_E0_BAD_TARGETS): THREADS := 4
+	$(CHECK_D0_TARGETS) $(CHECK_D0_BAD_TARGETS) $(CHECK_E0_TARGETS) $(CHECK_E0_BAD_TARGETS) $(CHECK_F0_TARGETS): THREADS := 4
 
 # Revision of the layouts. A0 stands in each level's own folder. B0 stands in LEVEL_b0, with its own
 # constraints, and its logs go to a folder of their own.
@@ -72,6 +76,14 @@ checks-e0 $(CHECK_E0_TARGETS) $(CHECK_E0_BAD_TARGETS): REVISION_SDC := .b0
 checks-e0 $(CHECK_E0_TARGETS) $(CHECK_E0_BAD_TARGETS): CHECK_DIR := $(CHECK_DIR)/e0
 checks-e0: CHECK_RUN := $(CHECK_E0_TARGETS) $(CHECK_E0_BAD_TARGETS)
 
+# F0 stands in cxd_top_f0, and its partition folder cxd_seg_f0 is a link to E0's.
+checks-f0 $(CHECK_F0_TARGETS): REVISION := F0
+checks-f0 $(CHECK_F0_TARGETS): REVISION_FOLDER := _f0
+checks-f0 $(CHECK_F0_TARGETS): REVISION_SDC := .b0
+checks-f0 $(CHECK_F0_TARGETS): CHECK_DIR := $(CHECK_DIR)/f0
+checks-f0: CHECK_RUN := $(CHECK_F0_TARGETS)
+$(CHECK_F0_TARGETS): | $(BUILD)/cxd_seg_f0
+
 # Run one session of a check, show its figures as they come, keep its log and give its exit status.
 # $(call check_session,LOG,PREFIX,COMMAND)
 define check_session
@@ -101,7 +113,7 @@ echo "$(1): PASS, the check refused $(5), as it must"
 endef
 
 # every check of a revision and its bad inputs, with a table of results and the rows for the pending list
-checks checks-b0 checks-c0 checks-d0 checks-e0:
+checks checks-b0 checks-c0 checks-d0 checks-e0 checks-f0:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/results $(CHECK_DIR)/pending
 	@echo "$@: $(REVISION) layouts in $(BUILD)/LEVEL$(REVISION_FOLDER), logs in $(CHECK_DIR)"
@@ -128,7 +140,7 @@ checks checks-b0 checks-c0 checks-d0 checks-e0:
 CHECK_SLEW_CORNERS := SS TT FF
 CHECK_SLEW_LIMIT := 100
 CHECK_SLEW_RUN = FLOW_CLOCK_SLEW_LIMIT=$(CHECK_SLEW_LIMIT) CHECK_PARTITION_VIEWS=$(BUILD)/cxd_seg$(REVISION_FOLDER)/views
-check-clock-slew-b0 check-clock-slew-c0 check-clock-slew-d0 check-clock-slew-e0:
+check-clock-slew-b0 check-clock-slew-c0 check-clock-slew-d0 check-clock-slew-e0 check-clock-slew-f0:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
@@ -153,7 +165,7 @@ check-clock-slew-b0-bad:
 FLAT_SESSIONS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode) $(corner)))
 FLAT_RUN = FLOW_PARTITION=$(BUILD)/cxd_seg$(REVISION_FOLDER)/final.v \
 	$(call layout_check,cxd_top,scripts/check_flat_timing.tcl,$(BUILD)/cxd_top$(REVISION_FOLDER)/final.v)
-check-flat-timing check-flat-timing-b0 check-flat-timing-c0 check-flat-timing-d0 check-flat-timing-e0:
+check-flat-timing check-flat-timing-b0 check-flat-timing-c0 check-flat-timing-d0 check-flat-timing-e0 check-flat-timing-f0:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/flat_timing.*.figures $(CHECK_DIR)/flat_timing.pending
 	@status=0; \
@@ -184,7 +196,7 @@ check-flat-timing-bad check-flat-timing-b0-bad:
 # for each copy.
 # $(call level_check_rules,TARGET,PREFIX,SCRIPT)
 define level_check_rules
-$(1) $(1)-b0 $(1)-c0 $(1)-d0 $(1)-e0:
+$(1) $(1)-b0 $(1)-c0 $(1)-d0 $(1)-e0 $(1)-f0:
 	@mkdir -p $$(CHECK_DIR)
 	@rm -f $$(CHECK_DIR)/$(2).*.figures $$(CHECK_DIR)/$(2).pending
 	@status=0; \
@@ -221,7 +233,7 @@ check-hold-buffers-bad:
 		$(call layout_check,cxd_seg,scripts/check_hold_buffers.tcl,tests/checks/hold_buffers_bad.def),a quarter of the area in hold buffers,not under 7%)
 
 # clock skew and insertion delay of each level and mode at the slow and fast corners
-check-clock-tree check-clock-tree-b0 check-clock-tree-c0 check-clock-tree-d0 check-clock-tree-e0:
+check-clock-tree check-clock-tree-b0 check-clock-tree-c0 check-clock-tree-d0 check-clock-tree-e0 check-clock-tree-f0:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
@@ -241,11 +253,11 @@ check-clock-tree-bad:
 		CHECK_SDC=tests/checks/clock_tree_bad.sdc \
 		$(call layout_check,cxd_seg,scripts/check_clock_tree.tcl,$(BUILD)/cxd_seg/final.v),a clock on rst_n,no skew or insertion delay)
 
-# The partition's run of C0 is B0's.
-IR_PARTITION_FOLDER = cxd_seg$(if $(filter C0,$(REVISION)),_b0,$(REVISION_FOLDER))
+# The partition's run of C0 is B0's, and that of F0 is E0's.
+IR_PARTITION_FOLDER = cxd_seg$(if $(filter C0,$(REVISION)),_b0,$(if $(filter F0,$(REVISION)),_e0,$(REVISION_FOLDER)))
 
 # static drop of partition and top together, on each rail, from both levels' whole sign-off runs
-check-ir-sum check-ir-sum-b0 check-ir-sum-c0 check-ir-sum-d0 check-ir-sum-e0:
+check-ir-sum check-ir-sum-b0 check-ir-sum-c0 check-ir-sum-d0 check-ir-sum-e0 check-ir-sum-f0:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/ir_sum.pending
 	@status=0; \
@@ -387,6 +399,16 @@ check-flow-$(1):
 		&& grep -q "^flow: PASS " $(CHECK_BUILD)/flow.$(1).log
 endef
 $(foreach level,$(FLOW_GATE_LEVELS),$(eval $(call flow_gate_rules,$(level))))
+
+# F0's top, with E0's partition views and B0's constraints
+.PHONY: check-flow-cxd_top_f0
+check-flow-cxd_top_f0: THREADS := 4
+check-flow-cxd_top_f0:
+	@mkdir -p $(CHECK_BUILD)
+	@$(call check_session,$(CHECK_BUILD)/flow.cxd_top_f0.log,flow,FLOW_BUILD=$(BUILD)/cxd_top_f0 \
+		FLOW_PARTITION_VIEWS=$(BUILD)/cxd_seg_e0/views CHECK_SDC_SUFFIX=.b0 \
+		$(call layout_check,cxd_top,scripts/check_flow.tcl,$(BUILD)/cxd_top_f0/finish.odb)) \
+		&& grep -q "^flow: PASS " $(CHECK_BUILD)/flow.cxd_top_f0.log
 
 # The gate must refuse a small partition that holds one fault of each kind, and must show the setup miss at
 # FF as open, since its own list of open items names it.

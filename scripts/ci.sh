@@ -145,6 +145,22 @@ step "footprint check refuses a moved pin" make check-flavour-lef-bad
 step "E0 spare groups and reach" make check-spares-e0
 step "E0 equivalence" make equiv-e0
 
+# build F0 by laying the corrected top out again around E0's partition, prove it and test its three corrections
+step "F0 sources" make f0-source
+step "function cxd_top_f0" signoff_step build/ci/function_top_f0 signoff/cxd_top_f0.toml --only lock,design,bench -j 4
+step "model self-test with the F0 rules" make test-model-f0
+step "merge of a wide pulse in every order on F0" make test-merge-order
+step "merge of a wide pulse on C0, a listed miss" listed_miss test-merge-order-c0 make test-merge-order-c0
+step "AXI write data with a read address on F0" make test-axi-order
+step "AXI write data with a read address on C0, a listed miss" listed_miss test-axi-order-c0 make test-axi-order-c0
+step "CNT_MERGED clear meeting a close on F0" make test-merged-clear
+step "CNT_MERGED clear meeting a close on C0, a listed miss" listed_miss test-merged-clear-c0 make test-merged-clear-c0
+step "F0 layout" make f0
+step "F0 flow gate" make check-flow-cxd_top_f0
+step "F0 equivalence" make equiv-f0
+step "F0 scan shift" make check-scan-f0
+step "F0 four-state reset" make check-xreset-f0
+
 # hold the placed design to the floorplan and scan targets
 step "floorplan check cxd_seg" make check-floorplan-cxd_seg
 step "floorplan check cxd_top" make check-floorplan-cxd_top
@@ -161,6 +177,7 @@ step "four-state reset refuses a missing reset" make check-xreset-bad
 # judge constraints and taps on the placed layouts
 step "early cxd_seg" signoff_step build/ci/early_seg signoff/cxd_seg.toml --early build/flow/cxd_seg/place.def
 step "early cxd_top" signoff_step build/ci/early_top signoff/cxd_top.toml --early build/flow/cxd_top/place.def
+step "early cxd_top_f0" signoff_step build/ci/early_top_f0 signoff/cxd_top_f0.toml --early build/flow/cxd_top_f0/place.def
 
 # judge the runs in the background
 step "function cxd_seg" judge_background build/ci/function_seg
