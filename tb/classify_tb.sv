@@ -23,9 +23,9 @@ module classify_tb;
   logic [31:0]      fold_start = '0;
   logic [31:0]      fold_end = '0;
   logic [15:0]      fold_mask = '0;
-  logic [3:0]       fold_target = '0;
-  logic [3:0]       fold_joined = '0;
-  logic [3:0]       fold_closed = '0;
+  logic [7:0]       fold_target = '0;
+  logic [7:0]       fold_joined = '0;
+  logic [7:0]       fold_closed = '0;
   logic             alert_valid;
   logic [3:0]       alert_patterns;
   logic [15:0]      alert_mask;
@@ -33,7 +33,13 @@ module classify_tb;
   logic [7:0]       alert_width;
   logic [3:0][7:0]  pattern_state;
 
-  top_classify dut (.*);
+  // The slot fields are 4 bits wide in revisions A0 to E0 and 8 bits from F0 on, and the bench uses slots 0 to 3.
+  top_classify dut (
+    .fold_target (fold_target[$bits(dut.fold_target)-1:0]),
+    .fold_joined (fold_joined[$bits(dut.fold_joined)-1:0]),
+    .fold_closed (fold_closed[$bits(dut.fold_closed)-1:0]),
+    .*
+  );
 
   always #0.5 clk = ~clk;
 
@@ -49,7 +55,7 @@ module classify_tb;
   logic [7:0]  count [4];
   logic [3:0]  marked [4];
   alert_t      expected [$];
-  logic [3:0]  used_slots;
+  logic [7:0]  used_slots;
   int          next_slot;
   int          errors;
   int          test_errors;
@@ -156,7 +162,7 @@ module classify_tb;
     fold_start = start;
     fold_end = start + width;
     fold_mask = 16'h0003 << (2 * slot);
-    fold_target = 4'b1 << slot;
+    fold_target = 8'b1 << slot;
     fire = judge(slot, start, width);
     if (fire != 0) expected.push_back('{fire, fold_mask, start, (width > 255) ? 8'd255 : 8'(width)});
     $display("  %s: slot %0d S 0x%08h W %0d  n %0d %0d %0d %0d  alert %b", test_name, slot, start, width,

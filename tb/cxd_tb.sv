@@ -2202,9 +2202,17 @@ module cxd_tb;
     wait_core(4);
     start_random(0);
     for (int seg = 0; seg < 4; seg++) u_samples.tag_error[seg] = 1;
+    // Nine merged pulses open at once, more than the merge holds: one pulse on every even subchannel, and a
+    // second on subchannel 0 once the first has ended, while a long gap keeps the first open, since a
+    // subchannel is no neighbour of itself. The envelope takes about 13 sample periods to fall below PULSE_LO
+    // after the first pulse.
+    reg_write(16'h000C, 32'd40);
     wait_period_start();
-    for (int sub = 0; sub < 10; sub += 2) schedule_pulse(sub, 6, 600);
-    wait_core(48 * 60);
+    schedule_pulse(0, 2, 600);
+    for (int sub = 2; sub < 16; sub += 2) schedule_pulse(sub, 6, 600);
+    wait_core(48 * 20);
+    schedule_pulse(0, 2, 600);
+    wait_core(48 * 70);
     stop_samples();
     wait_core(48 * 12);
     check_intake_counters("traffic");
@@ -2229,10 +2237,11 @@ module cxd_tb;
         reg_expect(seg_address(seg, counter), 32'h0, $sformatf("partition %0d counter 0x%03h after a write", seg, counter));
       end
     end
-    reg_expect(seg_address(0, 'h044), (value + 2) & 32'hFF, "partition 0 PULSE_WPTR after two pulses");
-    reg_expect(16'h002C, 32'd5, "CNT_MERGED after five separate pulses");
+    reg_expect(seg_address(0, 'h044), (value + 3) & 32'hFF, "partition 0 PULSE_WPTR after three pulses");
+    reg_expect(16'h002C, 32'd9, "CNT_MERGED after nine separate pulses");
     reg_read(16'h001C, data);
-    if (data[2] !== 1'b1) error($sformatf("STATUS 0x%08h: five open merged pulses closed none early", data));
+    if (data[2] !== 1'b1) error($sformatf("STATUS 0x%08h: nine open merged pulses closed none early", data));
+    reg_write(16'h000C, 32'd8);
     reg_write(16'h0000, 32'hFFFF_FFFF);
     reg_write(16'h0004, 32'h7);
     reg_write(16'h0038, 32'hFFFF_FFFF);
