@@ -1,7 +1,7 @@
 Beryl-CXD design review
 =======================
 
-The plan was reviewed by reading, against the requirements alone, in independent passes over the whole plan, ordinary operation, limits and mode changes, and budgets. Each finding was worked through as a concrete case, and rows 16 to 21 come from a second reading done the same way. Rows 22 to 37 cover revision C0. Rows 22 and 25 are the faults that C0 corrects, rows 23 to 30 come from a reading of the classifier's rule and its ECO plan, and rows 31 to 37 from a reading of the two further corrections and their ECO plan, each done the same way before its RTL patch was written. Rows 38 to 47 come from a reading of the plan's section Spare cells (revision D0), done the same way before its stage was written. Rows 48 to 52 come from a reading of the section Revision E0, done the same way after a first form of its stage had run and before the stage was final. The `Beryl-CXD plan <plan.rst>`__ and the `Beryl-CXD interface <interface.rst>`__ carry every fix below, and the testbench runs are those of the `testbench guide <../tb/README.rst>`__.
+The plan was reviewed by reading, against the requirements alone, in independent passes over the whole plan, ordinary operation, limits and mode changes, and budgets. Each finding was worked through as a concrete case, and rows 16 to 21 come from a second reading done the same way. Rows 22 to 37 cover revision C0. Rows 22 and 25 are the faults that C0 corrects, rows 23 to 30 come from a reading of the classifier's rule and its ECO plan, and rows 31 to 37 from a reading of the two further corrections and their ECO plan, each done the same way before its RTL patch was written. Rows 38 to 47 come from a reading of the plan's section Spare cells (revision D0), done the same way before its stage was written. Rows 48 to 52 come from a reading of the section Revision E0, done the same way after a first form of its stage had run and before the stage was final. Rows 53 to 55 are the faults that F0 corrects, and rows 56 to 65 come from a reading of the changed merge (section Revision F0 of the plan and section Merge of the interface), done the same way after its RTL was written and before the layout. The `Beryl-CXD plan <plan.rst>`__ and the `Beryl-CXD interface <interface.rst>`__ carry every fix below, and the testbench runs are those of the `testbench guide <../tb/README.rst>`__.
 
 .. list-table::
    :header-rows: 1
@@ -272,3 +272,68 @@ The plan was reviewed by reading, against the requirements alone, in independent
      - minor
      - The swap list holds one row for each cell whose master differs from D0, with both masters, and ``make check-eco-size-e0`` compares it with the difference of the two layouts. The frozen check compares logic by connectivity and function, where a swap is a size change.
      - ``make check-eco-size-e0`` and its bad input.
+   * - 53
+     - A pulse over all 16 subchannels with the same sample phase in every segment, whose end falls between the slots of subchannels 1 and 2, arrives at the merge as global subchannels 2, 6, 10, 14, then 3, 7, 11, 15, then 0. With four open merged pulses, {2,3}, {6,7}, {10,11} and {14,15} fill them, subchannel 0 matches none and forces a close by need, and five MERGED events come out (masks 0x000C, 0x0001, 0x0010, 0x0002, 0xFFE0), each a record of its own.
+     - serious
+     - F0 keeps eight open merged pulses, which hold every piece of a pulse over up to 16 neighbouring subchannels in every arrival order (plan, section Revision F0).
+     - ``make test-merge-order`` (``tb/merge_order_tb.sv``), which fails on C0's RTL (``make test-merge-order-c0``, listed in ``signoff/pending``); the model's self-test.
+   * - 54
+     - An idle slave offered W (a write to ``MERGE_GAP``) and AR together takes both. The held AR keeps ``awready`` low and the held W keeps the read from starting, so AW offered three edges later is never taken and no access completes until ``cfg_rst_n``.
+     - serious
+     - ``awready`` also rises while AR is held if W is held too, so the write completes first and the read follows.
+     - ``make test-axi-order`` (``tb/axi_order_tb.sv``), which fails on C0's RTL (``make test-axi-order-c0``, listed).
+   * - 55
+     - A write that clears ``CNT_MERGED`` reaches the register in the cycle of a close by need. The counter reads 1, but the record goes to the address from before the clear, address 0 keeps a record from before it, and the interval search pairs the new record with records from before the clear and not with the next one.
+     - moderate
+     - The record of that cycle goes to address 0, it queues no difference, the search counts it as the one record available, and a clear empties the start queue.
+     - ``make test-merged-clear`` (``tb/merged_clear_tb.sv``), which fails on C0's RTL (``make test-merged-clear-c0``, listed).
+   * - 56
+     - The pieces of a wide pulse reach the classifier before they join. With the even subchannels first, eight pieces pass one after another, and a merged pulse is counted at its first passing descriptor, so one radar pulse could count eight times and raise a false alert.
+     - serious as stated, none with ``PRI_MIN`` of 2 or more
+     - No change. The pieces' starts lie within one sample period of each other, so once one is counted the rest have *d* below ``PRI_MIN`` or just below 2\ :sup:`32` and are coincident. The plan and the interface state that ``PRI_MIN`` must be at least 2 sample periods for this.
+     - Text only; no test runs ``PRI_MIN`` below 2 with a wide pulse.
+   * - 57
+     - The bound of *n*/2 pieces takes one descriptor per subchannel. A subchannel whose envelope dips below ``PULSE_LO`` inside the pulse gives two descriptors, and the second can need a ninth merged pulse.
+     - moderate
+     - No change in the RTL. Two descriptors of one subchannel never touch, since the second pulse can start one sample period after the first ends at the earliest, so folding on the same subchannel would not join them either. The interface states the claim for one descriptor per subchannel.
+     - Text only.
+   * - 58
+     - With ``MERGE_GAP`` of 0 a piece closes by gap in the cycle after it opens, before the piece next to it arrives, so a wide pulse leaves as many records as it has pieces.
+     - moderate
+     - No change. The interface states that the claim needs ``MERGE_GAP`` of at least 2 sample periods (reset value 8), which covers one sample period of slot spread and the partition's latency.
+     - Text only.
+   * - 59
+     - Merged pulses that expire together close one per cycle, lowest slot first, and a descriptor in between folds into whichever is still open, so the contents of the records depend on which slot each merged pulse took, which the interface did not say.
+     - moderate
+     - The interface states that a new merged pulse takes the lowest free slot and that a merged pulse can still be folded into until it closes.
+     - The model follows the same rule, and the testbench's cases compare every MERGED event with it.
+   * - 60
+     - The synthesis estimate leaves 3.4 ps on the new comparison and 1.5 ps on the classifier, within the estimate's own error.
+     - moderate
+     - The margin is judged on the routed top by sign-off at SS, with parasitics and 5% OCV.
+     - F0's sign-off run (run r20).
+   * - 61
+     - A pulse over 16 subchannels can need all eight merged pulses, so one other merged pulse open with a later end makes the close by need take a piece of the wide pulse.
+     - minor
+     - No change. The interface states the claim for at most 8 - *n*/2 other open merged pulses, rounded down.
+     - Text only.
+   * - 62
+     - Neighbouring descriptors in consecutive cycles: the second is compared before the first has folded.
+     - minor
+     - No change. The fold stage rebuilds the comparison of the merged pulse that the previous fold rewrote from the previous descriptor and the merged pulses it joined, as in C0, now over eight.
+     - ``make test-merge-order`` sends the descriptors of a pulse in consecutive cycles.
+   * - 63
+     - The alert latency's steps were counted differently in the plan and the review.
+     - minor
+     - The plan lists the 9 cycles stage by stage.
+     - Testbench run ``review`` measures the alert latency.
+   * - 64
+     - A ``MERGE_GAP`` near 2\ :sup:`31` would break the order of timestamps by sign.
+     - none
+     - ``MERGE_GAP`` is 16 bits wide.
+     - None needed.
+   * - 65
+     - A second wide pulse that starts within the first one's spread of ends folds into it through a neighbouring subchannel.
+     - minor
+     - No change, since radar pulse intervals are far longer than one sample period.
+     - None.

@@ -206,7 +206,7 @@ DFS alert word
 AXI4-Lite
 ~~~~~~~~~
 
-The slave handles one access at a time. A write needs both the address and the data channel, and W may be accepted before AW. Once AW or W is held, no AR is accepted, and a held AR blocks AW and W. When a write address and a read address are both offered in the same cycle while the slave is idle, the slave may take both, and the write is served first. Only full-word writes are performed: a write with ``wstrb`` other than 0xF changes nothing and is answered SLVERR. ``awprot`` and ``arprot`` are not present. An address in 0xA000 to 0xFFFF is answered SLVERR (reads return 0). These two SLVERR cases are answered by the slave itself, so they complete during a core reset. Writes to read-only or unused addresses inside the map, and to the read-only RAM windows, change nothing and are answered OKAY. Bits [1:0] of an address are ignored.
+The slave handles one access at a time. A write needs both the address and the data channel, and W may be accepted before AW. Once AW or W is held, no AR is accepted. While the slave is idle and holds no channel, it can accept AW, W and AR at the same edge, in any combination. A held AR blocks AW and W, except that the other half of a write whose AW or W was accepted at the same edge as AR is still accepted. The write is then served first, and the read after it. Only full-word writes are performed: a write with ``wstrb`` other than 0xF changes nothing and is answered SLVERR. ``awprot`` and ``arprot`` are not present. An address in 0xA000 to 0xFFFF is answered SLVERR (reads return 0). These two SLVERR cases are answered by the slave itself, so they complete during a core reset. Writes to read-only or unused addresses inside the map, and to the read-only RAM windows, change nothing and are answered OKAY. Bits [1:0] of an address are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -363,11 +363,13 @@ Each detection source (STF, SYNC, PULSE) has a one-word holding register. One wo
 Merge
 ~~~~~
 
-The top takes descriptors from the four partitions' receiving queues by round robin, one per cycle. The round robin starts at partition 0 after a core reset. In each cycle it serves the first partition from its pointer on whose receiving queue holds a descriptor, and the pointer moves to the partition after it. A merged pulse holds the subchannel mask, the earliest start *S*, the latest end *E* (start plus width of each descriptor), and the highest peak. Its width is *E* - *S*. A descriptor with subchannel *c* and interval [*s*, *e*] is folded into an open merged pulse when subchannel *c* - 1 or *c* + 1 is in its mask and [*s*, *e*] overlaps or touches [*S*, *E*]. If it matches several open merged pulses, they are joined into one with it. Otherwise it opens a new one. There are four open merged pulses. A merged pulse closes when ``ts_count`` passes *E* + ``MERGE_GAP``, or, if a descriptor needs a new one and all four are open, the one with the earliest *E* closes first. A closed merged pulse is written to the merged pulse history and, if enabled, gives a MERGED event.
+The top takes descriptors from the four partitions' receiving queues by round robin, one per cycle. The round robin starts at partition 0 after a core reset. In each cycle it serves the first partition from its pointer on whose receiving queue holds a descriptor, and the pointer moves to the partition after it. A merged pulse holds the subchannel mask, the earliest start *S*, the latest end *E* (start plus width of each descriptor), and the highest peak. Its width is *E* - *S*. A descriptor with subchannel *c* and interval [*s*, *e*] is folded into an open merged pulse when subchannel *c* - 1 or *c* + 1 is in its mask and [*s*, *e*] overlaps or touches [*S*, *E*]. If it matches several open merged pulses, they are joined into one with it. Otherwise it opens a new one. There are eight open merged pulses. A merged pulse closes when ``ts_count`` passes *E* + ``MERGE_GAP``, or, if a descriptor needs a new one and all eight are open, the one with the earliest *E* closes first. A closed merged pulse is written to the merged pulse history and, if enabled, gives a MERGED event.
+
+No two pieces of one pulse that are open at the same time hold neighbouring subchannels, since the later of two neighbouring descriptors folds into the piece that holds the other. A pulse over *n* neighbouring subchannels that gives one descriptor on each, all overlapping or touching one another, is therefore open as at most *n*/2 pieces, rounded up, and gives exactly one merged pulse in every arrival order while at most 8 - *n*/2 other merged pulses are open and ``MERGE_GAP`` is at least 2. Its pieces reach the classifier before they join. Their starts lie within one sample period of each other, so with ``PRI_MIN`` of at least 2 every piece after the first counted one is coincident with it (see `Classifier`_), and the pulse is counted once.
 
 Every descriptor is passed to the classifier with the merged values so far, in the cycle after it was folded.
 
-Subchannel *c* of segment *g* is global subchannel 4*g* + *c*, so subchannel 3 of one segment is next to subchannel 0 of the next. Timestamps are ordered by the sign of their 32-bit difference, so comparisons survive the wrap. A join keeps the lowest slot. A close by need takes the lowest slot among equal earliest ends, and a descriptor that needs a new merged pulse takes a slot that closes by gap in the same cycle instead. A merged pulse into which a descriptor folds does not close by gap in that cycle. At most one merged pulse closes by gap in a cycle, lowest slot first, so the history order of merged pulses that expire together is free. While ``CTRL`` [0] is 0, descriptors are still taken and counted, and each opens a merged pulse of its own.
+Subchannel *c* of segment *g* is global subchannel 4*g* + *c*, so subchannel 3 of one segment is next to subchannel 0 of the next. Timestamps are ordered by the sign of their 32-bit difference, so comparisons survive the wrap. A join keeps the lowest slot. A new merged pulse takes the lowest free slot, and a merged pulse can be folded into until it closes. A close by need takes the lowest slot among equal earliest ends, and a descriptor that needs a new merged pulse takes a slot that closes by gap in the same cycle instead. A merged pulse into which a descriptor folds does not close by gap in that cycle. At most one merged pulse closes by gap in a cycle, lowest slot first, so the history order of merged pulses that expire together is free. While ``CTRL`` [0] is 0, descriptors are still taken and counted, and each opens a merged pulse of its own.
 
 Classifier
 ~~~~~~~~~~
@@ -395,7 +397,7 @@ Interval search
 
 A closed merged pulse is written to the merged pulse history, and its start is queued. For each queued start, the differences to the starts of up to ``PRI_DEPTH`` earlier records are formed. A difference *d* updates histogram bin *d* >> ``PRI_SHIFT`` if that is below 256. The queue holds 4 starts. When a start arrives and the queue is full, the oldest start's remaining differences are dropped and counted in ``CNT_DIFF_DROP``.
 
-Earlier records are those written since the last core reset or since ``CNT_MERGED`` was last cleared, taken nearest first. A record with no earlier record queues nothing. The start in progress counts as one of the 4 in the queue, and ``CNT_DIFF_DROP`` counts the differences that were not yet formed.
+Earlier records are those written since the last core reset or since ``CNT_MERGED`` was last cleared, taken nearest first. A record with no earlier record queues nothing. A record that closes in the cycle of a clear is the first record after it, so it queues nothing and the next record is paired with it. A clear also empties the start queue. The differences of the starts queued before it that have not read their earlier record by the cycle of the clear are discarded and are not counted in ``CNT_DIFF_DROP``. The start in progress counts as one of the 4 in the queue, and ``CNT_DIFF_DROP`` counts the differences that were not yet formed.
 
 Each bin holds a 12-bit count that saturates at 4095 and a 20-bit epoch tag. A bin whose tag differs from the current epoch counts as 0. The epoch advances at the first sample period end at which at least ``PRI_EPOCH`` periods have been counted since the last advance, so a new value applies to the epoch in progress. Periods are not counted while ``PRI_EPOCH`` is 0. A bin update reads the bin and writes it in the next cycle. Every update whose count is at least ``PRI_PEAK`` enters the bin's interval with that count into the 4-entry candidate table, replacing an entry of the same interval, else an invalid or older-epoch entry, else the entry with the lowest count (lowest index among equals). The interval is ``bin << PRI_SHIFT`` truncated to 16 bits. An entry of an older epoch stays valid for matching, and the epoch counter wraps at 2\ :sup:`20`. In C0 each wrap clears the histogram again, as `Histogram clear`_ describes.
 
@@ -449,7 +451,7 @@ Timestamps are 32 bits and wrap every 2\ :sup:`32` sample periods (143.2 s), and
      - An entry of an older epoch is replaced before a current one and stays valid for matching, as `Interval search`_ states. Among older entries the lowest index is replaced first, not the oldest.
    * - ``CNT_MERGED`` as the history write address
      - C0: always, since the low byte keeps counting once the counter is full. A0 and B0: fewer than 2\ :sup:`32` merged pulses since the last core reset or clear.
-     - A0 and B0: the counter saturates, every later record is written to address 255, and new pulses are paired only with the frozen records below it, so the histogram no longer sees new intervals. That takes 11.9 h at 100,000 merged pulses a second and 119 h at 10,000. Clearing ``CNT_MERGED`` before it reaches 2\ :sup:`31` avoids it, at the cost of the differences between the records before and after each clear. Never passed in C0 (`Top registers`_).
+     - A0 and B0: the counter saturates, every later record is written to address 255, and new pulses are paired only with the frozen records below it, so the histogram no longer sees new intervals. That takes 11.9 h at 100,000 merged pulses a second and 119 h at 10,000. Clearing ``CNT_MERGED`` before it reaches 2\ :sup:`31` avoids it, at the cost of the differences between the records before and after each clear and of the differences that the queued starts have not yet formed. Never passed in C0 (`Top registers`_).
 
 The other comparisons (``PULSE_MINW``, the candidate windows of ``PRI_TOL``, the epoch period count and the number of earlier records) are exact for every value. In A0 and B0 the epoch tag and ``CNT_MERGED`` rows can lose or invent a DFS alert after hours of normal running, since the candidate table feeds the classifier. C0 corrects both. The two windows of the classifier row remain in every revision, and the interval search row adds single counts, which reach ``PRI_PEAK`` alone only when it is 1.
 
@@ -572,7 +574,7 @@ Offsets are from 0x0000. RW registers reset to the value given. Counters are 32 
      -
      - record *r*, word *w*: 0 start, 1 end, 2 [15:0] mask, 3 [11:0] peak
 
-``CNT_HIST_WPTR`` is not provided: the merged history is a ring whose next write address is ``CNT_MERGED`` modulo 256.
+``CNT_HIST_WPTR`` is not provided: the merged history is a ring whose next write address is ``CNT_MERGED`` modulo 256. A write to ``CNT_MERGED`` restarts the ring at address 0, and a merged pulse that closes in the cycle of that write is written at address 0, so ``CNT_MERGED`` then reads 1.
 
 Top RAM access order
 ~~~~~~~~~~~~~~~~~~~~

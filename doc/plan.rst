@@ -1075,6 +1075,37 @@ Views and form
 
 The partition is done first, since the top's E0 times the partition's E0 views. Each level's stage writes its own database, DEF, netlist, parasitics, GDS from the new masters, layout picture, the swap list (``swaps.csv``) and the list of masters that it used, and the partition's timing views for SS, TT and FF, one session per corner. ``make e0`` builds both levels and ``make eco-LEVEL_e0`` one.
 
+Revision F0
+-----------
+
+F0 corrects three functional faults of the top that show at its ports, and lays the top out again from the corrected RTL. The partition's RTL is unchanged, so F0 takes E0's partition as it stands.
+
+Merge of a wide pulse
+~~~~~~~~~~~~~~~~~~~~~
+
+A descriptor folds only into a merged pulse that holds a neighbouring subchannel and overlaps or touches it in time, and one that matches several merged pulses joins them. Where the end of a wide pulse falls against each segment's sample slots decides the order in which its descriptors arrive, and with four open merged pulses a pulse over all 16 subchannels could arrive as five or more pieces with no neighbour among them, so that the fifth forced a close by need and the pulse left as several records (interface specification, section Merge).
+
+F0 keeps eight open merged pulses. No two pieces of one pulse that are open at the same time hold neighbouring subchannels, since the later of two neighbouring descriptors would have folded into the piece that held the other, and every subchannel gives one descriptor. A pulse over *n* neighbouring subchannels is therefore open as at most *n*/2 pieces, rounded up, which is eight for the whole channel. Such a pulse gives one merged pulse in every arrival order while at most 8 - *n*/2 other merged pulses are open and ``MERGE_GAP`` is at least 2 sample periods. The last descriptor of a pulse reaches the merge within one sample period of slot spread plus the partition's latency of some tens of cycles after the first, so a gap of 2 keeps every piece open until the last one folds.
+
+The pieces of one pulse reach the classifier before they join, each with its own merged values. Their starts lie within one sample period of each other, so once one piece is counted the others are coincident with it whenever ``PRI_MIN`` is at least 2 sample periods, and the pulse is counted once.
+
+The merge keeps its stages and the alert path its 9 cycles: one into the top's input register, two for arbitration with the comparison against every open merged pulse and for the fold, three in the classifier, one to the alert register and two to the east output register. The fold stage rebuilds the comparison of the merged pulse that the previous fold rewrote from the previous descriptor and the merged pulses it joined, so descriptors in consecutive cycles fold as if they came apart. Synthesis gives 31,560 cells at the top against 27,580 in C0 (556 more registers in the merge and 24 in the classifier, which keeps the counted marks of each merged pulse), 7,006 against 6,454 um\ :sup:`2`. Its estimate leaves 3.4 ps on the comparison against eight merged pulses and 1.5 ps on the classifier's worst path, so the margin is judged on the routed layout.
+
+AXI write data with a read address
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An idle slave raises all three readies, so it could take W and AR at one edge. The held AR then kept AW out, and the held W kept the read from starting. In F0 ``awready`` also rises while AR is held, as long as W is held too, which is the rule that ``wready`` already followed for a held AW. Whichever of AW and W comes with AR, the slave completes the write and then serves the read (interface specification, section AXI4-Lite).
+
+CNT_MERGED clear that meets a close
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counter applies a clear before the close of the same cycle, but the history write address and the interval search's count of records to pair took the state from before the clear. In F0 the record of that cycle goes to address 0, it queues no difference, and the search counts it as the one record available, so the next record pairs with it. A clear also empties the start queue, because a start queued before it would read addresses that records after the clear overwrite (interface specification, sections Top registers and Interval search).
+
+Layout
+~~~~~~
+
+The merge's added state is far beyond a functional ECO, so the top is laid out again by the flow's own stages from the corrected RTL, with B0's constraints from the floorplan on, around E0's partition views. Its RTL, model and cases are C0's copy with ``eco/f0.patch`` applied, under ``build/f0``. The F0 top holds no spare groups and no threshold swaps, since neither stage was run on it, and it is signed off with B0's limits. ``make f0`` builds it, with its views, GDS and picture.
+
 Sizing
 ------
 
