@@ -225,7 +225,7 @@ SIGNOFF_CHECKS := check-clock-slew check-clock-slew-bad checks checks-b0 check-s
 	test-classify test-classify-a0 test-histogram-wrap test-histogram-wrap-a0 test-merged-count test-merged-count-a0 \
 	checks-d0 equiv-d0 equiv-d0-bad check-scan-d0 check-xreset-d0 leakage-d0 timer-difference checks-e0 equiv-e0 equiv-e0-bad \
 	check-scan-e0 check-xreset-e0 checks-f0 equiv-f0 equiv-f0-bad check-scan-f0 check-xreset-f0 test-model-f0 \
-	test-classify-f0 test-merge-order test-merge-order-c0 test-axi-order test-axi-order-c0 test-merged-clear test-merged-clear-c0
+	test-classify-f0 test-histogram-wrap-f0 test-merged-count-f0 test-merge-order test-merge-order-c0 test-axi-order test-axi-order-c0 test-merged-clear test-merged-clear-c0
 .PHONY: signoff signoff-runs signoff-checks
 signoff:
 	@mkdir -p build/signoff

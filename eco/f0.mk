@@ -133,3 +133,10 @@ test-merged-clear: $(F0_SOURCE)/patched.stamp $(SCAN_CELLS)
 	$(call wrap_test,merged_clear,MERGED_CLEAR_FILES,merged_clear_tb,$(F0_SOURCE)/rtl,f0)
 test-merged-clear-c0: $(C0_SOURCE)/patched.stamp $(SCAN_CELLS)
 	$(call wrap_test,merged_clear,MERGED_CLEAR_FILES,merged_clear_tb,$(C0_SOURCE)/rtl,c0)
+
+# C0's two wrap tests on F0's RTL, whose interval search and counter F0 changes around a clear
+.PHONY: test-histogram-wrap-f0 test-merged-count-f0
+test-histogram-wrap-f0: $(F0_SOURCE)/patched.stamp
+	$(call wrap_test,histogram_wrap,HISTOGRAM_WRAP_FILES,histogram_wrap_tb,$(F0_SOURCE)/rtl,f0)
+test-merged-count-f0: $(F0_SOURCE)/patched.stamp $(SCAN_CELLS)
+	$(call wrap_test,merged_count,MERGED_COUNT_FILES,merged_count_tb,$(F0_SOURCE)/rtl,f0)

@@ -155,6 +155,7 @@ step "AXI write data with a read address on F0" make test-axi-order
 step "AXI write data with a read address on C0, a listed miss" listed_miss test-axi-order-c0 make test-axi-order-c0
 step "CNT_MERGED clear meeting a close on F0" make test-merged-clear
 step "CNT_MERGED clear meeting a close on C0, a listed miss" listed_miss test-merged-clear-c0 make test-merged-clear-c0
+step "C0's classifier and wrap tests on F0" make test-classify-f0 test-histogram-wrap-f0 test-merged-count-f0
 step "F0 layout" make f0
 step "F0 flow gate" make check-flow-cxd_top_f0
 step "F0 equivalence" make equiv-f0
