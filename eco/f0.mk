@@ -45,7 +45,20 @@ $(F0_TOP)/$(1).odb: $(F0_TOP)/$(1).stamp
 		$$(call layout,cxd_top,$(F0_TOP),$(1),$(F0_TOP)/netlist.v,constraints/cxd_top.func.b0.sdc)
 	@cat $(F0_TOP)/$(1).time
 endef
-$(eval $(call f0_stage_rules,floorplan,,$(F0_TOP)/netlist.v $(F0_INPUTS)))
+
+# The floorplan keeps every signal pin of E0's top, so that the chip's routing to the block stands.
+F0_PIN_SOURCE := $(BUILD)/cxd_top_e0/final.def
+$(F0_TOP)/floorplan.stamp: FORCE $(F0_TOP)/netlist.v $(F0_INPUTS) $(F0_PIN_SOURCE)
+	$(call stamp,$@,$(F0_TOP)/netlist.v $(F0_INPUTS) $(F0_PIN_SOURCE) flow/floorplan.tcl flow/keep_pins.tcl \
+		flow/settings/cxd_top.tcl $(FLOW_COMMON) $(F0_SDC))
+$(F0_TOP)/floorplan.odb: $(F0_TOP)/floorplan.stamp
+	@echo "layout: cxd_top F0 floorplan"
+	@FLOW_PARTITION_VIEWS=$(F0_PARTITION)/views \
+		$(call layout,cxd_top,$(F0_TOP),floorplan,$(F0_TOP)/netlist.v,constraints/cxd_top.func.b0.sdc)
+	@cat $(F0_TOP)/floorplan.time
+	@FLOW_PARTITION_VIEWS=$(F0_PARTITION)/views FLOW_PIN_SOURCE=$(F0_PIN_SOURCE) \
+		$(call layout_script,cxd_top,$(F0_TOP),flow/keep_pins.tcl,keep_pins,$(F0_TOP)/netlist.v,constraints/cxd_top.func.b0.sdc)
+	@grep "^floorplan: .* pins kept" $(F0_TOP)/keep_pins.log
 $(eval $(call f0_stage_rules,taps,floorplan))
 $(eval $(call f0_stage_rules,grid,taps))
 $(eval $(call f0_stage_rules,scan,grid))
