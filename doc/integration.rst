@@ -384,6 +384,27 @@ Take E0's views together from ``build/handoff/E0``. Each level's folder holds th
 
 A metal-only fix on E0 follows section Metal-only fix with the same spare lists. The spares keep D0's masters, so their delays and the reach of 17.5 um are unchanged. E0's paths carry less slack than D0's, since the swaps spent it down to a guard of 10 ps in the partition and 15 ps at the top, so read the slack through the changed cells on E0's own views, with sign-off's timing, before choosing a spare.
 
+Revision F0
+-----------
+
+F0 corrects three functional faults of the top (erratum below) and lays the top out again from the corrected RTL, with B0's targets from the start. Its partition is E0's, unchanged. The top keeps E0's outline, pins, pin order, floorplan, macros and constraints, and every signal pin has E0's shape and place. Its cells, clock tree, scan chains and wires are new, and it holds no spare groups and no threshold swaps, since neither stage was run on it (plan, section Revision F0). From E0, F0 differs in these views:
+
+* the top's ``final.gds``, ``final.v``, ``final.spef`` and Liberty views, and the top's LEF in its obstructions, with the same size and pins;
+* nothing in the pin order or constraints, and nothing of the partition, whose views, spare list and swap list are E0's.
+
+Software sees three changes. A pulse over neighbouring subchannels gives one merged pulse in every arrival order, under the conditions that the interface states (section Merge), the slave completes a write whose W came with a read's AR and then serves the read (section AXI4-Lite), and a clear of ``CNT_MERGED`` that meets a close writes that record at address 0 and pairs it first (sections Top registers and Interval search). For the merge's claim, keep ``MERGE_GAP`` at 2 sample periods or more, and ``PRI_MIN`` at 2 or more so that a wide pulse is counted once.
+
+Take F0's views from ``build/handoff/F0``. A metal-only fix at F0's top has no spare cells to draw on, so it needs a base-layer revision, while the partition keeps E0's spares.
+
+Erratum of A0 to E0
+~~~~~~~~~~~~~~~~~~~
+
+Every revision before F0 has these three faults at the top:
+
+* A pulse over more than eight neighbouring subchannels can arrive at the merge as five or more pieces with no neighbour among them, depending on where its end falls against each segment's sample slots. The fifth piece forces a close by need, and the pulse leaves as several records, several MERGED events with partial masks and as many counts in ``CNT_MERGED``, and the interval search spends ``PRI_DEPTH`` on differences of 0 between them. Software can join MERGED events whose intervals overlap or touch, and a ``PRI_MIN`` above 1 keeps the classifier from counting the pieces twice.
+* The AXI slave hangs if it takes W and AR at the same edge, until ``cfg_rst_n``. Offer AW no later than W, or hold AR back while a write's W waits for its AW.
+* A clear of ``CNT_MERGED`` that meets a close writes that record at the address from before the clear and pairs it with records from before it, and the next record does not pair with it. Clear ``CNT_MERGED`` only while no merged pulse is open, that is with every partition's pulse detector off and at least ``MERGE_GAP`` plus 2 sample periods after it was turned off.
+
 Which revision to take
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1089,7 +1089,7 @@ F0 keeps eight open merged pulses. No two pieces of one pulse that are open at t
 
 The pieces of one pulse reach the classifier before they join, each with its own merged values. Their starts lie within one sample period of each other, so once one piece is counted the others are coincident with it whenever ``PRI_MIN`` is at least 2 sample periods, and the pulse is counted once.
 
-The merge keeps its stages and the alert path its 9 cycles: one into the top's input register, two for arbitration with the comparison against every open merged pulse and for the fold, three in the classifier, one to the alert register and two to the east output register. The fold stage rebuilds the comparison of the merged pulse that the previous fold rewrote from the previous descriptor and the merged pulses it joined, so descriptors in consecutive cycles fold as if they came apart. Synthesis gives 31,560 cells at the top against 27,580 in C0 (556 more registers in the merge and 24 in the classifier, which keeps the counted marks of each merged pulse), 7,006 against 6,454 um\ :sup:`2`. Its estimate leaves 3.4 ps on the comparison against eight merged pulses and 1.5 ps on the classifier's worst path, so the margin is judged on the routed layout.
+The merge keeps its stages and the alert path its 9 cycles: one into the top's input register, two for arbitration with the comparison against every open merged pulse and for the fold, three in the classifier, one to the alert register and two to the east output register. The fold stage rebuilds the comparison of the merged pulse that the previous fold rewrote from the previous descriptor and the merged pulses it joined, so descriptors in consecutive cycles fold as if they came apart. Synthesis of F0's top gives 31,708 cells, 9,926 of them registers, and 7,029 um\ :sup:`2`, against C0's 27,580 cells, 9,346 registers and 6,454 um\ :sup:`2`. The merge takes 556 of the added registers and the classifier, which keeps the counted marks of each merged pulse, 24. Synthesis estimates 14 ps to spare at the clock, on a path from a merged pulse's end to the registered comparison, so the margin is judged on the routed layout.
 
 AXI write data with a read address
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1104,7 +1104,11 @@ The counter applies a clear before the close of the same cycle, but the history 
 Layout
 ~~~~~~
 
-The merge's added state is far beyond a functional ECO, so the top is laid out again by the flow's own stages from the corrected RTL, with B0's constraints from the floorplan on, around E0's partition views. Its RTL, model and cases are C0's copy with ``eco/f0.patch`` applied, under ``build/f0``. The F0 top holds no spare groups and no threshold swaps, since neither stage was run on it, and it is signed off with B0's limits. ``make f0`` builds it, with its views, GDS and picture.
+The merge's added state is far beyond a functional ECO, so the top is laid out again by the flow's own stages from the corrected RTL, with B0's constraints from the floorplan on, around E0's partition views. Its RTL, model and cases are C0's copy with ``eco/f0.patch`` applied, under ``build/f0``. The floorplan takes every signal pin from E0's top, shape and place, so that the pin order and the chip's routing to the block stand.
+
+The flow closes the top's port paths against the mean clock arrival at the top's own registers, while flat timing across the levels reads them against the mean over the whole block, whose partitions' registers are clocked later. On the first routed F0 top, flat timing read the hold of the alert outputs at -15.4 ps at FF and the setup from ``dfs_ready`` at -3.2 ps at SS, where the top alone read +7.8 and +6.1 ps. A0 met the same difference by B0's ECO, which asks the hold of the top's ``core_clk`` outputs 40 ps further. F0's last stage (``eco/f0.tcl``) is that ECO on F0's routed top, with the setup from ``evt_ready`` and ``dfs_ready`` asked 15 ps further as well. B0's ECO alone left the ``dfs_ready`` path at -1.9 ps flat, and with the setup ask flat timing reads +4.4 ps at SS and hold +4.65 ps at FF.
+
+The F0 top holds no spare groups and no threshold swaps, since neither stage was run on it, and it is signed off with B0's limits. ``make f0`` builds it, with its views, GDS and picture.
 
 Sizing
 ------

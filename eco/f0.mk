@@ -4,8 +4,10 @@
 # write whose W came with a read's AR, and a CNT_MERGED clear that meets a close. Its RTL, model and cases are
 # C0's copy with eco/f0.patch applied, under build/f0. The merge needs more state than a functional ECO can
 # add, so the top is laid out again from that RTL by the flow's own stages, under B0's constraints from the
-# start, around E0's partition, whose RTL is unchanged.
+# start, around E0's partition, whose RTL is unchanged. A port ECO on the routed layout, B0's with a further
+# ask on the east inputs, gives F0.
 F0_RTL := $(patsubst rtl/%,$(F0_SOURCE)/rtl/%,$(RTL))
+F0_BASE := $(BUILD)/cxd_top_f0_base
 F0_TOP := $(BUILD)/cxd_top_f0
 F0_PARTITION := $(BUILD)/cxd_seg_e0
 F0_INPUTS := $(F0_PARTITION)/views/cxd_seg.lef $(foreach corner,$(CORNERS),$(F0_PARTITION)/views/cxd_seg_$(corner).lib)
@@ -27,38 +29,38 @@ $(F0_SOURCE)/patched.stamp: $(C0_SOURCE)/patched.stamp eco/f0.patch
 $(F0_RTL) $(F0_SOURCE)/design.json: $(F0_SOURCE)/patched.stamp ;
 
 # synthesis of the patched top
-$(F0_TOP)/synth.stamp: FORCE $(F0_SOURCE)/patched.stamp
+$(F0_BASE)/synth.stamp: FORCE $(F0_SOURCE)/patched.stamp
 	$(call stamp,$@,tools/synth.tcl $(FLOW_COMMON) $(SDC_cxd_top) $(F0_RTL))
-$(F0_TOP)/netlist.v: $(F0_TOP)/synth.stamp
+$(F0_BASE)/netlist.v: $(F0_BASE)/synth.stamp
 	@echo "synthesis: cxd_top F0"
-	@$(call synthesize,cxd_top,$(F0_TOP),constraints/cxd_top.func.sdc,$(F0_RTL))
-	@cat $(F0_TOP)/synth.time
+	@$(call synthesize,cxd_top,$(F0_BASE),constraints/cxd_top.func.sdc,$(F0_RTL))
+	@cat $(F0_BASE)/synth.time
 
 # layout stages, each from the database of the one before, with E0's partition views
 # $(call f0_stage_rules,STAGE,PREVIOUS_STAGE,OTHER_INPUTS)
 define f0_stage_rules
-$(F0_TOP)/$(1).stamp: FORCE $(if $(2),$(F0_TOP)/$(2).odb) $(3)
-	$$(call stamp,$$@,$(if $(2),$(F0_TOP)/$(2).odb) $(3) flow/$(1).tcl flow/settings/cxd_top.tcl $(FLOW_COMMON) $(F0_SDC))
-$(F0_TOP)/$(1).odb: $(F0_TOP)/$(1).stamp
+$(F0_BASE)/$(1).stamp: FORCE $(if $(2),$(F0_BASE)/$(2).odb) $(3)
+	$$(call stamp,$$@,$(if $(2),$(F0_BASE)/$(2).odb) $(3) flow/$(1).tcl flow/settings/cxd_top.tcl $(FLOW_COMMON) $(F0_SDC))
+$(F0_BASE)/$(1).odb: $(F0_BASE)/$(1).stamp
 	@echo "layout: cxd_top F0 $(1)"
 	@FLOW_PREVIOUS=$(2) FLOW_PARTITION_VIEWS=$(F0_PARTITION)/views \
-		$$(call layout,cxd_top,$(F0_TOP),$(1),$(F0_TOP)/netlist.v,constraints/cxd_top.func.b0.sdc)
-	@cat $(F0_TOP)/$(1).time
+		$$(call layout,cxd_top,$(F0_BASE),$(1),$(F0_BASE)/netlist.v,constraints/cxd_top.func.b0.sdc)
+	@cat $(F0_BASE)/$(1).time
 endef
 
 # The floorplan keeps every signal pin of E0's top, so that the chip's routing to the block stands.
 F0_PIN_SOURCE := $(BUILD)/cxd_top_e0/final.def
-$(F0_TOP)/floorplan.stamp: FORCE $(F0_TOP)/netlist.v $(F0_INPUTS) $(F0_PIN_SOURCE)
-	$(call stamp,$@,$(F0_TOP)/netlist.v $(F0_INPUTS) $(F0_PIN_SOURCE) flow/floorplan.tcl flow/keep_pins.tcl \
+$(F0_BASE)/floorplan.stamp: FORCE $(F0_BASE)/netlist.v $(F0_INPUTS) $(F0_PIN_SOURCE)
+	$(call stamp,$@,$(F0_BASE)/netlist.v $(F0_INPUTS) $(F0_PIN_SOURCE) flow/floorplan.tcl flow/keep_pins.tcl \
 		flow/settings/cxd_top.tcl $(FLOW_COMMON) $(F0_SDC))
-$(F0_TOP)/floorplan.odb: $(F0_TOP)/floorplan.stamp
+$(F0_BASE)/floorplan.odb: $(F0_BASE)/floorplan.stamp
 	@echo "layout: cxd_top F0 floorplan"
 	@FLOW_PARTITION_VIEWS=$(F0_PARTITION)/views \
-		$(call layout,cxd_top,$(F0_TOP),floorplan,$(F0_TOP)/netlist.v,constraints/cxd_top.func.b0.sdc)
-	@cat $(F0_TOP)/floorplan.time
+		$(call layout,cxd_top,$(F0_BASE),floorplan,$(F0_BASE)/netlist.v,constraints/cxd_top.func.b0.sdc)
+	@cat $(F0_BASE)/floorplan.time
 	@FLOW_PARTITION_VIEWS=$(F0_PARTITION)/views FLOW_PIN_SOURCE=$(F0_PIN_SOURCE) \
-		$(call layout_script,cxd_top,$(F0_TOP),flow/keep_pins.tcl,keep_pins,$(F0_TOP)/netlist.v,constraints/cxd_top.func.b0.sdc)
-	@grep "^floorplan: .* pins kept" $(F0_TOP)/keep_pins.log
+		$(call layout_script,cxd_top,$(F0_BASE),flow/keep_pins.tcl,keep_pins,$(F0_BASE)/netlist.v,constraints/cxd_top.func.b0.sdc)
+	@grep "^floorplan: .* pins kept" $(F0_BASE)/keep_pins.log
 $(eval $(call f0_stage_rules,taps,floorplan))
 $(eval $(call f0_stage_rules,grid,taps))
 $(eval $(call f0_stage_rules,scan,grid))
@@ -67,7 +69,19 @@ $(eval $(call f0_stage_rules,stitch,place,$(BUILD)/cxd_seg/chains.txt flow/stitc
 $(eval $(call f0_stage_rules,cts,stitch))
 $(eval $(call f0_stage_rules,route,cts))
 $(eval $(call f0_stage_rules,finish,route))
-$(F0_TOP)/stitch.v $(F0_TOP)/chains.txt: $(F0_TOP)/stitch.odb ;
+$(F0_BASE)/stitch.v $(F0_BASE)/chains.txt: $(F0_BASE)/stitch.odb ;
+
+# the port ECO on the routed layout
+# The flow closes the port paths against the top's own mean clock arrival, while flat timing reads them
+# against that of the whole block, as at A0, so the ECO asks the hold of the top's core_clk outputs and the
+# setup from the east inputs further.
+$(F0_TOP)/eco.stamp: FORCE $(F0_BASE)/finish.odb $(F0_INPUTS)
+	$(call stamp,$@,$(F0_BASE)/finish.odb $(F0_INPUTS) eco/f0.tcl flow/settings/cxd_top.tcl $(FLOW_COMMON) $(F0_SDC))
+$(F0_TOP)/finish.odb: $(F0_TOP)/eco.stamp
+	@echo "layout: cxd_top F0 ECO"
+	@FLOW_START=$(F0_BASE) FLOW_PARTITION_VIEWS=$(F0_PARTITION)/views \
+		$(call layout_script,cxd_top,$(F0_TOP),eco/f0.tcl,eco,$(F0_BASE)/netlist.v,constraints/cxd_top.func.b0.sdc)
+	@cat $(F0_TOP)/eco.time
 $(F0_TOP)/final.def $(F0_TOP)/final.v $(F0_TOP)/final.spef: $(F0_TOP)/finish.odb ;
 
 # views of the F0 top, one session a corner
@@ -79,7 +93,7 @@ $(VIEWS_cxd_top_f0) &: $(F0_TOP)/views.stamp
 		echo "layout: cxd_top F0 views $$corner"; \
 		export FLOW_CORNER=$$corner; \
 		FLOW_PARTITION_VIEWS=$(F0_PARTITION)/views \
-			$(call layout,cxd_top,$(F0_TOP),views,$(F0_TOP)/netlist.v,constraints/cxd_top.func.b0.sdc); \
+			$(call layout,cxd_top,$(F0_TOP),views,$(F0_BASE)/netlist.v,constraints/cxd_top.func.b0.sdc); \
 		cat $(F0_TOP)/views.time; \
 	done
 
@@ -101,15 +115,16 @@ $(F0_TOP)/final.png: $(F0_TOP)/final.def flow/image.tcl $(F0_PARTITION)/views/cx
 $(BUILD)/cxd_seg_f0:
 	@ln -sfn cxd_seg_e0 $@
 
-.PHONY: f0 f0-source synth-cxd_top_f0 route-cxd_top_f0 early-cxd_top_f0
+.PHONY: f0 f0-source synth-cxd_top_f0 route-cxd_top_f0 eco-cxd_top_f0 early-cxd_top_f0 images-f0
 f0: gds-cxd_top_f0 $(F0_TOP)/final.png $(VIEWS_cxd_top_f0) | $(BUILD)/cxd_seg_f0
 f0-source: $(F0_SOURCE)/patched.stamp
-synth-cxd_top_f0: $(F0_TOP)/netlist.v
-route-cxd_top_f0: $(F0_TOP)/finish.odb
+synth-cxd_top_f0: $(F0_BASE)/netlist.v
+route-cxd_top_f0: $(F0_BASE)/finish.odb
+eco-cxd_top_f0: $(F0_TOP)/finish.odb
 
 # sign-off's early checks on the placed F0 top
-early-cxd_top_f0: $(F0_TOP)/place.odb $(F0_SOURCE)/patched.stamp
-	signoff run signoff/cxd_top_f0.toml --early $(F0_TOP)/place.def
+early-cxd_top_f0: $(F0_BASE)/place.odb $(F0_SOURCE)/patched.stamp
+	signoff run signoff/cxd_top_f0.toml --early $(F0_BASE)/place.def
 
 # The model's self-test with the F0 rules, which also regenerates every case's outputs in the copy.
 .PHONY: test-model-f0
@@ -153,3 +168,9 @@ test-histogram-wrap-f0: $(F0_SOURCE)/patched.stamp
 	$(call wrap_test,histogram_wrap,HISTOGRAM_WRAP_FILES,histogram_wrap_tb,$(F0_SOURCE)/rtl,f0)
 test-merged-count-f0: $(F0_SOURCE)/patched.stamp $(SCAN_CELLS)
 	$(call wrap_test,merged_count,MERGED_COUNT_FILES,merged_count_tb,$(F0_SOURCE)/rtl,f0)
+
+# the F0 top's picture for the documents
+images-f0: doc/images/cxd_top_f0.png
+doc/images/cxd_top_f0.png: $(F0_TOP)/final.png
+	@mkdir -p doc/images
+	@cp $< $@

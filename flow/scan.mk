@@ -77,9 +77,9 @@ check-scan-e0: $(SCAN_CELLS) $(foreach level,cxd_seg cxd_top,$(BUILD)/$(level)_e
 # F0 lays its top out again with chains of its own, around E0's partition, so the F0 top's chain order drives
 # the shift through the routed F0 top and E0 partition netlists.
 .PHONY: check-scan-f0
-check-scan-f0: $(SCAN_CELLS) $(BUILD)/cxd_top_f0/final.v $(BUILD)/cxd_top_f0/chains.txt $(BUILD)/cxd_seg_e0/final.v
+check-scan-f0: $(SCAN_CELLS) $(BUILD)/cxd_top_f0/final.v $(BUILD)/cxd_top_f0_base/chains.txt $(BUILD)/cxd_seg_e0/final.v
 	@echo "check-scan-f0: cxd_top F0 with the E0 partition"
-	@if $(call scan_shift,cxd_top,$(BUILD)/cxd_top_f0/chains.txt,$(SCAN_BUILD)/cxd_top_f0,$(BUILD)/cxd_top_f0/final.v $(BUILD)/cxd_seg_e0/final.v); then \
+	@if $(call scan_shift,cxd_top,$(BUILD)/cxd_top_f0_base/chains.txt,$(SCAN_BUILD)/cxd_top_f0,$(BUILD)/cxd_top_f0/final.v $(BUILD)/cxd_seg_e0/final.v); then \
 		echo "check-scan-f0: PASS, every chain of the F0 top and its partitions shifts as its chain order predicts"; \
 	else \
 		echo "check-scan-f0: FAIL in cxd_top"; exit 1; \

@@ -178,7 +178,7 @@ step "four-state reset refuses a missing reset" make check-xreset-bad
 # judge constraints and taps on the placed layouts
 step "early cxd_seg" signoff_step build/ci/early_seg signoff/cxd_seg.toml --early build/flow/cxd_seg/place.def
 step "early cxd_top" signoff_step build/ci/early_top signoff/cxd_top.toml --early build/flow/cxd_top/place.def
-step "early cxd_top_f0" signoff_step build/ci/early_top_f0 signoff/cxd_top_f0.toml --early build/flow/cxd_top_f0/place.def
+step "early cxd_top_f0" signoff_step build/ci/early_top_f0 signoff/cxd_top_f0.toml --early build/flow/cxd_top_f0_base/place.def
 
 # judge the runs in the background
 step "function cxd_seg" judge_background build/ci/function_seg

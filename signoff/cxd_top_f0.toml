@@ -8,7 +8,7 @@ f0 = "build/flow/cxd_top_f0"
 
 [files]
 # F0's patched RTL and its own synthesis
-synth = "$f0/netlist.v"
+synth = "build/flow/cxd_top_f0_base/netlist.v"
 def = "$f0/final.def"
 gds = "$f0/final.gds"
 
