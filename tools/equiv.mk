@@ -143,18 +143,18 @@ equiv-e0-bad: $(BUILD)/cxd_seg_e0/final.v
 	$(call equiv_run,cxd_seg,$$work,-mutate -synthesis $(BUILD)/cxd_seg,cxd_seg_e0); \
 	$(call equiv_refuse,$@)
 
-# F0: the top laid out again from the patched RTL, against that RTL with the hints of its own synthesis. The
+# F0: the top laid out again from the patched RTL, after its ECO, against that RTL with the hints of its own synthesis. The
 # bad input is the same netlist with one AND2 of the logic turned into an OR2. At C0's top the checker ended
 # without an answer on such a change (exit 2), which fails equiv-f0 as well, so either refusal counts here.
 .PHONY: equiv-f0 equiv-f0-bad
 equiv-f0: $(F0_SOURCE)/patched.stamp $(BUILD)/cxd_top_f0/final.v
 	@work=$(call equiv_folder,cxd_top_f0); \
-	$(call equiv_run,cxd_top,$$work,,cxd_top_f0,$(F0_RTL)); \
+	$(call equiv_run,cxd_top,$$work,-synthesis $(BUILD)/cxd_top_f0_base,cxd_top_f0,$(F0_RTL)); \
 	$(call equiv_verdict,$@,cxd_top,$$work)
 
 equiv-f0-bad: $(F0_SOURCE)/patched.stamp $(BUILD)/cxd_top_f0/final.v
 	@work=$(call equiv_folder,bad_f0); \
-	$(call equiv_run,cxd_top,$$work,-mutate,cxd_top_f0,$(F0_RTL)); \
+	$(call equiv_run,cxd_top,$$work,-mutate -synthesis $(BUILD)/cxd_top_f0_base,cxd_top_f0,$(F0_RTL)); \
 	case $$status in \
 	1) echo "$@: PASS, eqcheck refused the changed netlist with a difference" ;; \
 	2) echo "$@: PASS, eqcheck gave no proof of the changed netlist (exit 2), so equiv-f0 fails on it" ;; \
