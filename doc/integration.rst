@@ -251,7 +251,7 @@ These shares are A0's, and B0's whole runs (runs r09 and r10) measured the same 
 Hand-off views
 --------------
 
-``make handoff`` gathers each level's views of A0 into ``build/handoff/A0/LEVEL``, from the routed layouts in ``build/flow/LEVEL``, and those of B0 into ``build/handoff/B0/LEVEL``, from the ECO layouts in ``build/flow/LEVEL_b0``. The top's B0 views are written with the B0 partition's views. Those of C0 go to ``build/handoff/C0/LEVEL``: the top from ``build/flow/cxd_top_c0``, written with the B0 partition's views, and the partition, which is B0's, from ``build/flow/cxd_seg_b0``. Those of D0 go to ``build/handoff/D0/LEVEL`` from ``build/flow/LEVEL_d0``, the top's written with the D0 partition's views, and each D0 folder adds the level's spare list (section Revision D0). Those of E0 go to ``build/handoff/E0/LEVEL`` from ``build/flow/LEVEL_e0``, the top's written with the E0 partition's views, and each E0 folder adds the spare list, which is D0's, and the swap list (section Revision E0). Each folder holds:
+``make handoff`` gathers each level's views of A0 into ``build/handoff/A0/LEVEL``, from the routed layouts in ``build/flow/LEVEL``, and those of B0 into ``build/handoff/B0/LEVEL``, from the ECO layouts in ``build/flow/LEVEL_b0``. The top's B0 views are written with the B0 partition's views. Those of C0 go to ``build/handoff/C0/LEVEL``: the top from ``build/flow/cxd_top_c0``, written with the B0 partition's views, and the partition, which is B0's, from ``build/flow/cxd_seg_b0``. Those of D0 go to ``build/handoff/D0/LEVEL`` from ``build/flow/LEVEL_d0``, the top's written with the D0 partition's views, and each D0 folder adds the level's spare list (section Revision D0). Those of E0 go to ``build/handoff/E0/LEVEL`` from ``build/flow/LEVEL_e0``, the top's written with the E0 partition's views, and each E0 folder adds the spare list, which is D0's, and the swap list (section Revision E0). Those of F0 go to ``build/handoff/F0/LEVEL``: the top from ``build/flow/cxd_top_f0``, written with the E0 partition's views, and the partition, which is E0's, from ``build/flow/cxd_seg_e0`` with its spare and swap lists (section Revision F0). Each folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +270,7 @@ Hand-off views
    * - ``final.spef``
      - This level's parasitics only. For flat timing, read the partition's once for each of ``u_seg0`` to ``u_seg3``, as ``make check-flat-timing`` does.
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``asap7_margins.sdc``
-     - The level's clocks, port budgets and margins in each mode. B0, C0, D0 and E0 add ``LEVEL.func.b0.sdc``, ``LEVEL.shift.b0.sdc`` and ``asap7_b0.sdc``, which read the A0 files of the same folder.
+     - The level's clocks, port budgets and margins in each mode. B0 to F0 add ``LEVEL.func.b0.sdc``, ``LEVEL.shift.b0.sdc`` and ``asap7_b0.sdc``, which read the A0 files of the same folder.
    * - ``LEVEL.pins.csv``
      - Pin order (section Pin order).
 
@@ -408,11 +408,11 @@ Every revision before F0 has these three faults at the top:
 Which revision to take
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Take E0. It has C0's function, which corrects the three faults of A0 and B0 (section Erratum of A0 and B0), B0's hold and transition targets, D0's spare cells for a later metal-only fix, and standard-cell leakage at 44% of D0's at TT (51% in each partition, 29% at the top). It changes the same masks as D0, since C0 already changes every base layer. D0 and E0 are the revisions signed off at both levels, with their release runs passing (runs r17 and r19, README, table of targets).
+Take F0. It corrects the three faults of every earlier revision's top (section Erratum of A0 to E0) and has C0's other corrections, B0's hold and transition targets, E0's partition with its spare cells and threshold swaps, and E0's pins and pin order, so a chip floorplan made with E0 stands. E0's partition is signed off again in run r20, and F0's top passes every check of sign-off and of the project but the mutant bar (run r20, README, table of targets). Its top has no spare cells, and its standard cells leak as the flow leaves them, 229 uW at TT against E0's 51 uW, which raises the block's standard-cell leakage from 241 to 419 uW. F0's top is not signed off: it misses the mutant bar on its own draw (25 of 30 caught, 83.3% against 85%), with the same surviving mutants as A0's top, while every other check of sign-off and of the project passes.
 
-E0 has less setup slack than D0 (+10.0 ps in the partition and +2.7 ps at the top, against +25.6 and +10.8 ps), so a later metal-only fix has less to spend. One check of the swap stage is open: at the top the flow's timer reads up to 17.6 ps more setup slack than sign-off, over the 15 ps guard that the stage kept, on the pass-through bus's repeaters across the die. Sign-off's figures are the ones that count, and they pass, but time any later fix on E0 with sign-off's timing, not the flow's. Take D0 where setup margin matters more than leakage.
+Take E0 only where a chip has been built with it, and then apply the erratum's workarounds. E0 has less setup slack than D0 (+10.0 ps in the partition and +2.7 ps at the top, against +25.6 and +10.8 ps), and one check of its swap stage is open at the top: the flow's timer reads up to 17.6 ps more setup slack than sign-off, over the 15 ps guard that the stage kept, on the pass-through bus's repeaters across the die. Time any later fix on E0 with sign-off's timing, not the flow's.
 
-A0, B0 and C0 stay open on the top's mutant score at A0 and B0 and on the partition's B0 ``tool:`` rows, which C0 inherits. Take A0 or B0 only where a chip has been built with them, and then apply the erratum's workarounds.
+A0, B0 and C0 stay open on the top's mutant score at A0 and B0 and on the partition's B0 ``tool:`` rows, which C0 inherits. Take A0 or B0 only where a chip has been built with them, and then apply both errata's workarounds.
 
 Pin order
 ---------

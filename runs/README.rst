@@ -186,3 +186,12 @@ One row for each run that decided something. Each has a short record beside this
      - 0
      - 0
      - 12,386 (seg), 7,242 (top), E0
+   * - `r20 <r20_f0.rst>`_
+     - top, F0 (E0's partition signed off again)
+     - F0's top laid out again from the corrected RTL, port ECO, sign-off of the F0 top and of E0's partition
+     - +15.0 (top), F0; +10.0 (seg), E0
+     - 0
+     - +7.4 (top), +4.4 (seg), with 10 ps uncertainty
+     - 0
+     - 0
+     - 12,386 (seg), 8,058 (top), F0

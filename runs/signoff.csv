@@ -139,3 +139,19 @@ cxd_top_e0,setup_slack_ns,0.002732
 cxd_top_e0,synth_cells,27573
 cxd_top_e0,timed_endpoints,41328
 cxd_top_e0,wire_length_um,530253
+cxd_top_f0,bench_corr_lanes,20
+cxd_top_f0,bench_corr_refs_milli,7500
+cxd_top_f0,bench_cycles,146138
+cxd_top_f0,cell_area_um2,8058.13
+cxd_top_f0,core_area_um2,49123.1
+cxd_top_f0,corr_throughput,1
+cxd_top_f0,die_area_um2,164362
+cxd_top_f0,excepted_endpoints,80
+cxd_top_f0,exceptions,4
+cxd_top_f0,hold_slack_ns,0.007364
+cxd_top_f0,period_ns,0.6944
+cxd_top_f0,power_mw,191.322
+cxd_top_f0,setup_slack_ns,0.015029
+cxd_top_f0,synth_cells,31701
+cxd_top_f0,timed_endpoints,43822
+cxd_top_f0,wire_length_um,569322
