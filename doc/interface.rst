@@ -140,7 +140,7 @@ Top-level ports
 Sample input
 ~~~~~~~~~~~~
 
-Each segment is an ordinary valid/ready interface. A sample is transferred at a rising ``core_clk`` edge at which both ``smp_valid[k]`` and ``smp_ready[k]`` are high. The channelizer interleaves the four subchannels of a segment in the order 0, 1, 2, 3 and sends at most one sample of a segment in any 12 consecutive cycles. A sample that comes sooner waits in the segment's queue of 13 samples, and ``smp_ready`` is low while that queue is full. The subchannel tag is checked against the expected order. A sample whose tag is not the expected one is still processed under its own tag, the expected tag then follows it, and the partition's tag error counter and flag are set.
+Each segment is an ordinary valid/ready interface. A sample is transferred at a rising ``core_clk`` edge at which both ``smp_valid[k]`` and ``smp_ready[k]`` are high. The channelizer interleaves the four subchannels of a segment in the order 0, 1, 2, 3 and sends at most one sample of a segment in any 12 consecutive cycles. A sample that comes sooner waits in the segment's queue of 13 samples, and ``smp_ready`` is low while that queue is full. ``smp_ready`` is high while no sample waits, and once the queue is full it can stay low until the queue has room for four. The subchannel tag is checked against the expected order. A sample whose tag is not the expected one is still processed under its own tag, the expected tag then follows it, and the partition's tag error counter and flag are set.
 
 Events and alerts
 ~~~~~~~~~~~~~~~~~
@@ -206,7 +206,7 @@ DFS alert word
 AXI4-Lite
 ~~~~~~~~~
 
-The slave handles one access at a time. A write needs both the address and the data channel, and W may be accepted before AW. Once AW or W is held, no AR is accepted. While the slave is idle and holds no channel, it can accept AW, W and AR at the same edge, in any combination. A held AR blocks AW and W, except that the other half of a write whose AW or W was accepted at the same edge as AR is still accepted. The write is then served first, and the read after it. Only full-word writes are performed: a write with ``wstrb`` other than 0xF changes nothing and is answered SLVERR. ``awprot`` and ``arprot`` are not present. An address in 0xA000 to 0xFFFF is answered SLVERR (reads return 0). These two SLVERR cases are answered by the slave itself, so they complete during a core reset. Writes to read-only or unused addresses inside the map, and to the read-only RAM windows, change nothing and are answered OKAY. Bits [1:0] of an address are ignored.
+The slave handles one access at a time. A write needs both the address and the data channel, and W may be accepted before AW. Once AW or W is held, no AR is accepted. At an edge at which the slave is idle and holds no channel, it accepts every one of AW, W and AR that is offered. A held AR blocks AW and W, except that the other half of a write whose AW or W was accepted at the same edge as AR is still accepted. The write is then served first, and the read after it. Only full-word writes are performed: a write with ``wstrb`` other than 0xF changes nothing and is answered SLVERR. ``awprot`` and ``arprot`` are not present. An address in 0xA000 to 0xFFFF is answered SLVERR (reads return 0). These two SLVERR cases are answered by the slave itself, so they complete during a core reset. Writes to read-only or unused addresses inside the map, and to the read-only RAM windows, change nothing and are answered OKAY. Bits [1:0] of an address are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,7 @@ The reference model follows these rules exactly, and the testbench compares even
 Timebase
 ~~~~~~~~
 
-``ts_count`` counts sample periods of 48 ``core_clk`` cycles from core reset and wraps at 2\ :sup:`32`. It reaches every partition with the same delay. A raw sample is stamped with the ``ts_count`` seen by its partition in the cycle it leaves the intake queue. A sample taken at core edge *t*, at least 12 cycles after the previous sample of its segment, is stamped floor((*t* - *t*\ :sub:`0`) / 48), where *t*\ :sub:`0` is the first ``core_clk`` edge that samples ``core_rst_n`` high.
+``ts_count`` counts sample periods of 48 ``core_clk`` cycles from core reset and wraps at 2\ :sup:`32`. It reaches every partition with the same delay. A raw sample is stamped with the ``ts_count`` seen by its partition in the cycle it leaves the intake queue. A sample taken at core edge *t* is stamped floor((*u* - *t*\ :sub:`0`) / 48), where *u* is *t*, or the *u* of the segment's previous sample plus 12 where that is later, and *t*\ :sub:`0` is the first ``core_clk`` edge that samples ``core_rst_n`` high.
 
 Intake and envelope
 ~~~~~~~~~~~~~~~~~~~
