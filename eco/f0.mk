@@ -14,8 +14,9 @@ F0_INPUTS := $(F0_PARTITION)/views/cxd_seg.lef $(foreach corner,$(CORNERS),$(F0_
 F0_SDC := $(call B0_SDC,cxd_top)
 
 # copy C0's sources and apply the patch
-# The sign-off configuration of F0 reads design.json with its RTL and cases taken from the copy.
-$(F0_SOURCE)/patched.stamp: $(C0_SOURCE)/patched.stamp eco/f0.patch
+# The sign-off configuration of F0 reads design.json with its RTL and cases taken from the copy, and its bench
+# adds the run that counts a pattern once the timestamp is past 2^14.
+$(F0_SOURCE)/patched.stamp: $(C0_SOURCE)/patched.stamp eco/f0.patch eco/f0.mk
 	@echo "f0: applying eco/f0.patch to a copy of C0's sources in $(F0_SOURCE)"
 	@rm -rf $(F0_SOURCE)/rtl $(F0_SOURCE)/model $(F0_SOURCE)/tests
 	@mkdir -p $(F0_SOURCE)
@@ -24,6 +25,7 @@ $(F0_SOURCE)/patched.stamp: $(C0_SOURCE)/patched.stamp eco/f0.patch
 	@/usr/bin/python3 -c 'import json; d = json.load(open("design.json")); \
 		d["files"] = [f.replace("rtl/", "$(F0_SOURCE)/rtl/", 1) for f in d["files"]]; \
 		d["bench"]["data"] = ["$(F0_SOURCE)/tests/cases"]; \
+		d["bench"]["plusargs"].append("+test=late_start"); \
 		json.dump(d, open("$(F0_SOURCE)/design.json", "w"), indent=1)'
 	@touch $@
 $(F0_RTL) $(F0_SOURCE)/design.json: $(F0_SOURCE)/patched.stamp ;

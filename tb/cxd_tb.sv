@@ -2772,6 +2772,61 @@ module cxd_tb;
     stop_samples();
   endtask
 
+  // ---------------------------------------------------------------- late start
+  // A pattern counted once ts_count is past 2^14, so that every start that it keeps has bit 14 set. The
+  // channel stays silent and thru_clk stands still while the timebase gets there.
+  task automatic run_late_start();
+    logic [31:0] stamp;
+    logic [31:0] alerts_before;
+    logic [63:0] alert;
+    int alerts_seen;
+
+    watchdog_cycles = 900000;
+    power_up(64, 16, 16);
+    quiet_correlator();
+    for (int seg = 0; seg < 4; seg++) reg_write(seg_address(seg, 'h008), 32'h0600);
+    reg_write(16'h0004, 32'h1F);
+    reg_write(16'h0048, 32'h0);
+    reg_write(16'h0050, 32'hFFFF_0000);
+    reg_write(16'h0054, 32'h0018_0010);
+    reg_write(16'h0058, 32'h8000_0003);
+
+    // wait for the timestamp to pass 2^14
+    reg_read(16'h0008, stamp);
+    $display("late start: TIMESTAMP %0d at cycle %0d, waiting for 16392", stamp, core_cycle);
+    if (stamp < 32'd16392) wait_core(48 * (16392 - int'(stamp)));
+    reg_read(16'h0008, stamp);
+    $display("late start: TIMESTAMP %0d at cycle %0d", stamp, core_cycle);
+    if (stamp < 32'd16384 || stamp > 32'd16400) error($sformatf("TIMESTAMP %0d after the wait", stamp));
+
+    // three pulses 20 sample periods apart in subchannel 5
+    u_samples.flush_request = 1;
+    wait_core(4);
+    start_random(0);
+    wait_core(48 * 4);
+    reg_read(16'h0020, alerts_before);
+    alerts_seen = u_sink.dfs_taken;
+    wait_period_start();
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      schedule_pulse(5, 4, 600);
+      wait_core(48 * 20);
+    end
+    wait_core(48 * (int'(merge_gap) + 6));
+
+    // one alert of pattern 1 from the third start
+    reg_expect(16'h0020, alerts_before + 1, "CNT_ALERT after three pulses of pattern 1");
+    reg_expect(16'h005C, 32'h0, "pattern 1 count after its alert");
+    if (u_sink.dfs_taken - alerts_seen != 1) begin
+      error($sformatf("%0d alerts for three pulses of pattern 1", u_sink.dfs_taken - alerts_seen));
+    end else begin
+      alert = u_sink.dfs_words[alerts_seen];
+      $display("late start: alert %016h, start %0d", alert, alert[39:8]);
+      if (alert[59:58] != 2'd1 || alert[55:40] != 16'h0020 || alert[39:8] < stamp + 32'd40 || alert[39:8] > stamp + 32'd80)
+        error($sformatf("alert %016h: expected pattern 1, mask 0x0020 and a start 40 to 80 after %0d", alert, stamp));
+    end
+    stop_samples();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
@@ -2819,6 +2874,11 @@ module cxd_tb;
         thru_wanted = 0;
         thru_on = 0;
         run_histogram();
+      end
+      "late_start": begin
+        thru_wanted = 0;
+        thru_on = 0;
+        run_late_start();
       end
       default: begin
         string name;
