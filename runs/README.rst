@@ -195,3 +195,12 @@ One row for each run that decided something. Each has a short record beside this
      - 0
      - 0
      - 12,386 (seg), 8,058 (top), F0
+   * - `r21 <r21_f0_mutants.rst>`_
+     - top, F0 (E0's partition signed off again)
+     - testbench run ``late_start``, F0's mutant draw again (26 of 30), release run of F0's top and clean ``make signoff`` of F0's two levels
+     - +15.0 (top), F0; +10.0 (seg), E0
+     - 0
+     - +7.4 (top), +4.4 (seg), with 10 ps uncertainty
+     - 0
+     - 0
+     - 12,386 (seg), 8,058 (top), F0
