@@ -408,7 +408,7 @@ Every revision before F0 has these three faults at the top:
 Which revision to take
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Take F0. It corrects the three faults of every earlier revision's top (section Erratum of A0 to E0) and has C0's other corrections, B0's hold and transition targets, E0's partition with its spare cells and threshold swaps, and E0's pins and pin order, so a chip floorplan made with E0 stands. E0's partition is signed off again in run r20, and F0's top passes every check of sign-off and of the project but the mutant bar (run r20, README, table of targets). Its top has no spare cells, and its standard cells leak as the flow leaves them, 229 uW at TT against E0's 51 uW, which raises the block's standard-cell leakage from 241 to 419 uW. F0's top is not signed off: it misses the mutant bar on its own draw (25 of 30 caught, 83.3% against 85%), with the same surviving mutants as A0's top, while every other check of sign-off and of the project passes.
+Take F0. It corrects the three faults of every earlier revision's top (section Erratum of A0 to E0) and has C0's other corrections, B0's hold and transition targets, E0's partition with its spare cells and threshold swaps, and E0's pins and pin order, so a chip floorplan made with E0 stands. F0 is signed off at both levels, E0's partition and F0's top (run r21, README, table of targets). Its top has no spare cells, and its standard cells leak as the flow leaves them, 229 uW at TT against E0's 51 uW, which raises the block's standard-cell leakage from 241 to 419 uW.
 
 Take E0 only where a chip has been built with it, and then apply the erratum's workarounds. E0 has less setup slack than D0 (+10.0 ps in the partition and +2.7 ps at the top, against +25.6 and +10.8 ps), and one check of its swap stage is open at the top: the flow's timer reads up to 17.6 ps more setup slack than sign-off, over the 15 ps guard that the stage kept, on the pass-through bus's repeaters across the die. Time any later fix on E0 with sign-off's timing, not the flow's.
 

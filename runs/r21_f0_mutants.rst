@@ -68,7 +68,30 @@ Clean run
 
 ``make signoff SIGNOFF_GROUPS='"cxd_seg_e0" "cxd_top_f0"'`` ran on a fresh clone of commit 2495097 with an empty build folder, beside the working copy, so that ``lock`` compares the locked limits. The layouts of A0 to F0 took 2,356 s, and every one of the ten DEF files equals run r20's (md5 24600f92 for the partition's A0 and B0, 6376f075 and 963f24f2 for its D0 and E0, c4e23c66, 99d484e9, a1dd1898, 102d5e0c, 875d3b49 and 519a4300 for the top's A0 to F0). E0's partition gave SIGNOFF PASS with 30 checks passed, ``lock`` and ``record`` among them, in 5,053 s.
 
-The run of F0's top had started when the release run above showed the stale row. Since this run would fail on it too, it was stopped, the clone was moved to commit c9d4dd3, whose only change to the inputs is that row, and ``make signoff SIGNOFF_GROUPS='"cxd_top_f0"'`` ran in the same build folder. Its layouts step found nothing to redo (35 s).
+The run of F0's top had started when the release run above showed the stale row. Since this run would fail on it too, it was stopped, the clone was moved to commit c9d4dd3, whose only change to the inputs is that row, and ``make signoff SIGNOFF_GROUPS='"cxd_top_f0"'`` ran in the same build folder. Its layouts step found nothing to redo (35 s), and F0's top gave SIGNOFF PASS with 30 checks passed, ``lock``, ``levels`` and ``record`` among them, in 10,888 s::
+
+    PASS  mutants      2 of 2 items passed, 9616 s
+    PASS  drc          3 of 3 items passed, 10865 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cxd_top_f0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The four survivors are the same as in the release run. The project's checks followed in the same ``make signoff`` (43 passed, 13 not passed)::
+
+    checks-f0 PASS 119
+    equiv-f0 PASS 35
+    equiv-f0-bad PASS 557
+    check-scan-f0 PASS 46
+    check-xreset-f0 PASS 0
+    test-model-f0 PASS 1
+
+F0's six unit testbench targets pass as well. Of the 13 not passed, six are the listed misses of the unit testbenches on A0's and C0's RTL. Seven (``checks``, ``checks-b0``, ``checks-c0``, ``checks-d0``, ``checks-e0``, ``leakage-d0`` and ``timer-difference``) fail because they read the sign-off reports of A0 to E0, which this run did not make, for example::
+
+    check-ir-sum: FAIL no whole sign-off run of cxd_seg (build/signoff/cxd_seg/report.json is missing); no whole sign-off run of cxd_top (build/signoff/cxd_top/report.json is missing)
+
+Every other check of A0 to E0 passes, so these seven say nothing of the design and stand as run r19 measured them.
+
+A second release run of F0's top in the working build, on commit c9d4dd3, gave SIGNOFF PASS with 30 checks passed, ``lock``, ``levels`` and ``record`` among them (mutants 26 of 30 in 9,421 s). E0's partition keeps its release run of run r19 (PASS, 30 checks passed).
 
 Partition B0
 ------------
